@@ -1,0 +1,810 @@
+ORXEQ specification
+===================
+
+ORXEQ is the back end of one observation receiver in the radio-unit DFE. It takes observed and reference
+samples on clk_obs at 1.0625 GS/s, equalizes the observed samples with a widely linear FIR and sends them east
+to DPD adaptation. A capture unit stores blocks of 256 reference and observed pairs. A Kalman engine on clk_kal
+estimates the gain, phase and skew imbalance of the Q path for each of 64 contexts from these blocks, and writes
+new taps back after every measurement update. Software controls the block over APB. The block is one flat level
+in ASAP7 of about 50,000 cells (estimate) and eight SRAMs, signed off in the func, shift and capture modes at the
+SS and FF corners. The ports, the register map and the outcome wherever requests meet are given in ORXEQ ports
+and registers.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``ingress``
+     - clk_obs
+     - west input registers, gain announcement detection, reference pairing
+   * - ``wl_fir``
+     - clk_obs
+     - transposed widely linear FIR, active and shadow coefficient registers, rounding, east output registers
+   * - ``obs_regs``
+     - clk_obs
+     - register bank of the clk_obs domain
+   * - ``tap_manager``
+     - clk_obs
+     - two tap SRAMs, prefetch, write arbitration, tap upload and readback
+   * - ``capture``
+     - clk_obs, clk_kal
+     - two ping-pong banks of two SRAMs each, a glitch-free clock switch per bank, write and read sides
+   * - ``kalman``
+     - clk_kal
+     - sequencer, 32 x 32 register file, FP32 FMA, measurement former, reciprocal seed, float to fixed, two state
+       SRAMs, register bank of the clk_kal domain
+   * - ``apb_regs``
+     - pclk
+     - APB3 slave, pclk registers, register handshakes to both fast domains, interrupt
+   * - ``clock_ctrl``
+     - all
+     - one on-chip clock controller (OCC) each for clk_obs and clk_kal, the pclk test mux, reset synchronizers
+
+SRAMs, clock gates, clock switches and synchronizers sit behind the wrappers ``sram_64x256``, ``sram_256x64``,
+``sram_128x64``, ``clock_gate``, ``clock_switch`` and ``sync_bit``. The tap link from the Kalman engine to the
+tap manager is one ``handshake``.
+
+The parameter TAPS sets the complex taps per branch. The design accepts 3 to 6 and TAPS = 4 is planned. The
+sample rate and the latency of the newest tap do not depend on TAPS.
+
+Formats
+-------
+
+- Samples are 12-bit two's complement I and Q. The equalized output is 16-bit two's complement.
+- A coefficient is 12-bit signed with 10 fraction bits, so 1.0 is 1024. A complex tap is 24 bits,
+  {imag[11:0], real[11:0]}.
+- A tap word holds one branch of one context. Tap k sits in bits [24k+23:24k], and tap 0 is the newest (it
+  multiplies x[n]). In the 256-bit SRAM word the bits above 24·TAPS are zero.
+- A context is {bin[1:0], gain[3:0]}, numbered bin·16 + gain from 0 to 63. The context is also the tap SRAM
+  address.
+- Floating-point values are IEEE binary32 (FP32). Registers hold their raw bits.
+
+A capture pair is one 64-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [11:0]
+     - obs_i
+   * - [23:12]
+     - obs_q
+   * - [35:24]
+     - ref_i
+   * - [47:36]
+     - ref_q
+   * - [51:48]
+     - gain index of the active context
+   * - [63:52]
+     - zero
+
+Pairs 0 to 127 of a bank are in the bank's first ``sram_128x64`` at address = pair, and pairs 128 to 255 in the
+second.
+
+FIR
+---
+
+The FIR computes
+
+``y[n] = sum over k = 0 .. TAPS-1 of h_k x[n-k] + g_k conj(x[n-k])``
+
+with h the direct taps and g the conjugate taps. Per component, for each tap and sample x = x[n-k]:
+
+- ``I += hr·xi - hi·xq + gr·xi + gi·xq``
+- ``Q += hr·xq + hi·xi + gi·xi - gr·xq``
+
+The sum is kept at full precision (28 bits cover TAPS = 6). It is rounded to nearest by adding 64 and shifting
+right arithmetically by 7, then saturated to -32768 and 32767. A unit tap takes a full-scale input
+(2047·1024/128 = 16,376) to half of the output range, which leaves 6 dB of headroom for the correction on peaks.
+Samples with obs_valid low enter as zero.
+
+We use the transposed form. The input sample is broadcast from the west to every tap, and the partial sums flow
+east through one register per tap, from the oldest tap at the west edge to the newest at the east edge. Each tap
+uses eight real 12 x 12 multipliers, four per branch. The stages of the newest tap are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock edge
+     - Work
+   * - I1
+     - 1
+     - input register at the west pins
+   * - I2
+     - 2
+     - operand register at each tap, the west to east crossing
+   * - M1, M2
+     - 3, 4
+     - products of both branches, combined per tap
+   * - A1
+     - 5
+     - partial sum of tap 0
+   * - R1
+     - 6
+     - rounding and saturation
+   * - O1
+     - 7
+     - output register at the east pins
+
+The input is sampled at edge 1 and the output register is loaded at edge 7, so the latency from the observed
+pins to the equalized pins is 7 clk_obs cycles against the specification's limit of 9. The two spare stages are
+kept for timing and must not be spent on anything else. eq_valid is obs_valid delayed by the same 7 cycles. It is
+held low from reset until the first tap set after the reset has been swapped in.
+
+Each tap has active and shadow coefficient registers for both branches. The tap manager loads the shadow
+registers, and a swap copies every shadow register into its active register at once. The swap is timed so that
+the flagged sample is the first whose products use the new set. Each product uses the set that was active when
+its sample entered, so for TAPS - 1 outputs after a swap the sum mixes products of both sets.
+
+Tap sets
+--------
+
+Each context has one word in each tap SRAM (``sram_64x256``, fakeram7_64x256), the direct taps in one and the
+conjugate taps in the other. The temperature bin comes from the TEMP_BIN register and the gain index from
+obs_gain.
+
+The AGC announces a gain change by changing obs_gain at least 32 cycles before the first sample of the new state,
+which it marks with obs_gain_change. The ingress compares obs_gain with its value in the previous cycle and
+announces each change to the tap manager. The manager then reads both SRAMs at {bin, new gain} and loads the
+shadow registers within 16 cycles. From the flagged sample on, the new set is in use. A change is pending from
+its announcement until its flag.
+
+The active context is the one applied at the last swap. It tags every capture, and TAP_STATUS reports it. The
+current gain is the gain index of the active context. After reset it is obs_gain as registered by the ingress,
+and the first registered value is not an announcement.
+
+Some events load a set without a flag. The manager reads {bin, current gain}, loads the shadow registers and
+swaps at the next sample boundary, which is the next clk_obs cycle because a sample slot passes every cycle.
+These events are:
+
+- release of the clk_obs reset,
+- a TEMP_BIN write with no change pending,
+- a TEMP_BIN write held during a pending change, once that change's flag has been applied,
+- a tap write to the active context with no change pending, which loads the written word directly.
+
+Tap words are written by the Kalman engine over the tap link and by APB upload. An engine word writes both SRAMs
+at its context. An upload writes the branch selected in TAP_SELECT. Engine words are taken and dropped while
+accept_engine_taps is 0. The manager serves one access to the SRAMs at a time, and a prefetch read wins over a
+write. A write to the pending context also writes the shadow registers, so the flag always applies the newest
+set. The outcome of every other meeting of requests is listed in ORXEQ ports and registers, section Where
+requests meet.
+
+A flag that comes before its prefetch has completed is applied as soon as the prefetch completes. Samples in
+between use the old set, and the tap_late sticky bit and event are set. A flag with no change pending swaps
+nothing.
+
+Capture
+-------
+
+Each bank holds 256 pairs in two fakeram7_128x64. A capture starts on a CAPTURE_TRIGGER write, which sets a
+pending request, or runs continuously while cap_continuous is set. The write side fills a free bank on clk_obs
+from the first cycle in which obs_valid and ref_valid are both high, one pair per cycle for 256 consecutive
+cycles. The bank is tagged with the active context at the start of the capture. After the 256th pair cap_done
+pulses, the trigger request is cleared and the bank is handed to the Kalman engine.
+
+The measurement needs 256 consecutive pairs. A cycle with either valid low during a capture, or a flag in any
+of its cycles including the first, discards the capture. The discard is counted, and the capture restarts at the
+next cycle with both valids high while the request stays pending. The reference is taken as time-aligned to the
+observation upstream, but not as equal in gain or phase (see section Kalman engine).
+
+The kit has no two-clock SRAM, so each bank has a glitch-free clock switch. The switch is two clock gates and an
+OR, and each gate's enable is synchronized in its own clock. A gate may open only while the other side's enable,
+synchronized into its own clock, is low, so clk_obs and clk_kal never reach the bank's SRAMs together. The
+address and data muxes in front of the SRAMs change only while both clocks are stopped at the switch.
+
+The clk_obs side is the only arbiter of the banks. It claims any bank whose synchronized clk_kal enable is low
+and hands a full bank to the read side by a grant. The clk_kal side opens its gate only on a grant. If both banks
+are full, the older is offered first. The read side sees rd_ready while a full bank is granted and switched, reads
+pair p with rd_en and rd_addr = p, gets rd_data exactly 2 clk_kal cycles later and returns the bank with
+rd_release. After its own reset the clk_kal side returns any bank it still holds, so a reset of one side never
+takes a bank from the other and a common reset released in any order leaves both banks with the write side.
+
+In test_mode the SRAMs are disabled (ce low).
+
+Kalman engine
+-------------
+
+Measurement model
+~~~~~~~~~~~~~~~~~
+
+The state of a context is theta = (g, phi, tau), the gain, phase and skew imbalance of the Q path against I, with
+its symmetric 3 x 3 covariance P. With x the reference and y the observation, the first-order model of one pair is
+
+``y_Q = (1+g) x_Q - phi x_I + tau dx_Q``, with ``dx_Q[n] = (x_Q[n+1] - x_Q[n-1])/2``.
+
+The observation also differs from the reference by a common complex gain, the gain and phase of the loop. Left
+in, the model would read it as imbalance (a 1 dB loop gain reads as g = 0.122). So before the updates of a bank
+the measurement former reads the bank once and the engine solves for the I path's complex gain a by least
+squares, from five sums over the bank. Each pair's reference is then scaled, x' = a·x. Each pair n from 1 to 254
+gives one scalar measurement ``z = y_Q - x'_Q`` with ``h = (x'_Q, -x'_I, dx'_Q)``. The first and last pair of a
+bank only feed the differences.
+
+One measurement update adds the process noise q to the diagonal of P, forms u = P·h, the innovation
+e = z - h·theta and S = R + h·u, takes s = 1/S, and updates K = u·s, theta += K·e and P -= K·u'.
+
+FP32 rules
+~~~~~~~~~~
+
+The engine and the reference model follow the same rules and the same operation list, bit for bit.
+
+- ``fma(a, b, c)`` is round-to-nearest-even of a·b + c with one rounding.
+- A subnormal input is read as zero of the same sign. A subnormal result becomes zero of the same sign after
+  rounding.
+- Every NaN result is 0x7FC0_0000. Infinities follow IEEE 754 (inf·0 and inf - inf give NaN).
+- An exact zero sum is +0 unless both addends are -0.
+- A product alone is ``fma(a, b, +0)``, so a negative zero product gives +0.
+- A negated operand is an exact sign flip.
+- ``seed(x)`` gives NaN for NaN, ±inf for ±0 and ±0 for ±inf. Otherwise x = ±1.m·2^E, i is the top 7 bits of m,
+  den = 257 + 2i, num = 131072 - 256·den and k = (2·num + den) div (2·den) in integers. The seed is
+  ±(1 + k/256)·2^(-E-1), flushed to ±0 where -E-1 < -126. The table has 128 entries of 8 bits.
+- ``recip(x)`` is ``y0 = seed(x)``, ``t = fma(-x, y0, 2)``, ``y1 = fma(y0, t, 0)``, ``t = fma(-x, y1, 2)``,
+  ``y2 = fma(y1, t, 0)``.
+- Float to fixed rounds x·1024 to the nearest integer, ties to even, and saturates to -2048 and 2047. NaN gives 0,
+  +inf gives 2047 and -inf gives -2048.
+
+Operation list
+~~~~~~~~~~~~~~
+
+For a bank tagged with context c, x is the reference and y the observation. In the sums, x and y are the raw
+12-bit integers. In the updates, xI, xQ and yQ of a pair are the FP32 values of the integer times 2^-11, which
+are exact. The operations run in the order given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Step
+     - Result
+     - Operations
+   * - Sums, once a bank
+     - fii, fqq, fiq, fyi, fyq
+     - SII = Σ xI·xI, SQQ = Σ xQ·xQ, SIQ = Σ xI·xQ, SYI = Σ yI·xI, SYQ = Σ yI·xQ over the 256 pairs, exact in
+       32-bit signed integers, each converted to FP32 by round to nearest even
+   * - Determinant
+     - rdet
+     - ``t1 = fma(fiq, fiq, 0)``, ``det = fma(fii, fqq, -t1)``, ``rdet = recip(det)``
+   * - Loop gain
+     - a_r, a_i
+     - ``t2 = fma(fiq, fyq, 0)``, ``nr = fma(fyi, fqq, -t2)``, ``t3 = fma(fii, fyq, 0)``,
+       ``ni = fma(fiq, fyi, -t3)``, ``a_r = fma(nr, rdet, 0)``, ``a_i = fma(ni, rdet, 0)``
+   * - Scaled reference, pairs m = n-1, n, n+1
+     - xpI[m], xpQ[m]
+     - ``xpI = fma(a_r, xI, -fma(a_i, xQ, 0))``, ``xpQ = fma(a_r, xQ, fma(a_i, xI, 0))``
+   * - Measurement, pair n = 1 .. 254
+     - h0, h1, h2, z
+     - ``d = fma(xpQ[n+1], 0.5, fma(xpQ[n-1], -0.5, 0))``, ``z = fma(yQ[n], 1, -xpQ[n])``, h0 = xpQ[n],
+       h1 = -xpI[n], h2 = d
+   * - Process noise
+     - P00, P11, P22
+     - ``Pii = fma(q, 1, Pii)``
+   * - P·h
+     - u0, u1, u2
+     - ``ui = fma(Pi2, h2, fma(Pi1, h1, fma(Pi0, h0, 0)))`` with Pij = Pji
+   * - Innovation
+     - e
+     - ``e = fma(-h2, th2, fma(-h1, th1, fma(-h0, th0, z)))``
+   * - Innovation variance
+     - S
+     - ``S = fma(h2, u2, fma(h1, u1, fma(h0, u0, R)))``, then S = S_MIN where S < S_MIN (NaN stays NaN)
+   * - Reciprocal
+     - s
+     - ``s = recip(S)``
+   * - Kalman gain
+     - K0, K1, K2
+     - ``Ki = fma(ui, s, 0)``
+   * - State
+     - th0, th1, th2
+     - ``thi = fma(Ki, e, thi)``
+   * - Covariance
+     - P00, P01, P02, P11, P12, P22
+     - ``Pij = fma(-Ki, uj, Pij)``
+   * - Tap parts, after a stored update
+     - hg, gr, ph, tq
+     - ``hg = fma(g, -0.5, 1)``, ``gr = fma(g, 0.5, 0)``, ``ph = fma(phi, 0.5, 0)``, ``tq = fma(tau, 0.25, 0)``
+
+th0, th1 and th2 are g, phi and tau. q, R and S_MIN are the Q, R and S_MIN registers.
+
+If any value computed for an update is infinite or NaN, the update writes neither state nor taps and
+NONFINITE_COUNT increments. This includes the values of the reciprocal, a_r and a_i and the scaled pairs, so a
+bank whose loop gain is not finite counts every one of its 254 updates. Otherwise the new state is stored and
+UPDATE_COUNT increments. After the 254th update the engine returns the bank, pulses bank_done, increments
+BANK_COUNT and sets GAIN_RE and GAIN_IM to a_r and a_i.
+
+Tap formation
+~~~~~~~~~~~~~
+
+After every stored update the engine forms both tap words of the context from the new theta. With the center tap
+c = floor((TAPS-1)/2), each part is converted by float to fixed and given as (real, imag):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Direct
+     - Conjugate
+   * - c - 1
+     - (-tq, 0)
+     - (tq, 0)
+   * - c
+     - (hg, ph)
+     - (gr, ph)
+   * - c + 1
+     - (tq, 0)
+     - (-tq, 0)
+   * - others
+     - (0, 0)
+     - (0, 0)
+
+This is h_c = 1 - g/2 + j·phi/2 and g_c = g/2 + j·phi/2, and the skew term uses the same central difference as
+the measurement. The words go to the tap manager over the tap link. A newer word replaces one that the link has
+not taken yet.
+
+Schedule and storage
+~~~~~~~~~~~~~~~~~~~~
+
+The engine has one FMA of latency L = 5, pipelined with one issue per cycle and a bypass from its result to its
+operands, a 32 x 32 register file and a sequencer that runs a static schedule from a microcode ROM. An update is
+counted from the first cycle of its state load to the last cycle of its store. The longest chain is 13 FMA
+latencies (process noise, three for u0, three for S, four for the reciprocal, K, then P) plus about 13 cycles
+for the load, the store, the clamp and seed, and the issue of the last nine operations. That is 13·L + 13, about
+78 cycles at L = 5 against the specification's limit of 96. An update issues about 45 operations, so the scaled
+pair n+1, the measurement and the tap parts of the previous update fit in its idle issue slots. The schedule is
+static, so every update takes the same number of cycles. The datapath clock is gated while the engine is idle.
+
+State and covariance are held in two ``sram_256x64`` (A and B) at address {context, word}. With the nine floats
+v0 to v8 = th0, th1, th2, P00, P01, P02, P11, P12, P22 and {high, low} halves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - SRAM A
+     - SRAM B
+   * - 0
+     - {v1, v0}
+     - {v3, v2}
+   * - 1
+     - {v5, v4}
+     - {v7, v6}
+   * - 2
+     - {0, v8}
+     - 0
+   * - 3
+     - unused
+     - unused
+
+A load and a store take 3 cycles each. A store that has started always finishes, even when the clk_kal reset
+asserts, because a partial store would leave a covariance that is not positive definite. INIT_COMMAND sets
+theta = 0 and P = P_INIT·I for one or all contexts, and STATE_COMMAND copies a context's state to STATE_READ.
+Both run between updates and never mix with one.
+
+APB
+---
+
+The APB3 slave has 12 address bits, pready and pslverr, and runs on pclk. Addresses 0x000 to 0x0FF are pclk
+registers in ``apb_regs``. Addresses 0x100 to 0x1FF go to the clk_obs register bank and 0x200 to 0x2FF to the
+clk_kal bank, each over a four-phase handshake. In the domain the access is one cycle of reg_valid with
+reg_write, reg_addr and reg_wdata, a write takes effect in that cycle and reg_rdata follows in the next. The
+events tap_late, cap_discard, bank_done and update_nonfinite cross to pclk and set IRQ_STATUS bits. irq is the
+OR of the enabled bits, from a flop.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Through
+     - Reaches
+   * - clk_obs
+     - 0.941 ns (1.0627 GHz)
+     - west
+     - OCC
+     - ingress, FIR, tap manager, clk_obs registers, capture write side
+   * - clk_kal
+     - 1.25 ns (800 MHz)
+     - north
+     - OCC
+     - Kalman engine, capture read side
+   * - pclk
+     - 10 ns
+     - south
+     - test clock mux
+     - APB slave and pclk registers
+   * - scan_clk
+     - 10 ns
+     - south
+     - both OCCs and the pclk mux
+     - every flop in shift mode, the pclk domain in capture mode
+
+clk_obs, clk_kal and pclk are asynchronous to each other. Every crossing has a set_max_delay no longer than the
+faster clock's period and a set_false_path -hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Method
+   * - register access
+     - pclk
+     - clk_obs, clk_kal
+     - four-phase handshake, data held
+   * - tap words
+     - clk_kal
+     - clk_obs
+     - four-phase handshake, data held
+   * - events
+     - clk_obs, clk_kal
+     - pclk
+     - toggle, two-flop synchronizer, edge detect
+   * - domain in reset
+     - clk_obs, clk_kal
+     - pclk
+     - two-flop synchronizer
+   * - bank enables and grant
+     - clk_obs, clk_kal
+     - the other
+     - two-flop synchronizer, tag held stable while the bank is granted
+   * - scan_en
+     - scan_en pin
+     - each OCC
+     - two-flop synchronizer
+
+A handshake data register has no reset and loads only while request and acknowledge are both low, so a reset of
+the sender never changes a word that the receiver may still take. A word can be delivered twice when the
+receiver resets after taking it but before the sender saw the acknowledge. Every use of the links is idempotent.
+
+Each OCC passes its functional clock, passes scan_clk, or after scan_en falls gives exactly two full-width pulses
+of its fast clock. No pulse is shorter than the fast half period at any change of mode. scan_en is synchronized
+into the fast domain before it starts a burst. The OCC's own flops (that synchronizer and the pulse counter) run
+on the ungated fast clock, so every mode's SDC creates clk_obs and clk_kal on their ports. They are clock
+infrastructure, kept out of the chains and out of the domain skew figure, because no data path joins them to the
+domain's flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks at the flops
+     - SRAMs
+   * - func
+     - 0
+     - 0
+     - clk_obs, clk_kal, pclk
+     - enabled
+   * - shift
+     - 1
+     - 1
+     - scan_clk at every flop, clock gates forced on
+     - disabled
+   * - capture
+     - 1
+     - 0
+     - two clk_obs pulses (test_occ_sel = 0) or two clk_kal pulses (test_occ_sel = 1), scan_clk for the pclk
+       domain
+     - disabled
+
+In shift mode the tester drives and strobes every port on scan_clk, so every port is timed against scan_clk with
+the test pins' 4.0 ns budget and nothing is cut by a false path. The scan outputs are gated by test_mode.
+
+Resets
+------
+
+rst_obs_n, rst_kal_n and rst_apb_n are asynchronous and active low. Each has a synchronizer in its own domain,
+two flops with asynchronous clear followed by two plain flops, whose output is the domain's synchronous reset.
+The plain flops clock the assertion too, so the reset reaches the D pins of the domain, and the SRAM controls
+whose contents survive a reset, at a timed clock edge. The async clear is held off in test_mode, so scan controls
+the rest. A domain's reset asserts 2 to 3 cycles after its pin falls and releases 4 to 5 cycles after it rises.
+Every other flop has a synchronous reset or none.
+
+Each reset pin must stay low for at least 100 ns while all clocks run. The terms that set it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - rst_obs_n
+     - rst_kal_n
+     - rst_apb_n
+   * - assertion reaches the domain, 3 cycles
+     - 2.8 ns
+     - 3.8 ns
+     - 30 ns
+   * - a started state store finishes, 3 cycles
+     -
+     - 3.8 ns
+     -
+   * - the pclk side sees the domain in reset, 3 pclk cycles
+     - 30 ns
+     - 30 ns
+     -
+   * - the other side of each handshake returns to idle, 3 of its cycles
+     - 30 ns
+     - 30 ns
+     - 3.8 ns
+   * - longest sequence
+     - 33 ns
+     - 38 ns
+     - 34 ns
+
+100 ns leaves more than twice the longest sequence. A reset of one domain alone does the following.
+
+rst_obs_n
+   Clears the ingress, the FIR, the tap manager's control, the capture write side, the clk_obs register bank
+   (TEMP_BIN returns to 0) and the clk_obs halves of the handshakes. The tap and capture SRAM contents are kept.
+   Samples are ignored and eq_valid is low from the assertion until the first tap set after release is in. After
+   release the manager loads {TEMP_BIN, obs_gain} without a flag. A bank held by the Kalman engine stays with
+   it. A bank being filled, or full and not yet granted, is free again and its pairs are lost.
+
+rst_kal_n
+   Clears the Kalman engine, the capture read side, the clk_kal register bank (all settings return to their reset
+   values, so KAL_CTRL.enable is 0) and the clk_kal halves of the handshakes. The state SRAM contents are kept,
+   and a started store finishes first. A bank held by the engine returns to the write side unprocessed. A tap
+   word in flight is delivered whole or not at all.
+
+rst_apb_n
+   Clears the APB slave, IRQ_ENABLE, IRQ_STATUS and the pclk halves of the handshakes. pready is low while the
+   pclk side is in reset. The fast domains keep their registers and run on. Events during the reset are lost.
+
+No port accepts a transfer while the logic behind it is in reset. An APB access to a domain in reset completes
+with pslverr and has no effect.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide (east to west) as it is tall, and we size its core for 54%
+utilization:
+
+``core area = (cell area of the scan netlist + 5,961 um²) / 0.54``, ``width = sqrt(1.4 · core area)``
+
+With an estimated 5,800 um² of cells the core is 21,780 um², about 174.6 x 124.7 um (estimate). The measured
+cell area of the scan netlist sets the final outline at RTL freeze. The macros are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Area (um²)
+   * - fakeram7_64x256
+     - tap SRAMs, direct and conjugate
+     - 2
+     - 33.25 x 46.80
+     - 3,112
+   * - fakeram_256x64
+     - state SRAMs A and B
+     - 2
+     - 16.72 x 42.00
+     - 1,404
+   * - fakeram7_128x64
+     - capture banks, two each
+     - 4
+     - 16.72 x 21.60
+     - 1,445
+   * - total
+     -
+     - 8
+     -
+     - 5,961
+
+Every macro has its signal pins on M4 along one long edge, the west edge at R0. The regions follow the data flow:
+
+- The FIR is a horizontal band through the middle, from the input registers at the west pins to the output
+  registers at the east pins, with the taps in order from oldest (west) to newest (east).
+- The four capture SRAMs are in the north-west corner, between the west inputs and the Kalman engine. The Kalman
+  engine takes the north band and its two state SRAMs the north-east corner.
+- The two tap SRAMs are in the south band under the middle of the FIR, with their pins facing each other across
+  the tap manager. The APB block is in the south-east, next to its pins.
+- Macros stay at R0, MY, MX or R180 (their M4 pins need a horizontal edge direction), with pins facing the logic
+  that uses them, flush with the core edge where a side touches it, and with halos that leave channels for their
+  pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Count
+   * - west
+     - clk_obs, rst_obs_n, obs_*, ref_*
+     - 57
+   * - east
+     - eq_*
+     - 33
+   * - north
+     - clk_kal
+     - 1
+   * - south
+     - pclk, rst_apb_n, rst_kal_n, apb_*, irq, scan_clk, scan_en, test_mode, test_occ_sel, scan_in, scan_out
+     - 105
+
+rst_kal_n enters on the south edge because the north edge carries clk_kal only. The south edge gives about
+1.7 um per pin, so pin pitch sets no limit.
+
+Signals use M1 to M7. The block's grid is M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's
+supply pins. M8 and M9 are left to the chip's grid. Each macro gets M5 straps across its M4 supply pins. The
+static drop limit of 2% per rail is taken at the typical corner with 3 mW added to each single-port SRAM
+(64x256 and 256x64) and 2 mW to each capture SRAM, 20 mW of macro power in all.
+
+Clock trees
+-----------
+
+clk_obs runs from its west pin on a buffered trunk to its OCC near the die center. The clk_kal OCC stands at the
+south edge of the Kalman band, about 85 um up, so its trunk from the north pin is about 40 um. scan_clk enters at
+the middle of the south edge and reaches the three controllers on branches of about 85 um, balanced for the shift
+skew. Clock wires use M5 and M6 with double width and double spacing, and clock buffers and the controllers may
+be SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion at SS (estimate)
+     - Trunk or branch
+     - Controller
+     - Tree
+     - Total
+     - Margin to 350 ps
+   * - func and capture
+     - 60 ps
+     - 65 ps
+     - 200 ps
+     - 325 ps
+     - 25 ps
+   * - shift
+     - 80 ps
+     - 65 ps
+     - 200 ps
+     - 345 ps
+     - 5 ps
+
+The tree figure is an estimate until the first trial tree is built and measured on the trial netlist. Skew is at
+most 80 ps per domain in every mode (in shift mode every flop is one domain), and registers on port paths stay
+within 30 ps of the domain's mean. The capture SRAMs are sinks of both trees through their switches and are
+balanced against the flops that address them.
+
+Test
+----
+
+Eight scan chains of equal length (within one flop) use SDFHx cells. These have no asynchronous reset, so the RTL
+uses synchronous resets after the synchronizers, and only the synchronizers keep asynchronous flops. A chain
+keeps to one domain where it can, and a lockup latch (DLLx1) is placed wherever it crosses to another. Scan is
+inserted by our own database script. Flops are swapped after the floorplan and the chains are stitched by location
+after global placement. Clock gates are ICGx cells whose SE pin is driven by scan_en. The OCC flops and the
+asynchronous synchronizer flops are not in a chain.
+
+Sizes and margins
+-----------------
+
+The planned cell split at TAPS = 4 (estimate, restated from the counts of the first synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - FIR, 3,500 per tap and 3,000 for input, output and swap
+     - 17,000
+   * - Kalman engine
+     - 20,000
+   * - tap manager
+     - 4,000
+   * - capture
+     - 3,000
+   * - APB and registers
+     - 3,000
+   * - synchronizers and handshakes
+     - 2,000
+   * - clocks and test
+     - 1,000
+   * - total
+     - 50,000
+
+At TAPS = 3 or 6 the FIR changes by 3,500 cells a tap, giving about 46,500 or 57,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Limit
+     - Margin
+   * - clk_obs period
+     - 0.941 ns, 1.0627 GS/s
+     - 1.0625 GS/s
+     - 0.02%
+   * - latency, newest tap
+     - 7 cycles
+     - 9 cycles
+     - 2 stages
+   * - prefetch after announcement
+     - at most 16 cycles
+     - 32 cycles
+     - 16 cycles
+   * - update length, L = 5 (estimate)
+     - about 78 clk_kal cycles
+     - 96
+     - about 18 cycles
+   * - update length, L = 6 (estimate)
+     - about 91 clk_kal cycles
+     - 96
+     - about 5 cycles
+   * - update length, L = 7 (estimate)
+     - about 104 clk_kal cycles
+     - 96
+     - fails
+   * - FMA issue slots used per update (estimate)
+     - about 45
+     - about 78
+     - about 33
+   * - integer sums over a bank
+     - 2^22 · 256 = 2^30
+     - 32-bit signed
+     - 1 bit
+   * - reciprocal error after two steps
+     - seed at most 0.46%, then about 5e-10
+     - FP32 step 6e-8
+     - two orders
+   * - tap word bits
+     - 24·TAPS, 96 at TAPS = 4, 144 at TAPS = 6
+     - 256
+     - 112 bits at TAPS = 6
+   * - state words per context
+     - 3
+     - 4
+     - 1 word
+
+A bank takes about 20,100 clk_kal cycles (256 reads, about 40 cycles for the loop gain and 254 updates), about
+25 us (estimate), while the write side fills a bank in 256 clk_obs cycles (241 ns). The engine sets the rate of
+banks, and the write side always has a free bank while the engine works on the other. A tap word leaves about
+every 78 clk_kal cycles (98 ns). The tap link's round trip, with a wait of up to 16 cycles behind a prefetch, is
+about 30 ns (estimate), so a word is replaced before it is sent only while the clk_obs side is held in reset.
+
+The port budgets of ORXEQ ports and registers, section Ports, leave inside the block, after the setup
+uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - Budget
+     - Left in the block
+   * - observed and reference inputs
+     - 941 ps
+     - 375 ps
+     - 536 ps, pin to I1 with setup
+   * - equalized outputs
+     - 941 ps
+     - 470 ps
+     - 441 ps, O1 clock to pin
+   * - APB inputs
+     - 10 ns
+     - 4.0 ns
+     - 5.7 ns
+   * - APB outputs
+     - 10 ns
+     - 4.5 ns
+     - 5.2 ns
+   * - test pins and every port in shift mode
+     - 10 ns
+     - 4.0 ns
+     - 5.7 ns
+
+The budgets count from the mean clock arrival at the port registers, which stay within 30 ps of it.
