@@ -47,8 +47,8 @@ def zero_ref_stream():
 
 
 def full_scale_stream(length):
-    tone_set = stimulus.tones(14, 0.6)
-    loop_gain = stimulus.full_scale_gain(tone_set, FULL_SCALE_IMBALANCE, 1j)
+    tone_set = stimulus.tones(17, 0.6)
+    loop_gain = stimulus.full_scale_gain(tone_set, FULL_SCALE_IMBALANCE, 1)
     return stimulus.observe(tone_set, length, loop_gain, FULL_SCALE_IMBALANCE, 24)
 
 

@@ -1,9 +1,15 @@
 import ctypes
+import filecmp
+import os
 import random
+import tempfile
 import unittest
 
 import fir
 import fp32
+import gen_cases
+import kalman
+import stimulus
 
 RANDOM_FMA_CASES = 100000
 
@@ -182,6 +188,186 @@ class FilterTest(unittest.TestCase):
         word = fir.pack_taps(taps)
         self.assertEqual(word & 0xFFFFFF, 0x7FF800)
         self.assertEqual(fir.unpack_taps(word, 4), taps)
+
+
+
+def as_float(bits):
+    return fp32.to_float(bits)
+
+
+def observed_samples(pairs):
+    return [(obs_i, obs_q) for obs_i, obs_q, _, _ in pairs]
+
+
+def image_before_after(pairs, direct, conjugate):
+    samples = observed_samples(pairs)
+    equalized = fir.equalize(samples, [True] * len(samples), direct, conjugate)
+    start = stimulus.PERIOD
+    length = len(samples) - 2 * stimulus.PERIOD
+    return stimulus.image_level(samples, start, length), stimulus.image_level(equalized, start, length)
+
+
+class UpdateTest(unittest.TestCase):
+    def test_tap_formation(self):
+        theta = [fp32.from_float(0.125), fp32.from_float(0.0625), fp32.from_float(0.5)]
+        direct, conjugate = kalman.form_taps(theta, 4)
+        self.assertEqual(direct, [(-128, 0), (960, 32), (128, 0), (0, 0)])
+        self.assertEqual(conjugate, [(128, 0), (64, 32), (-128, 0), (0, 0)])
+        direct, conjugate = kalman.form_taps([fp32.POSITIVE_ZERO, fp32.POSITIVE_ZERO, fp32.from_float(16.0)], 5)
+        self.assertEqual(direct, [(0, 0), (-2048, 0), (1024, 0), (2047, 0), (0, 0)])
+        self.assertEqual(conjugate, [(0, 0), (2047, 0), (0, 0), (-2048, 0), (0, 0)])
+
+    def test_update_matches_double_precision(self):
+        generator = random.Random(9)
+        settings = kalman.Settings(*(fp32.from_float(value) for value in (1e-6, 1e-3, 1e-2)), gen_cases.S_MIN_RESET)
+        for _ in range(200):
+            theta = [generator.uniform(-0.1, 0.1) for _ in range(3)]
+            factor = [[generator.uniform(-0.1, 0.1) for _ in range(3)] for _ in range(3)]
+            covariance = [[sum(factor[i][k] * factor[j][k] for k in range(3)) for j in range(3)] for i in range(3)]
+            h = [generator.uniform(-0.7, 0.7) for _ in range(3)]
+            z = generator.uniform(-0.1, 0.1)
+            state = [fp32.from_float(value) for value in theta]
+            state += [fp32.from_float(covariance[i][j]) for i, j in kalman.COVARIANCE_INDEX]
+            theta = [as_float(value) for value in state[0:3]]
+            for (i, j), index in kalman.COVARIANCE_INDEX.items():
+                covariance[i][j] = covariance[j][i] = as_float(state[index])
+            h_bits = [fp32.from_float(value) for value in h]
+            h = [as_float(value) for value in h_bits]
+            z_bits = fp32.from_float(z)
+            new_state, computed = kalman.measurement_update(state, h_bits, z_bits, settings)
+            self.assertTrue(all(fp32.is_finite(value) for value in computed))
+
+            for i in range(3):
+                covariance[i][i] += 1e-6
+            u = [sum(covariance[i][j] * h[j] for j in range(3)) for i in range(3)]
+            innovation = as_float(z_bits) - sum(h[i] * theta[i] for i in range(3))
+            variance = 1e-3 + sum(h[i] * u[i] for i in range(3))
+            gain = [value / variance for value in u]
+            expected = [theta[i] + gain[i] * innovation for i in range(3)]
+            expected += [covariance[i][j] - gain[i] * u[j] for i, j in kalman.COVARIANCE_INDEX]
+            for got, want in zip(new_state, expected):
+                self.assertAlmostEqual(as_float(got), want, delta=1e-5 * max(1e-3, abs(want)))
+
+    def test_gain_estimate(self):
+        pairs = gen_cases.workload_stream(1)
+        a_r, a_i, values = kalman.gain_estimate(kalman.measurement_sums(pairs))
+        self.assertTrue(all(fp32.is_finite(value) for value in values))
+        self.assertLess(abs(complex(as_float(a_r), as_float(a_i)) - gen_cases.WORKLOAD_LOOP_GAIN), 1e-3)
+
+
+class EstimatorTest(unittest.TestCase):
+    def test_workload_converges_and_rejects_image(self):
+        pairs = gen_cases.workload_stream(6)
+        results = gen_cases.run_banks(pairs[:4 * kalman.PAIRS_PER_BANK], gen_cases.WORKLOAD_SETTINGS, 4)
+        truth = gen_cases.WORKLOAD_IMBALANCE
+        for result in results:
+            self.assertEqual((result.updates, result.nonfinite), (254, 0))
+            g, phi, tau = (as_float(value) for value in result.state[0:3])
+            self.assertLess(abs(g - truth.gain), 0.002)
+            self.assertLess(abs(phi - truth.phase), 0.002)
+            self.assertLess(abs(tau - truth.skew), 0.015)
+            self.assertTrue(all(as_float(result.state[index]) > 0 for index in (3, 6, 8)))
+        before, after = image_before_after(pairs, results[-1].direct, results[-1].conjugate)
+        self.assertGreater(before, -31)
+        self.assertLess(after, -48)
+
+    def test_loop_gain_without_imbalance_keeps_unity_taps(self):
+        unity = [(0, 0), (1024, 0), (0, 0), (0, 0)]
+        for result in gen_cases.run_banks(gen_cases.loopgain_stream(2), gen_cases.WORKLOAD_SETTINGS, 4):
+            self.assertEqual((result.updates, result.nonfinite), (254, 0))
+            self.assertTrue(all(abs(as_float(value)) < 0.001 for value in result.state[0:3]))
+            for got, want in zip(result.direct + result.conjugate, unity + [(0, 0)] * 4):
+                self.assertLessEqual(abs(got[0] - want[0]), 1)
+                self.assertLessEqual(abs(got[1] - want[1]), 1)
+            gain = complex(as_float(result.gain_re), as_float(result.gain_im))
+            self.assertLess(abs(gain - gen_cases.LOOPGAIN_LOOP_GAIN), 1e-3)
+
+    def test_zero_reference_with_zero_r_writes_nothing(self):
+        initial = kalman.initial_state(gen_cases.ZERO_REF_SETTINGS.p_init)
+        result = gen_cases.run_banks(gen_cases.zero_ref_stream(), gen_cases.ZERO_REF_SETTINGS, 4)[0]
+        self.assertEqual((result.updates, result.nonfinite), (0, 254))
+        self.assertEqual(result.state, initial)
+        self.assertEqual((result.gain_re, result.gain_im), (fp32.NAN, fp32.NAN))
+        self.assertIsNone(result.direct)
+
+    def test_idle_reference_stretch_is_held_by_the_clamp(self):
+        pairs = gen_cases.workload_stream(1)
+        pairs = [(obs_i, obs_q, 0, 0) if 100 <= index <= 150 else (obs_i, obs_q, ref_i, ref_q)
+                 for index, (obs_i, obs_q, ref_i, ref_q) in enumerate(pairs)]
+        clamped = gen_cases.ZERO_REF_SETTINGS
+        result = gen_cases.run_banks(pairs, clamped, 4)[0]
+        self.assertEqual((result.updates, result.nonfinite), (254, 0))
+
+        unclamped = clamped._replace(s_min=fp32.POSITIVE_ZERO)
+        result = gen_cases.run_banks(pairs, unclamped, 4)[0]
+        self.assertEqual((result.updates, result.nonfinite), (205, 49))
+
+    def test_huge_initial_covariance_is_finite_or_counted(self):
+        pairs = gen_cases.workload_stream(2)
+        for p_init in (fp32.from_float(1e30), 0x7F7FFFFF):
+            bank_settings = gen_cases.HUGE_P_SETTINGS._replace(p_init=p_init)
+            first = gen_cases.run_banks(pairs, bank_settings, 4)
+            second = gen_cases.run_banks(pairs, bank_settings, 4)
+            self.assertEqual(first, second)
+            for result in first:
+                self.assertEqual(result.updates + result.nonfinite, 254)
+                self.assertTrue(all(fp32.is_finite(value) for value in result.state))
+            self.assertGreater(first[0].nonfinite, 0)
+
+    def test_skew_only_at_three_and_six_taps(self):
+        pairs = stimulus.observe(stimulus.tones(15, 0.6), 5 * kalman.PAIRS_PER_BANK, 1.0,
+                                 stimulus.Imbalance(0.0, 0.0, 0.2), 25)
+        images = []
+        for taps in (3, 6):
+            result = gen_cases.run_banks(pairs[:kalman.PAIRS_PER_BANK], gen_cases.WORKLOAD_SETTINGS, taps)[0]
+            tau = result.state[2]
+            step = fp32.float_to_fixed(fp32.mul(tau, fp32.QUARTER))
+            center = (taps - 1) // 2
+            self.assertEqual(result.direct[center - 1], (-step, 0))
+            self.assertEqual(result.direct[center + 1], (step, 0))
+            self.assertEqual(result.conjugate[center - 1], (step, 0))
+            self.assertEqual(result.conjugate[center + 1], (-step, 0))
+            self.assertLess(abs(as_float(tau) - 0.2), 0.02)
+            before, after = image_before_after(pairs, result.direct, result.conjugate)
+            self.assertLess(after, before - 18)
+            images.append(after)
+        self.assertAlmostEqual(images[0], images[1], delta=0.01)
+
+    def test_full_scale_with_imbalance_does_not_saturate(self):
+        pairs = gen_cases.full_scale_stream(4 * kalman.PAIRS_PER_BANK)
+        samples = observed_samples(pairs)
+        self.assertGreaterEqual(max(max(abs(sample_i), abs(sample_q)) for sample_i, sample_q in samples), 2047)
+        direct, conjugate = gen_cases.full_scale_taps()
+        sums = fir.accumulate(samples, [True] * len(samples), direct, conjugate)
+        peak = max(max(abs((sum_i + 64) >> 7), abs((sum_q + 64) >> 7)) for sum_i, sum_q in sums)
+        self.assertLess(peak, 32767)
+        beyond = [value for pair in sums for value in pair if not -32768 <= (value + 32) >> 6 <= 32767]
+        self.assertGreater(len(beyond), 0)
+        before, after = image_before_after(pairs, direct, conjugate)
+        self.assertLess(after, before - 20)
+
+
+class VectorTest(unittest.TestCase):
+    def test_committed_vectors_match_the_generator(self):
+        committed = gen_cases.CASES_FOLDER
+        with tempfile.TemporaryDirectory() as scratch:
+            gen_cases.generate(scratch)
+            generated = sorted(os.listdir(scratch))
+            self.assertEqual(generated, sorted(name for name in os.listdir(committed) if name.endswith(".hex")))
+            for name in generated:
+                self.assertTrue(filecmp.cmp(os.path.join(scratch, name), os.path.join(committed, name), shallow=False),
+                                name)
+
+    def test_saturate_case_reaches_both_limits_and_ties(self):
+        direct, conjugate = gen_cases.saturate_taps()
+        samples, valid = gen_cases.saturate_input()
+        sums = fir.accumulate(samples, valid, direct, conjugate)
+        outputs = [value for pair, flag in zip(fir.equalize(samples, valid, direct, conjugate), valid) if flag
+                   for value in pair]
+        parts = [value for pair, flag in zip(sums, valid) if flag for value in pair]
+        self.assertIn(32767, outputs)
+        self.assertIn(-32768, outputs)
+        self.assertTrue(any(value % 128 == 64 and -32768 < (value + 64) >> 7 < 32767 for value in parts))
 
 
 if __name__ == "__main__":
