@@ -14,7 +14,7 @@ NO_IMBALANCE = Imbalance(0.0, 0.0, 0.0)
 
 def tones(seed, peak):
     # Bins of the 256-pair bank, so every bank holds whole periods. No tone sits on another's image, and the
-    # bins share no common factor with 256, so quantization error also reaches the image bins.
+    # bins differ modulo 4, so no quarter-period symmetry keeps quantization error out of the image bins.
     generator = random.Random(seed)
     phases = [generator.uniform(0, 2 * math.pi) for _ in TONE_BINS]
     unit = [(bin_index / PERIOD, cmath.exp(1j * phase)) for bin_index, phase in zip(TONE_BINS, phases)]
