@@ -136,7 +136,7 @@ uses eight real 12 x 12 multipliers, four per branch. The stages of the newest t
 
 The input is sampled at edge 1 and the output register is loaded at edge 7, so the latency from the observed
 pins to the equalized pins is 7 clk_obs cycles against the specification's limit of 9. The two spare stages are
-kept for timing and must not be spent on anything else. eq_valid is obs_valid delayed by the same 7 cycles. It is
+kept for timing and must not be spent on anything else. eq_valid follows obs_valid with the same latency. It is
 held low from reset until the first tap set after the reset has been swapped in.
 
 Each tap has active and shadow coefficient registers for both branches. The tap manager loads the shadow
