@@ -171,21 +171,20 @@ The west inputs are sampled on every rising edge of clk_obs, one complex sample 
 low enters the FIR as zero. ref_i, ref_q and ref_valid are used only by the capture, which pairs them with the
 observed sample of the same cycle.
 
-A sample taken at edge n appears on eq_i and eq_q from edge n+6, where the output register loads it, and a
-receiver on clk_obs captures it at edge n+7. We count this as 7 cycles, one for each register stage. The delay is
-constant. eq_valid is obs_valid delayed the same way.
-It is low from the clk_obs reset until the first tap set after release has been swapped in. eq_i and eq_q carry
-meaning only while eq_valid is high. The output equation, rounding and saturation are in the specification,
-section FIR. Each product uses the tap set that was active when its sample entered.
+A sample taken at edge n appears on eq_i and eq_q from edge n+6, where the output register loads it, and a receiver
+on clk_obs captures it at edge n+7. We count this as 7 cycles, one for each register stage. The delay is constant.
+eq_valid is obs_valid delayed the same way. It is low from the clk_obs reset until the first tap set after release
+has been swapped in. eq_i and eq_q carry meaning only while eq_valid is high. The output equation, rounding and
+saturation are in the specification, section FIR. Each product uses the tap set that was active when its sample
+entered.
 
-The AGC announces a gain change by changing obs_gain to the next gain index. The announcement is the first cycle
-in which obs_gain differs from its value in the previous cycle. obs_gain_change is high for one cycle with the
-first sample of the new state, which is the flag. The flag must come at least 32 cycles after its announcement
-(flag cycle minus announcement cycle at least 32), and obs_gain must hold the new index from the announcement on.
-The tap manager has the new set ready within 16 cycles of the announcement, or within 32 when an unflagged load
-was in progress at the announcement. A flag that keeps the 32 cycles is therefore never late, and a flag in the
-same cycle as its announcement always is. The flag acts whether or not
-obs_valid is high in its cycle.
+The AGC announces a gain change by changing obs_gain to the next gain index. The announcement is the first cycle in
+which obs_gain differs from its value in the previous cycle. obs_gain_change is high for one cycle with the first
+sample of the new state, which is the flag. The flag must come at least 32 cycles after its announcement (flag
+cycle minus announcement cycle at least 32), and obs_gain must hold the new index from the announcement on. The tap
+manager has the new set ready within 16 cycles of the announcement, or within 32 when an unflagged load was in
+progress at the announcement. A flag that keeps the 32 cycles is therefore never late, and a flag in the same cycle
+as its announcement always is. The flag acts whether or not obs_valid is high in its cycle.
 
 Unflagged loads (a clk_obs reset release, a TEMP_BIN write, a tap write to the active context with no change
 pending) swap within 32 clk_obs cycles of their cause, unless a change is pending.
