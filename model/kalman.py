@@ -104,6 +104,8 @@ def measurement_update(state, h, z, settings):
     for i in range(3):
         s_total = fma(h[i], u[i], s_total)
         computed.append(s_total)
+    # A negative S or diagonal of P means P has lost positive definiteness in FP32, so the update is dropped
+    indefinite = fp32.less_than(s_total, ZERO)
     if not fp32.is_nan(s_total) and fp32.less_than(s_total, settings.s_min):
         s_total = settings.s_min
     computed.append(s_total)
@@ -119,7 +121,9 @@ def measurement_update(state, h, z, settings):
     for (i, j), index in COVARIANCE_INDEX.items():
         new_state[index] = fma(negate(gain[i]), u[j], covariance[(i, j)])
         computed.append(new_state[index])
-    return new_state, computed
+    for index in (3, 6, 8):
+        indefinite = indefinite or fp32.less_than(new_state[index], ZERO)
+    return new_state, computed, indefinite
 
 
 def form_taps(theta, taps):
@@ -154,9 +158,9 @@ def run_bank(state, pairs, settings, taps):
     conjugate = None
     for n in range(1, PAIRS_PER_BANK - 1):
         h, z, measurement_values = measurement(scaled[n - 1], scaled[n], scaled[n + 1], pairs[n][1])
-        new_state, update_values = measurement_update(state, h, z, settings)
+        new_state, update_values, indefinite = measurement_update(state, h, z, settings)
         values = scaled[n - 1][2] + scaled[n][2] + scaled[n + 1][2] + measurement_values + update_values
-        if all(is_finite(value) for value in values):
+        if all(is_finite(value) for value in values) and not indefinite:
             state = new_state
             updates += 1
             direct, conjugate = form_taps(state, taps)

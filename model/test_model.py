@@ -234,7 +234,7 @@ class UpdateTest(unittest.TestCase):
             h_bits = [fp32.from_float(value) for value in h]
             h = [as_float(value) for value in h_bits]
             z_bits = fp32.from_float(z)
-            new_state, computed = kalman.measurement_update(state, h_bits, z_bits, settings)
+            new_state, computed, _ = kalman.measurement_update(state, h_bits, z_bits, settings)
             self.assertTrue(all(fp32.is_finite(value) for value in computed))
 
             for i in range(3):
@@ -300,7 +300,7 @@ class EstimatorTest(unittest.TestCase):
 
         unclamped = clamped._replace(s_min=fp32.POSITIVE_ZERO)
         result = gen_cases.run_banks(pairs, unclamped, 4)[0]
-        self.assertEqual((result.updates, result.nonfinite), (205, 49))
+        self.assertEqual((result.updates, result.nonfinite), (203, 51))
 
     def test_huge_initial_covariance_is_finite_or_counted(self):
         pairs = gen_cases.workload_stream(2)
@@ -313,6 +313,17 @@ class EstimatorTest(unittest.TestCase):
                 self.assertEqual(result.updates + result.nonfinite, 254)
                 self.assertTrue(all(fp32.is_finite(value) for value in result.state))
             self.assertGreater(first[0].nonfinite, 0)
+
+    def test_indefinite_covariance_is_dropped(self):
+        pairs = gen_cases.workload_stream(2)
+        for p_init in (1e3, 1e5, 1e7):
+            bank_settings = gen_cases.WORKLOAD_SETTINGS._replace(p_init=fp32.from_float(p_init))
+            for result in gen_cases.run_banks(pairs, bank_settings, 4):
+                self.assertEqual(result.updates + result.nonfinite, 254)
+                for index in (3, 6, 8):
+                    self.assertGreaterEqual(as_float(result.state[index]), 0.0)
+                for index in (0, 1, 2):
+                    self.assertLess(abs(as_float(result.state[index])), 1.0)
 
     def test_skew_only_at_three_and_six_taps(self):
         pairs = stimulus.observe(stimulus.tones(15, 0.6), 5 * kalman.PAIRS_PER_BANK, 1.0,
