@@ -1,0 +1,104 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/results/asap7/orxeq/base
+TAPS ?= 4
+THREADS := 8
+
+# SOURCES
+# SRAM models are for simulation only: synthesis takes the macros from their Liberty views.
+RTL_FILES := $(sort $(filter-out rtl/fakeram%.v,$(wildcard rtl/*.v)))
+UNITS := clock_ctrl ingress wl_fir obs_regs tap_manager capture kalman handshake apb_regs
+FLOW_SDC := $(firstword $(wildcard constraints/flow.sdc constraints/func.sdc) $(BUILD)/private.sdc)
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2[0-9]*.lib*))
+MACRO_LIBS := $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# CONTENT KEYS
+# A stage is redone when the content of its inputs changes. Its key hashes those files and
+# the key of the stage before it, and names the stamp that marks the stage done.
+key = $(shell (echo $(2); sha256sum $(sort $(1))) | sha256sum | cut -c1-16)
+SYNTH_KEY := $(call key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk flow/count_cells.tcl,TAPS=$(TAPS))
+FLOORPLAN_KEY := $(call key,flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl,$(SYNTH_KEY))
+PLACE_KEY := $(call key,flow/pins.tcl flow/scan_stitch.tcl flow/export.tcl,$(FLOORPLAN_KEY))
+EQUIV_KEY := $(call key,tools/equivalence.sh tools/equivalence.yaml,$(PLACE_KEY))
+
+# FLOW
+# The stock flow runs one stage at a time, from the netlist that synthesis left in its results.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
+	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
+ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
+
+.PHONY: all model bench synth floorplan place equivalence early check_floorplan check_floorplan_bad ci clean
+all: place
+
+model:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run signoff/orxeq.toml --only lock,design,bench
+
+# SYNTHESIS
+synth: $(STAMPS)/synth-$(SYNTH_KEY)
+
+$(STAMPS)/synth-$(SYNTH_KEY):
+	rm -rf $(BUILD)/synth
+	mkdir -p $(BUILD)/synth $(STAMPS)
+	SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' SYNTH_UNITS='$(UNITS)' SYNTH_PARAMETERS='TAPS=$(TAPS)' \
+	SYNTH_TOP=orxeq SYNTH_FILES='$(RTL_FILES)' SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(BUILD)/synth \
+	$(synthesize) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	PLATFORM_DIR=$(PLATFORM_DIR) COUNT_NETLIST=$(BUILD)/synth/orxeq.v COUNT_OUT=$(BUILD)/synth/units.txt openroad -no_init -no_splash -exit flow/count_cells.tcl > $(BUILD)/synth/count.log
+	cat $(BUILD)/synth/units.txt
+	touch $@
+
+# FLOORPLAN
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+
+$(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
+	rm -rf $(RESULTS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth/orxeq.v $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	RESULTS_DIR=$(RESULTS) STAGE=2_floorplan $(ROUTER) flow/export.tcl
+	touch $@
+
+# PLACEMENT
+place: $(STAMPS)/place-$(PLACE_KEY)
+
+$(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+	$(ORFS) do-place
+	RESULTS_DIR=$(RESULTS) STAGE=3_place $(ROUTER) flow/export.tcl
+	touch $@
+
+# EQUIVALENCE
+# The placed netlist, with scan_en held low, against the RTL.
+equivalence: $(STAMPS)/equivalence-$(EQUIV_KEY)
+
+$(STAMPS)/equivalence-$(EQUIV_KEY): | $(STAMPS)/place-$(PLACE_KEY)
+	$(equivalence) $(BUILD)/equivalence $(RESULTS)/3_place.v $(BUILD)/synth/stages 'TAPS=$(TAPS)' $(RTL_FILES)
+	touch $@
+
+# CHECKS
+early: place
+	signoff run signoff/orxeq.toml --out $(BUILD)/early --early $(RESULTS)/3_place.def
+
+CHECK = CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check_floorplan: place
+	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def $(CHECK)
+	CHECK_STAGE=placed CHECK_DEF=$(RESULTS)/3_place.def $(CHECK)
+
+# The bad case must fail at both stages.
+check_floorplan_bad:
+	! CHECK_STAGE=floorplan CHECK_DEF=tests/cases/floorplan_bad/floorplan.def $(CHECK)
+	! CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_bad/placed.def $(CHECK)
+
+ci: bench place equivalence early check_floorplan check_floorplan_bad
+
+clean:
+	rm -rf $(BUILD)

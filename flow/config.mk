@@ -1,0 +1,43 @@
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = orxeq
+export DESIGN_NICKNAME = orxeq
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_NAMES = fakeram7_128x64 fakeram7_64x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export UTILIZATION_TARGET = 0.54
+export OUTLINE_ASPECT = 1.4
+export CORE_MARGIN_UM = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
+
+# SCAN
+# Controller flops run on the ungated fast clocks and stay out of the chains.
+export SCAN_CHAINS = 8
+export SCAN_CLOCKS = clk_obs clk_kal pclk
+export SCAN_EXCLUDE = u_clock_ctrl/u_occ_* u_clock_ctrl/u_pclk_mux/*
+export SCAN_SYNC_FIRST = *sync_stage1*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,143 @@
+# SCAN FLOPS BY DOMAIN
+# Flops are taken domain by domain in the order of SCAN_CLOCKS, each domain in a snake
+# over bands of the placement, and the list is cut into chains of equal length.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set band [expr {10.0 * $units}]
+set domain_of [dict create]
+foreach clock $::env(SCAN_CLOCKS) {
+    foreach register [all_registers -clock [get_clocks $clock] -cells] {
+        set name [[sta::sta_to_db_inst $register] getName]
+        if {![dict exists $domain_of $name]} {
+            dict set domain_of $name $clock
+        }
+    }
+}
+set ordered {}
+foreach clock [concat $::env(SCAN_CLOCKS) none] {
+    set keyed {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [$inst getName]
+        set domain [expr {[dict exists $domain_of $name] ? [dict get $domain_of $name] : "none"}]
+        if {$domain ne $clock} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $band)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst $domain]
+    }
+    if {$clock eq "none" && [llength $keyed] > 0} {
+        puts "Scan: warning, [llength $keyed] scan flops have no clock of SCAN_CLOCKS"
+    }
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend ordered [lrange $entry 2 3]
+    }
+}
+
+# CHAINS
+set count $::env(SCAN_CHAINS)
+set total [llength $ordered]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $count} {incr chain} {
+    set length [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
+    set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # A chain must not end on a synchronizer's first stage, whose output would then reach
+    # logic other than the second stage.
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index > 0} {incr index -1} {
+        if {![string match $::env(SCAN_SYNC_FIRST) [[lindex $members $index 0] getName]]} {
+            break
+        }
+    }
+    if {$index != $last} {
+        set keep [lindex $members $index]
+        set members [lreplace $members $index $index]
+        lappend members $keep
+    }
+    lappend chains $members
+}
+
+# STITCHING
+# QN feeds the next SI, so the chain inverts at every flop. Where the clock changes, a
+# lockup latch on the launching clock holds the bit for half a cycle.
+set lockup [$db findMaster DLLx1_ASAP7_75t_L]
+set gate [$db findMaster AND2x2_ASAP7_75t_L]
+set test_mode [[$block findBTerm test_mode] getNet]
+set latches 0
+for {set chain 0} {$chain < $count} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_net\[$chain\]"]
+        $scan_in connect $net
+    }
+    set previous_domain ""
+    set previous_inst ""
+    foreach member [lindex $chains $chain] {
+        lassign $member inst domain
+        if {$previous_domain ne "" && $domain ne $previous_domain} {
+            set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$latches"]
+            $latch setLocation {*}[$previous_inst getLocation]
+            $latch setPlacementStatus PLACED
+            [$latch findITerm D] connect $net
+            [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+            set net [odb::dbNet_create $block "scan_lockup_net_${chain}_$latches"]
+            [$latch findITerm Q] connect $net
+            incr latches
+        }
+        [$inst findITerm SI] connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_scan_net"]
+            $output connect $net
+        }
+        set previous_domain $domain
+        set previous_inst $inst
+    }
+
+    # The chain's end reaches scan_out only in test mode.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [$scan_out getNet]
+    if {$out_net eq "NULL"} {
+        set out_net [odb::dbNet_create $block "scan_out_net\[$chain\]"]
+        $scan_out connect $out_net
+    }
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            $iterm disconnect
+            set loaded 0
+            foreach other [$driver getITerms] {
+                if {[$other getNet] ne "NULL" && [$other isOutputSignal]} {
+                    set loaded 1
+                }
+            }
+            if {!$loaded} {
+                odb::dbInst_destroy $driver
+            }
+        }
+    }
+    set and [odb::dbInst_create $block $gate "scan_out_gate_$chain"]
+    $and setLocation {*}[$previous_inst getLocation]
+    $and setPlacementStatus PLACED
+    [$and findITerm A] connect $net
+    [$and findITerm B] connect $test_mode
+    [$and findITerm Y] connect $out_net
+}
+
+# REPORT
+set lengths {}
+foreach members $chains {
+    lappend lengths [llength $members]
+}
+global_connect
+puts "Scan: $total flops in $count chains of [join $lengths { }], $latches lockup latches"
