@@ -6,7 +6,8 @@ netlist=$2
 stages=$3
 parameters=$4
 shift 4
-libraries=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_2[0-9]*.lib* | grep -v 250407)
+libraries="$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_2[0-9]*.lib* | grep -v 250407)
+$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/{fakeram7_128x64,fakeram7_64x256,fakeram_256x64}.lib)"
 
 # INPUTS
 # The checker refuses inputs in its working folder and paths through links, so the
