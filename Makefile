@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
 ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
 
-.PHONY: all model bench synth floorplan place equivalence early check_floorplan check_floorplan_bad ci clean
+.PHONY: all model bench synth floorplan place timing equivalence early check_floorplan check_floorplan_bad ci clean
 all: place
 
 model:
@@ -83,6 +83,19 @@ $(STAMPS)/equivalence-$(EQUIV_KEY): | $(STAMPS)/place-$(PLACE_KEY)
 	$(equivalence) $(BUILD)/equivalence $(RESULTS)/3_place.v $(BUILD)/synth/stages 'TAPS=$(TAPS)' $(RTL_FILES)
 	touch $@
 
+# TIMING
+# Each mode is timed alone at the slow corner on the placed design.
+MODES := $(basename $(notdir $(wildcard constraints/func.sdc constraints/capture.sdc constraints/shift.sdc)))
+
+timing: place
+	mkdir -p $(BUILD)/timing
+	for mode in $(MODES); do \
+	    TIMING_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' TIMING_SDC=constraints/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RESULTS_DIR=$(RESULTS) STAGE=3_place TIMING_REPORT=$(BUILD)/timing/$$mode.txt TIMING_PATHS=$(BUILD)/timing/$$mode.paths \
+	    $(ROUTER) flow/report_timing.tcl > $(BUILD)/timing/$$mode.log 2>&1 || exit 1; \
+	    echo "$$mode"; cat $(BUILD)/timing/$$mode.txt; \
+	done
+
 # CHECKS
 early: place
 	signoff run signoff/orxeq.toml --out $(BUILD)/early --early $(RESULTS)/3_place.def
@@ -90,8 +103,9 @@ early: place
 CHECK = CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check_floorplan: place
-	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def $(CHECK)
-	CHECK_STAGE=placed CHECK_DEF=$(RESULTS)/3_place.def $(CHECK)
+	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def $(CHECK); \
+	floorplan=$$?; \
+	CHECK_STAGE=placed CHECK_DEF=$(RESULTS)/3_place.def $(CHECK) && exit $$floorplan
 
 # The bad case must fail at both stages.
 check_floorplan_bad:

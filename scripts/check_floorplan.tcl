@@ -122,6 +122,28 @@ foreach {master count orientations region edges} $plan {
     }
 }
 
+# MACRO LEGALITY
+# Macros are placed inside the core and apart from each other.
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "[$macro getName] reaches outside the core"
+    }
+    if {[$macro getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+        fail "[$macro getName] is not placed"
+    }
+    foreach other $macros {
+        if {$other eq $macro} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            fail "[$macro getName] overlaps [$other getName]"
+        }
+    }
+}
+
 # HALOS
 # No standard cell may lie within the row halo of a macro.
 if {$stage eq "placed"} {
@@ -272,6 +294,30 @@ if {$stage eq "placed"} {
     }
     if {$total != $scan_flops || $total == 0} {
         fail "$total of $scan_flops scan flops are in the chains"
+    }
+}
+
+# SUPPLIES
+# Every cell and macro has its supply pins on VDD and VSS, and both nets form a grid.
+if {$stage eq "placed"} {
+    set unconnected 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr unconnected
+            }
+        }
+    }
+    puts "supplies: $unconnected supply pins unconnected"
+    if {$unconnected > 0} {
+        fail "$unconnected supply pins are unconnected"
+    }
+    foreach net {VDD VSS} {
+        if {[$block findNet $net] eq "NULL"} {
+            fail "supply net $net is missing"
+        } elseif {[catch {check_power_grid -net $net} message]} {
+            fail "supply net $net: $message"
+        }
     }
 }
 

@@ -1,0 +1,28 @@
+# DESIGN
+# One mode at the slow corner, with wires estimated from the placement.
+foreach library $::env(TIMING_LIBS) {
+    read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+read_sdc $::env(TIMING_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# SLACK PER CLOCK
+set report [open $::env(TIMING_REPORT) w]
+puts $report [format "%-10s %10s %10s %10s" clock setup_ns tns_ns hold_ns]
+foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+    set setup [find_timing_paths -path_group $clock -path_delay max -sort_by_slack -group_path_count 1]
+    set hold [find_timing_paths -path_group $clock -path_delay min -sort_by_slack -group_path_count 1]
+    set tns 0.0
+    foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set tns [expr {$tns + [get_property $path slack]}]
+    }
+    puts $report [format "%-10s %10.3f %10.3f %10.3f" $clock \
+        [expr {[llength $setup] ? [get_property [lindex $setup 0] slack] / 1000.0 : 0.0}] [expr {$tns / 1000.0}] \
+        [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] / 1000.0 : 0.0}]]
+}
+close $report
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $::env(TIMING_PATHS)
