@@ -1,0 +1,127 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# Each controller gives two pulses of its fast clock per pattern, timed here as the free-running clock.
+create_clock -name clk_obs -period 941 [get_ports clk_obs]
+set_clock_uncertainty -setup 30 [get_clocks clk_obs]
+set_clock_uncertainty -hold 8 [get_clocks clk_obs]
+
+create_clock -name clk_kal -period 1250 [get_ports clk_kal]
+set_clock_uncertainty -setup 30 [get_clocks clk_kal]
+set_clock_uncertainty -hold 8 [get_clocks clk_kal]
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# pclk still runs in capture and clocks only the flops of the pclk mux.
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Capture mode holds test_mode high, which also keeps the reset synchronizers out of reset.
+set_case_analysis 1 [get_ports test_mode]
+
+# scan_en low selects the functional input of every scan flop and closes the scan gate of both controllers.
+set_case_analysis 0 [get_ports scan_en]
+
+# The pclk mux closes its functional gate once it sees test_mode high, so the APB flops capture on scan_clk.
+set_case_analysis 0 [get_pins -hierarchical *u_pclk_mux*u_clock_or/A]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so they get twice the on-chip variation.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeram_256x64}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports eq_*]
+
+# WEST, OBSERVED AND REFERENCE SAMPLES
+set obs_arrival [at_mean_arrival clk_obs]
+set west_inputs [get_ports {obs_* ref_*}]
+set_input_delay {*}$obs_arrival -max 375 $west_inputs
+set_input_delay {*}$obs_arrival -min 0 $west_inputs
+
+# EAST, EQUALIZED SAMPLES
+set_output_delay {*}$obs_arrival -max 470 [get_ports eq_*]
+set_output_delay {*}$obs_arrival -min 0 [get_ports eq_*]
+
+# SOUTH, APB ON SCAN_CLK
+set scan_arrival [at_mean_arrival scan_clk]
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
+set_input_delay {*}$scan_arrival -max 4000 $apb_inputs
+set_input_delay {*}$scan_arrival -min 0 $apb_inputs
+set_output_delay {*}$scan_arrival -max 4500 $apb_outputs
+set_output_delay {*}$scan_arrival -min 0 $apb_outputs
+
+# SOUTH, TEST
+set test_inputs [get_ports {scan_en test_mode test_occ_sel scan_in*}]
+set_input_delay {*}$scan_arrival -max 4000 $test_inputs
+set_input_delay {*}$scan_arrival -min 0 $test_inputs
+set_output_delay {*}$scan_arrival -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out*]
+
+# CROSSINGS
+set sync_inputs [get_pins -hierarchical *sync_stage1*/D]
+set held_words [get_pins -of_objects [get_cells -hierarchical *held_data*] -filter "direction == output"]
+
+# A two-flop synchronizer takes a level that stays until the other side answers, so the first stage only needs
+# the data within one period of the faster clock, and hold across the crossing means nothing.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks clk_obs]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks clk_obs]
+
+# Synchronizers from clk_obs into clk_kal, bounded to the faster clk_obs period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks clk_kal]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks clk_kal]
+
+# Synchronizers from the APB flops on scan_clk into clk_obs, bounded to the faster clk_obs period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks scan_clk] -through $sync_inputs -to [get_clocks clk_obs]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks scan_clk] -through $sync_inputs -to [get_clocks clk_obs]
+
+# Synchronizers from clk_obs into the APB flops on scan_clk, bounded to the faster clk_obs period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks scan_clk]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks scan_clk]
+
+# Synchronizers from the APB flops on scan_clk into clk_kal, bounded to the faster clk_kal period.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks scan_clk] -through $sync_inputs -to [get_clocks clk_kal]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks scan_clk] -through $sync_inputs -to [get_clocks clk_kal]
+
+# Synchronizers from clk_kal into the APB flops on scan_clk, bounded to the faster clk_kal period.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks scan_clk]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks scan_clk]
+
+# test_occ_sel is static for a whole pattern and each controller synchronizes it into its fast clock, so
+# beyond the pin's 4.0 ns budget it is bounded to one clk_obs period.
+set_max_delay 4941 -ignore_clock_latency -from [get_ports test_occ_sel]
+# Hold has no meaning between the tester and a synchronizer on a fast clock.
+set_false_path -hold -from [get_ports test_occ_sel]
+
+# A handshake word loads only while request and acknowledge are both low and is then held until the
+# acknowledge returns, so the receiver never samples it while it moves. The tap word from the Kalman engine
+# is bounded to one clk_obs period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -through $held_words -to [get_clocks clk_obs]
+# A held handshake word has no hold relation to the receiving clock.
+set_false_path -hold -from [get_clocks clk_kal] -through $held_words -to [get_clocks clk_obs]
+
+# func_idle of the pclk mux opens its test gate from pclk, a full pclk cycle after the last pclk pulse, and
+# then stays, so the path to the gate latch is bounded to one period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA] -to [get_clocks scan_clk]
+# The test gate enable changes only while scan_clk is idle at the gate, so it has no hold relation.
+set_false_path -hold -from [get_clocks pclk] -through [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA] -to [get_clocks scan_clk]
