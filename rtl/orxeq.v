@@ -207,7 +207,6 @@ module orxeq #(
         .clk                 (obs_clk),
         .rst                 (obs_rst),
         .test_mode           (test_mode),
-        .scan_en             (scan_en),
         .announce            (announce),
         .announce_gain       (announce_gain),
         .x_flag              (x_flag),
