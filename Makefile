@@ -13,7 +13,7 @@ THREADS := 8
 RTL_FILES := $(sort $(filter-out rtl/fakeram%.v,$(wildcard rtl/*.v)))
 UNITS := clock_ctrl ingress wl_fir obs_regs tap_manager capture kalman handshake apb_regs
 FLOW_SDC := $(firstword $(wildcard constraints/flow.sdc constraints/func.sdc) $(BUILD)/private.sdc)
-SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2[0-9]*.lib*))
+SLOW_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2[0-9]*.lib*)))
 MACRO_LIBS := $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # CONTENT KEYS
@@ -24,6 +24,7 @@ SYNTH_KEY := $(call key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk 
 FLOORPLAN_KEY := $(call key,flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl,$(SYNTH_KEY))
 PLACE_KEY := $(call key,flow/pins.tcl flow/scan_stitch.tcl flow/export.tcl,$(FLOORPLAN_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh tools/equivalence.yaml,$(PLACE_KEY))
+CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl,$(PLACE_KEY))
 
 # FLOW
 # The stock flow runs one stage at a time, from the netlist that synthesis left in its results.
@@ -33,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
 ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
 
-.PHONY: all model bench synth floorplan place timing equivalence early check_floorplan check_floorplan_bad ci clean
+.PHONY: all model bench synth floorplan place cts clocks timing equivalence early check_floorplan check_floorplan_bad ci clean
 all: place
 
 model:
@@ -75,6 +76,30 @@ $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	RESULTS_DIR=$(RESULTS) STAGE=3_place $(ROUTER) flow/export.tcl
 	touch $@
 
+# CLOCK TREE
+# A trial tree on the placed design, without timing repair.
+cts: $(STAMPS)/cts-$(CTS_KEY)
+
+$(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/place-$(PLACE_KEY)
+	$(ORFS) do-cts
+	RESULTS_DIR=$(RESULTS) STAGE=4_cts $(ROUTER) flow/export.tcl
+	touch $@
+
+# Insertion and skew per domain, in every mode at both corners.
+FAST_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[0-9]*.lib*)))
+SCAN_EXCLUDE := $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk)
+
+clocks: cts
+	printf "%-8s %-5s %-9s %7s %8s %8s %8s %8s\n" mode corner clock sinks min_ps max_ps skew_ps left_out > $(BUILD)/clocks.txt
+	@for mode in $(MODES); do for corner in slow fast; do \
+	    libs='$(SLOW_LIBS) $(MACRO_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS) $(MACRO_LIBS)'; \
+	    CLOCK_LIBS="$$libs" CLOCK_SDC=$(MODE_DIR)/$$mode.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    SCAN_EXCLUDE='$(SCAN_EXCLUDE)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RESULTS_DIR=$(RESULTS) STAGE=4_cts CLOCK_REPORT=$(BUILD)/clocks.txt \
+	    $(ROUTER) flow/clock_report.tcl > $(BUILD)/clocks_$${mode}_$${corner}.log 2>&1 || exit 1; \
+	done; done
+	cat $(BUILD)/clocks.txt
+
 # EQUIVALENCE
 # The placed netlist, with scan_en held low, against the RTL.
 equivalence: $(STAMPS)/equivalence-$(EQUIV_KEY)
@@ -85,12 +110,13 @@ $(STAMPS)/equivalence-$(EQUIV_KEY): | $(STAMPS)/place-$(PLACE_KEY)
 
 # TIMING
 # Each mode is timed alone at the slow corner on the placed design.
-MODES := $(basename $(notdir $(wildcard constraints/func.sdc constraints/capture.sdc constraints/shift.sdc)))
+MODE_DIR := constraints
+MODES := $(basename $(notdir $(wildcard $(MODE_DIR)/func.sdc $(MODE_DIR)/capture.sdc $(MODE_DIR)/shift.sdc)))
 
 timing: place
 	mkdir -p $(BUILD)/timing
-	for mode in $(MODES); do \
-	    TIMING_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' TIMING_SDC=constraints/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	@for mode in $(MODES); do \
+	    TIMING_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' TIMING_SDC=$(MODE_DIR)/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    RESULTS_DIR=$(RESULTS) STAGE=3_place TIMING_REPORT=$(BUILD)/timing/$$mode.txt TIMING_PATHS=$(BUILD)/timing/$$mode.paths \
 	    $(ROUTER) flow/report_timing.tcl > $(BUILD)/timing/$$mode.log 2>&1 || exit 1; \
 	    echo "$$mode"; cat $(BUILD)/timing/$$mode.txt; \

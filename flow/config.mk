@@ -38,6 +38,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 
+# CLOCK TREE
+# A trial tree without repair, in SLVT buffers, for the insertion and skew figures.
+export PRE_CTS_TCL = $(FLOW_DIR)cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,28 @@
+# CLOCK WIRES
+# The platform estimates clock wires on a thin layer, and the tree will be routed on M5 and M6.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the
+# flops that address them. Where an SRAM shares its clock net with flops, its clock pin is
+# taken off the net here and hung on the register tree after the tree is built. SRAMs behind
+# a clock switch have a net of their own and stay on it.
+set ::sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm clk]
+    set net [$clock_pin getNet]
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] ne [$inst getMaster] && ![[[$iterm getInst] getMaster] isBlock]} {
+            incr flops
+        }
+    }
+    if {$flops > 1} {
+        lappend ::sram_clocks $inst [$net getName]
+        $clock_pin disconnect
+    }
+}
+puts "Clock tree: [expr {[llength $::sram_clocks] / 2}] SRAM clock pins taken off for the tree"
