@@ -6,7 +6,7 @@ VECTORS ?= 1000000
 
 .PHONY: all fma clean
 
-all: fma
+all: program fma bank
 
 fma:
 	mkdir -p $(BUILD)/fma
@@ -16,3 +16,24 @@ fma:
 
 clean:
 	rm -rf $(BUILD)
+
+KIT   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELLS := $(ROOT)/tests/unit/clocking/kit_cells.vlt $(KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KALMAN_RTL := $(addprefix $(RTL)/,kalman.v kalman_sequencer.v kalman_program.v kalman_datapath.v kalman_regfile.v \
+              kalman_former.v kalman_state.v kalman_taps.v kalman_regs.v fp_fma.v fp_lzc.v fp_seed.v fp_to_fixed.v \
+              fp_from_int.v fp_from_sample.v sram_256x64.v clock_gate.v) $(ROOT)/sram/fakeram_256x64.v
+
+.PHONY: bank program lint
+
+program:
+	python3 kalman_program.py --check
+
+bank:
+	mkdir -p $(BUILD)/bank
+	verilator $(VERILATOR_FLAGS) -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-LATCH --public-flat-rw \
+	    --top-module kalman -Mdir $(BUILD)/bank -o bank_bench $(CELLS) $(KALMAN_RTL) $(CURDIR)/bank_bench.cpp
+	$(BUILD)/bank/bank_bench $(ROOT)/tests/cases
+
+lint:
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD $(CURDIR)/waivers.vlt $(CELLS) $(KALMAN_RTL) \
+	    --top-module kalman
