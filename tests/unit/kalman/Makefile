@@ -23,17 +23,28 @@ KALMAN_RTL := $(addprefix $(RTL)/,kalman.v kalman_sequencer.v kalman_program.v k
               kalman_former.v kalman_state.v kalman_taps.v kalman_regs.v fp_fma.v fp_lzc.v fp_seed.v fp_to_fixed.v \
               fp_from_int.v fp_from_sample.v sram_256x64.v clock_gate.v) $(ROOT)/sram/fakeram_256x64.v
 
-.PHONY: bank program lint
+.PHONY: bank bank-build program lint
 
 program:
 	python3 kalman_program.py --check
 
-bank:
+bank: bank-build
+	$(BUILD)/bank/bank_bench $(ROOT)/tests/cases
+
+bank-build:
 	mkdir -p $(BUILD)/bank
 	verilator $(VERILATOR_FLAGS) -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-LATCH --public-flat-rw \
 	    --top-module kalman -Mdir $(BUILD)/bank -o bank_bench $(CELLS) $(KALMAN_RTL) $(CURDIR)/bank_bench.cpp
-	$(BUILD)/bank/bank_bench $(ROOT)/tests/cases
 
 lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD $(CURDIR)/waivers.vlt $(CELLS) $(KALMAN_RTL) \
 	    --top-module kalman
+
+.PHONY: random
+RANDOM_CASES ?= 12
+
+random: bank-build
+	mkdir -p $(BUILD)/random
+	python3 random_cases.py $(BUILD)/random $(RANDOM_CASES) > $(BUILD)/random/names.txt
+	$(BUILD)/bank/bank_bench $(ROOT)/tests/cases $$(for name in $$(cat $(BUILD)/random/names.txt); do \
+	    echo $(BUILD)/random/$$name; done)

@@ -321,7 +321,12 @@ int main(int argc, char **argv) {
 
     const char *cases[] = {"kalman_workload", "kalman_loopgain", "kalman_zero_ref", "kalman_huge_p"};
     for (const char *name : cases) run_case(folder, name);
-    for (int extra = 2; extra < argc; extra++) run_case(folder, argv[extra]);
+    // further arguments name extra cases as FOLDER/NAME
+    for (int extra = 2; extra < argc; extra++) {
+        std::string path = argv[extra];
+        size_t slash = path.rfind('/');
+        run_case(path.substr(0, slash), path.substr(slash + 1));
+    }
     for (int offset = 0; offset < 3; offset++) store_reset(folder, offset, 20 + offset);
 
     printf("cycles %llu, mismatches %ld\n", (unsigned long long)cycle_count, failures);
