@@ -155,7 +155,9 @@ module kalman_state (
     end
 
     always @(posedge clk) begin
-        if (read_capture) begin
+        if (rst) begin
+            state_read <= 288'd0;
+        end else if (read_capture) begin
             case (read_capture_word)
                 2'd0:    state_read[127:0]   <= {rdata_b, rdata_a};
                 2'd1:    state_read[255:128] <= {rdata_b, rdata_a};

@@ -1,4 +1,3 @@
-// Full-bank bench of the Kalman engine against the reference model's vectors in tests/cases.
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>

@@ -1,9 +1,3 @@
-"""Static schedule of the Kalman engine and its microcode ROM (rtl/kalman_program.v).
-
-Run from the repository root. It schedules each program around the FMA latency, allocates the temporary
-registers, checks every hazard of the schedule and rewrites rtl/kalman_program.v. With --check it only
-compares the generated text with the committed file.
-"""
 import argparse
 import os
 import sys
@@ -420,8 +414,8 @@ def verilog(programs):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--check", action="store_true")
+    parser = argparse.ArgumentParser(description="Schedule the Kalman engine and write rtl/kalman_program.v")
+    parser.add_argument("--check", action="store_true", help="compare with the committed ROM only")
     parser.add_argument("--listing", action="store_true")
     arguments = parser.parse_args()
     programs = build()

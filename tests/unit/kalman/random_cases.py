@@ -1,8 +1,3 @@
-"""Random Kalman cases from the reference model, in the format of tests/cases, for the bank bench.
-
-python3 tests/unit/kalman/random_cases.py FOLDER [COUNT] writes kalman_random_N_* files into FOLDER and
-prints their names.
-"""
 import cmath
 import math
 import os
