@@ -57,6 +57,8 @@ $(STAMPS)/synth-$(SYNTH_KEY):
 	touch $@
 
 # FLOORPLAN
+# The scan swap makes the flops anew under their names, and the flow's rewritten SDC loses
+# the exceptions on their pins. Later stages therefore read the constraints file itself.
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 
 $(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
@@ -65,14 +67,18 @@ $(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
 	cp $(BUILD)/synth/orxeq.v $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
+	cp $(FLOW_SDC) $(RESULTS)/2_1_floorplan.sdc
+	cp $(FLOW_SDC) $(RESULTS)/2_floorplan.sdc
 	RESULTS_DIR=$(RESULTS) STAGE=2_floorplan $(ROUTER) flow/export.tcl
 	touch $@
 
 # PLACEMENT
+# Global and detailed placement, then one round of timing repair on the placed design.
 place: $(STAMPS)/place-$(PLACE_KEY)
 
 $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
-	$(ORFS) do-place
+	$(ORFS) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	RESULTS_DIR=$(RESULTS) STAGE=3_place $(ROUTER) flow/export.tcl
 	touch $@
 
