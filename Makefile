@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
 ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
 
-.PHONY: all model bench synth floorplan place cts clocks timing equivalence early check_floorplan check_floorplan_bad ci clean
+.PHONY: all model bench synth floorplan place cts clocks timing image equivalence early check_floorplan check_floorplan_bad ci clean
 all: place
 
 model:
@@ -127,6 +127,11 @@ timing: place
 	    $(ROUTER) flow/report_timing.tcl > $(BUILD)/timing/$$mode.log 2>&1 || exit 1; \
 	    echo "$$mode"; cat $(BUILD)/timing/$$mode.txt; \
 	done
+
+# PICTURE
+image: place
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_PNG=$(BUILD)/placed.png \
+	openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1
 
 # CHECKS
 early: place

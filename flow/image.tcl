@@ -5,8 +5,8 @@ foreach lef [concat [glob $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.l
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(IMAGE_PNG)
+save_image -resolution 0.1 \
+    -display_option {Layers/* false} \
+    -display_option {Tracks/* false} \
+    -display_option {Instances/Physical/* false} \
+    $::env(IMAGE_PNG)

@@ -52,11 +52,11 @@ foreach inst $states column {1 0} {
 set width 33.25
 set height 46.8
 set gap 24.0
-set direct [lindex $taps 0]
-set conjugate [lindex $taps 1]
-place_macro -macro_name [$direct getName] \
+set west_tap [lindex $taps 0]
+set east_tap [lindex $taps 1]
+place_macro -macro_name [$west_tap getName] \
     -location [list [expr {$core_middle - $gap / 2.0 - $width}] $core_bottom] -orientation MY
-place_macro -macro_name [$conjugate getName] \
+place_macro -macro_name [$east_tap getName] \
     -location [list [expr {$core_middle + $gap / 2.0}] $core_bottom] -orientation R0
 
 # LOCK

@@ -27,8 +27,8 @@ set bottom [expr {[$core yMin] / double($units)}]
 set left [expr {[$core xMin] / double($units)}]
 set right [expr {[$core xMax] / double($units)}]
 set middle [expr {($left + $right) / 2.0}]
-lassign [lindex $south_spans 0] direct_left direct_right
-lassign [lindex $south_spans end] conjugate_left conjugate_right
+lassign [lindex $south_spans 0] west_tap_left west_tap_right
+lassign [lindex $south_spans end] east_tap_left east_tap_right
 
 # WEST
 set_io_pin_constraint -pin_names [get_ports {clk_obs rst_obs_n obs_* ref_*}] \
@@ -48,6 +48,6 @@ set_io_pin_constraint -pin_names [get_ports clk_kal] \
 set_io_pin_constraint -pin_names [get_ports scan_clk] \
     -region [format "bottom:%.2f-%.2f" [expr {$middle - 2.0}] [expr {$middle + 2.0}]]
 set_io_pin_constraint -pin_names [get_ports {scan_en test_mode test_occ_sel scan_in* scan_out*}] \
-    -region [format "bottom:%.2f-%.2f" $left [expr {$direct_left - $halo}]]
+    -region [format "bottom:%.2f-%.2f" $left [expr {$west_tap_left - $halo}]]
 set_io_pin_constraint -pin_names [get_ports {pclk rst_apb_n rst_kal_n apb_* irq}] \
-    -region [format "bottom:%.2f-%.2f" [expr {$conjugate_right + $halo}] $right]
+    -region [format "bottom:%.2f-%.2f" [expr {$east_tap_right + $halo}] $right]
