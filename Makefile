@@ -21,7 +21,7 @@ MACRO_LIBS := $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(P
 # the key of the stage before it, and names the stamp that marks the stage done.
 key = $(shell (echo $(2); sha256sum $(sort $(1))) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk flow/count_cells.tcl,TAPS=$(TAPS))
-FLOORPLAN_KEY := $(call key,flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl,$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call key,flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/controllers.tcl flow/pdn.tcl,$(SYNTH_KEY))
 PLACE_KEY := $(call key,flow/pins.tcl flow/scan_stitch.tcl flow/export.tcl,$(FLOORPLAN_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh tools/equivalence.yaml,$(PLACE_KEY))
 CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl,$(PLACE_KEY))

@@ -1,35 +1,47 @@
 # SRAM CLOCK PINS
-# Each SRAM taken off the tree is clocked from the leaf that clocks the flop driving its
-# address, so that the two sit at the same point of the tree.
+# Each SRAM taken off the tree gets a buffer of its own beside its clock pin, fed from the
+# nearest leaf of its own clock. The pin's 25 fF then loads no leaf, and the SRAM is clocked
+# one buffer after the flops of that leaf.
 set block [ord::get_db_block]
-foreach {inst net_name} $::sram_clocks {
-    set net [[$inst findITerm addr_in\[0\]] getNet]
-    set leaf ""
-    for {set depth 0} {$depth < 8 && $leaf eq ""} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+foreach {inst root} $::sram_clocks {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set nearest ""
+    set distance 0
+    foreach leaf [$block getInsts] {
+        if {![string match "clkbuf_leaf_*_$root" [$leaf getName]]} {
+            continue
+        }
+        lassign [$leaf getLocation] x y
+        set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $span < $distance} {
+            set nearest $leaf
+            set distance $span
+        }
+    }
+    if {$nearest eq ""} {
+        set leaf_net [$block findNet $root]
+    } else {
+        foreach iterm [$nearest getITerms] {
             if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            break
-        }
-        set clock_pin [$driver findITerm CLK]
-        if {$clock_pin ne "NULL"} {
-            set leaf [$clock_pin getNet]
-        } else {
-            foreach iterm [$driver getITerms] {
-                if {[$iterm isInputSignal]} {
-                    set net [$iterm getNet]
-                    break
-                }
+                set leaf_net [$iterm getNet]
             }
         }
     }
-    if {$leaf eq ""} {
-        set leaf [$block findNet $net_name]
-    }
-    [$inst findITerm clk] connect $leaf
-    puts "Clock tree: [$inst getName] clocked from [$leaf getName]"
+    set name [string map {/ _ . _ \\ {}} [$inst getName]]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$name"]
+    set net [odb::dbNet_create $block "clknet_sram_$name"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set box [$inst getBBox]
+    set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+    $buffer setLocation [expr {$pin_x + $side * 2000}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "Clock tree: [$inst getName] clocked from [$leaf_net getName] through [$buffer getName]"
 }
+global_connect
+detailed_placement

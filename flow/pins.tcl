@@ -31,7 +31,12 @@ lassign [lindex $south_spans 0] west_tap_left west_tap_right
 lassign [lindex $south_spans end] east_tap_left east_tap_right
 
 # WEST
-set_io_pin_constraint -pin_names [get_ports {clk_obs rst_obs_n obs_* ref_*}] \
+# clk_obs enters level with its controller, so that its trunk runs straight east.
+set controller [lindex [[$block findRegion u_clock_ctrl_u_occ_obs] getBoundaries] 0]
+set controller_y [expr {([$controller yMin] + [$controller yMax]) / 2.0 / $units}]
+set_io_pin_constraint -pin_names [get_ports clk_obs] \
+    -region [format "left:%.2f-%.2f" [expr {$controller_y - 2.0}] [expr {$controller_y + 2.0}]]
+set_io_pin_constraint -pin_names [get_ports {rst_obs_n obs_* ref_*}] \
     -region [format "left:%.2f-%.2f" $bottom $west_top]
 
 # EAST
