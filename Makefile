@@ -24,7 +24,7 @@ SYNTH_KEY := $(call key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk 
 FLOORPLAN_KEY := $(call key,flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/controllers.tcl flow/pdn.tcl,$(SYNTH_KEY))
 PLACE_KEY := $(call key,flow/pins.tcl flow/scan_stitch.tcl flow/export.tcl,$(FLOORPLAN_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh tools/equivalence.yaml,$(PLACE_KEY))
-CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl,$(PLACE_KEY))
+CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl flow/balance_shift.tcl $(wildcard constraints/shift.sdc),$(PLACE_KEY))
 
 # FLOW
 # The stock flow runs one stage at a time, from the netlist that synthesis left in its results.
@@ -83,11 +83,17 @@ $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	touch $@
 
 # CLOCK TREE
-# A trial tree on the placed design, without timing repair.
+# A trial tree on the placed design, without timing repair. The scan_clk branches to the
+# three controllers are then evened out in shift mode, where all flops form one domain.
+SHIFT_GATES := $(shell sed -n 's/^export SHIFT_GATES = //p' flow/config.mk)
+
 cts: $(STAMPS)/cts-$(CTS_KEY)
 
 $(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/place-$(PLACE_KEY)
 	$(ORFS) do-cts
+	BALANCE_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' BALANCE_SDC=$(MODE_DIR)/shift.sdc BALANCE_GATES='$(SHIFT_GATES)' \
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) $(ROUTER) flow/balance_shift.tcl > $(BUILD)/balance_shift.log 2>&1
+	grep "Shift balance" $(BUILD)/balance_shift.log
 	RESULTS_DIR=$(RESULTS) STAGE=4_cts $(ROUTER) flow/export.tcl
 	touch $@
 

@@ -28,6 +28,10 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
             incr left_out
             continue
         }
+        # Case analysis may stop this clock short of the pin.
+        if {$clock ni [lmap object [get_property $pin clocks] {get_name $object}]} {
+            continue
+        }
         lappend arrivals [get_property $pin arrival_max_rise]
     }
     if {[llength $arrivals] == 0} {
