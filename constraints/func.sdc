@@ -66,10 +66,9 @@ set_output_delay {*}$apb_arrival -max 4500 $apb_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_outputs
 
 # RESETS
-set kal_arrival [at_mean_arrival clk_kal]
-set_input_delay {*}$obs_arrival 0 [get_ports rst_obs_n]
-set_input_delay {*}$kal_arrival 0 [get_ports rst_kal_n]
-set_input_delay {*}$apb_arrival 0 [get_ports rst_apb_n]
+set_input_delay 0 -clock clk_obs [get_ports rst_obs_n]
+set_input_delay 0 -clock clk_kal [get_ports rst_kal_n]
+set_input_delay 0 -clock pclk [get_ports rst_apb_n]
 
 # Each reset asserts asynchronously and is released by the synchronizer of its domain, so it is bounded to one period of that domain.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_obs_n]
