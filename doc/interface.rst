@@ -405,7 +405,7 @@ clk_kal registers
      - NONFINITE_COUNT
      - RO, write clears
      - 0
-     - [31:0] updates dropped as not finite
+     - [31:0] updates dropped as not finite, or with a negative S or diagonal of P
    * - 0x228
      - BANK_COUNT
      - RO, write clears

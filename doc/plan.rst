@@ -314,7 +314,12 @@ th0, th1 and th2 are g, phi and tau. q, R and S_MIN are the Q, R and S_MIN regis
 
 If any value computed for an update is infinite or NaN, the update writes neither state nor taps and
 NONFINITE_COUNT increments. This includes the values of the reciprocal, a_r and a_i and the scaled pairs, so a
-bank whose loop gain is not finite counts every one of its 254 updates. Otherwise the new state is stored and
+bank whose loop gain is not finite counts every one of its 254 updates. An update is dropped and counted in the
+same way when S before the clamp is negative, or when P00, P11 or P22 of the new covariance is negative. Both
+mean that P has lost positive definiteness in FP32, which the reference model showed once P_INIT exceeds about
+1e8 times R. Without this rule the clamp turns the negative S into S_MIN, the gain grows by about 2^24, and
+finite but saturated taps are written. A context that has lost definiteness keeps dropping its updates until
+software initializes it again. Otherwise the new state is stored and
 UPDATE_COUNT increments. After the 254th update the engine returns the bank, pulses bank_done, increments
 BANK_COUNT and sets GAIN_RE and GAIN_IM to a_r and a_i.
 
@@ -355,7 +360,8 @@ operands, a 32 x 32 register file and a sequencer that runs a static schedule fr
 counted from the first cycle of its state load to the last cycle of its store. The longest chain is 13 FMA
 latencies (process noise, three for u0, three for S, four for the reciprocal, K, then P) plus about 13 cycles
 for the load, the store, the clamp and seed, and the issue of the last nine operations. That is 13·L + 13, about
-78 cycles at L = 5 against the specification's limit of 96. An update issues about 45 operations, so the scaled
+78 cycles at L = 5 against the specification's limit of 96. The schedule as built takes 81 cycles, because the
+scaled pairs are formed again in every update (unit bench of the engine, update length register). An update issues about 45 operations, so the scaled
 pair n+1, the measurement and the tap parts of the previous update fit in its idle issue slots. The schedule is
 static, so every update takes the same number of cycles. The datapath clock is gated while the engine is idle.
 
