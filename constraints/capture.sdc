@@ -125,3 +125,28 @@ set_false_path -hold -from [get_clocks clk_kal] -through $held_words -to [get_cl
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA] -to [get_clocks scan_clk]
 # The test gate enable changes only while scan_clk is idle at the gate, so it has no hold relation.
 set_false_path -hold -from [get_clocks pclk] -through [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA] -to [get_clocks scan_clk]
+
+# SCAN CHAINS
+set lockups [get_cells -hierarchical -filter "ref_name =~ DLLx*" *]
+if {[llength $lockups]} {
+    set lockup_outputs [get_pins -of_objects $lockups -filter "direction == output"]
+    # A chain changes domain only through a lockup latch, and no flop reads its scan input while scan_en is low,
+    # so the path from the latch into the next domain is bounded to one clk_obs period.
+    set_max_delay 941 -ignore_clock_latency -through $lockup_outputs
+    # A scan input that is never read while scan_en is low has no hold relation across the domains.
+    set_false_path -hold -through $lockup_outputs
+}
+
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops]} {
+    # No flop reads its scan input while scan_en is low, so a chain whose first or last flop is on a fast clock
+    # crosses to the tester's scan_clk there. Those pins are bounded to their 4.0 ns budget and one clk_obs period.
+    set_max_delay 4941 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {clk_obs clk_kal}]
+    # The scan input is not read in capture, so it has no hold relation to the fast clocks.
+    set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {clk_obs clk_kal}]
+
+    # The tester strobes scan_out a full scan_clk period after the burst, bounded as scan_in is.
+    set_max_delay 4941 -ignore_clock_latency -from [get_clocks {clk_obs clk_kal}] -to [get_ports scan_out*]
+    # The last flop of a chain changes only on a capture pulse, long before the strobe, so no hold relation.
+    set_false_path -hold -from [get_clocks {clk_obs clk_kal}] -to [get_ports scan_out*]
+}

@@ -126,3 +126,14 @@ set_false_path -hold -from [get_clocks clk_kal] -through $sync_inputs -to [get_c
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -through $held_words -to [get_clocks clk_obs]
 # A held handshake word has no hold relation to the receiving clock.
 set_false_path -hold -from [get_clocks clk_kal] -through $held_words -to [get_clocks clk_obs]
+
+# SCAN CHAINS
+set lockups [get_cells -hierarchical -filter "ref_name =~ DLLx*" *]
+if {[llength $lockups]} {
+    set lockup_outputs [get_pins -of_objects $lockups -filter "direction == output"]
+    # A chain changes domain only through a lockup latch, and no flop reads its scan input while scan_en is low,
+    # so the path from the latch into the next domain is bounded to one clk_obs period.
+    set_max_delay 941 -ignore_clock_latency -through $lockup_outputs
+    # A scan input that is never read while scan_en is low has no hold relation across the domains.
+    set_false_path -hold -through $lockup_outputs
+}
