@@ -1,0 +1,147 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk_obs -period 941 [get_ports clk_obs]
+set_clock_uncertainty -setup 30 [get_clocks clk_obs]
+set_clock_uncertainty -hold 8 [get_clocks clk_obs]
+
+create_clock -name clk_kal -period 1250 [get_ports clk_kal]
+set_clock_uncertainty -setup 30 [get_clocks clk_kal]
+set_clock_uncertainty -hold 8 [get_clocks clk_kal]
+
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Functional mode holds test_mode low, which closes the scan gate of both controllers and the test gate of the pclk mux.
+set_case_analysis 0 [get_ports test_mode]
+
+
+# The tester is absent in functional mode and the chip holds scan_clk low, so no controller sees a test clock.
+set_case_analysis 0 [get_ports scan_clk]
+
+# The chip holds test_occ_sel low outside test, so the capture selects in both controllers are constant.
+set_case_analysis 0 [get_ports test_occ_sel]
+
+# The chip holds scan_in low outside test, so the first flop of each chain sees a constant on its scan input.
+set_case_analysis 0 [get_ports scan_in*]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so they get twice the on-chip variation.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeram_256x64}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports eq_*]
+
+# WEST, OBSERVED AND REFERENCE SAMPLES
+set obs_arrival [at_mean_arrival clk_obs]
+set west_inputs [get_ports {obs_* ref_*}]
+set_input_delay {*}$obs_arrival -max 375 $west_inputs
+set_input_delay {*}$obs_arrival -min 0 $west_inputs
+
+# EAST, EQUALIZED SAMPLES
+set_output_delay {*}$obs_arrival -max 470 [get_ports eq_*]
+set_output_delay {*}$obs_arrival -min 0 [get_ports eq_*]
+
+# SOUTH, APB
+set apb_arrival [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
+set_input_delay {*}$apb_arrival -max 4000 $apb_inputs
+set_input_delay {*}$apb_arrival -min 0 $apb_inputs
+set_output_delay {*}$apb_arrival -max 4500 $apb_outputs
+set_output_delay {*}$apb_arrival -min 0 $apb_outputs
+
+# SCAN ENABLE
+# The flow leaves scan_en free, so that the scan paths of the chains get their hold repair at both corners.
+# The sign-off modes hold it by case analysis.
+set_input_delay 0 -clock clk_obs [get_ports scan_en]
+
+# scan_en settles long before the first shift clock, so its fanout tree is bounded to half a scan_clk period.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
+# The tester holds scan_en for whole scan_clk periods, so it has no hold relation to the functional clocks.
+set_false_path -hold -from [get_ports scan_en]
+
+# RESETS
+set_input_delay 0 -clock clk_obs [get_ports rst_obs_n]
+set_input_delay 0 -clock clk_kal [get_ports rst_kal_n]
+set_input_delay 0 -clock pclk [get_ports rst_apb_n]
+
+# Each reset asserts asynchronously and is released by the synchronizer of its domain, so it is bounded to one period of that domain.
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_obs_n]
+# The release synchronizer absorbs any removal violation of its first stage.
+set_false_path -hold -from [get_ports rst_obs_n]
+
+# rst_kal_n is bounded to one clk_kal period, as rst_obs_n is to clk_obs.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_kal_n]
+# The release synchronizer absorbs any removal violation of its first stage.
+set_false_path -hold -from [get_ports rst_kal_n]
+
+# rst_apb_n is bounded to one pclk period, as rst_obs_n is to clk_obs.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_apb_n]
+# The release synchronizer absorbs any removal violation of its first stage.
+set_false_path -hold -from [get_ports rst_apb_n]
+
+# CROSSINGS
+set sync_inputs [get_pins -hierarchical *sync_stage1*/D]
+set held_words [get_pins -of_objects [get_cells -hierarchical *held_data*] -filter "direction == output"]
+
+# A two-flop synchronizer takes a level that stays until the other side answers, so the first stage only needs
+# the data within one period of the faster clock, and hold across the crossing means nothing.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks clk_obs]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks clk_obs]
+
+# Synchronizers from clk_obs into clk_kal, bounded to the faster clk_obs period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks clk_kal]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks clk_kal]
+
+# Synchronizers from pclk into clk_obs, bounded to the faster clk_obs period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -through $sync_inputs -to [get_clocks clk_obs]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks pclk] -through $sync_inputs -to [get_clocks clk_obs]
+
+# Synchronizers from clk_obs into pclk, bounded to the faster clk_obs period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks pclk]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks pclk]
+
+# Synchronizers from pclk into clk_kal, bounded to the faster clk_kal period.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -through $sync_inputs -to [get_clocks clk_kal]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks pclk] -through $sync_inputs -to [get_clocks clk_kal]
+
+# Synchronizers from clk_kal into pclk, bounded to the faster clk_kal period.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks pclk]
+# Hold has no meaning between unrelated clocks at a synchronizer.
+set_false_path -hold -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks pclk]
+
+# A handshake word loads only while request and acknowledge are both low and is then held until the
+# acknowledge returns, so the receiver never samples it while it moves. The tap word from the Kalman engine
+# is bounded to one clk_obs period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -through $held_words -to [get_clocks clk_obs]
+# A held handshake word has no hold relation to the receiving clock.
+set_false_path -hold -from [get_clocks clk_kal] -through $held_words -to [get_clocks clk_obs]
+
+# SCAN CHAINS
+set lockups [get_cells -hierarchical -filter "ref_name =~ DLLx*" *]
+if {[llength $lockups]} {
+    set lockup_outputs [get_pins -of_objects $lockups -filter "direction == output"]
+    # A chain changes domain only through a lockup latch, and no flop reads its scan input while scan_en is low,
+    # so the path from the latch into the next domain is bounded to one clk_obs period.
+    set_max_delay 941 -ignore_clock_latency -through $lockup_outputs
+    # A scan input that is never read while scan_en is low has no hold relation across the domains.
+    set_false_path -hold -through $lockup_outputs
+}
