@@ -1,0 +1,30 @@
+# Unit benches of the clock, crossing and bus units
+ROOT   := ../../..
+BUILD  ?= $(ROOT)/build/clocking
+KIT    := /opt/orfs/flow/platforms/asap7/verilog/stdcell
+CELLS  := $(KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+SRAMS  := $(wildcard $(ROOT)/sram/*.v)
+VFLAGS := -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timescale 1ns/1ps kit_cells.vlt
+SEEDS  ?= 1 2 3
+
+RTL_clock_ctrl := clock_ctrl occ clock_mux reset_sync sync_bit clock_gate
+RTL_handshake  := handshake sync_bit
+RTL_capture    := capture capture_write capture_read clock_switch clock_gate sync_bit sram_128x64
+RTL_apb_regs   := apb_regs apb_link apb_endpoint handshake sync_bit
+
+BENCHES := clock_ctrl
+
+.PHONY: all lint $(BENCHES)
+all: lint $(BENCHES)
+
+lint:
+	for top in $(BENCHES); do \
+	    verilator --lint-only -Wall $(VFLAGS) $(CELLS) $(SRAMS) $(ROOT)/rtl/*.v --top-module $$top || exit 1; \
+	done
+
+$(BENCHES): %:
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $(VFLAGS) \
+	    --Mdir $(BUILD)/$@ --top-module $@_tb $@_tb.sv $(CELLS) $(SRAMS) \
+	    $(addprefix $(ROOT)/rtl/,$(addsuffix .v,$(RTL_$@)))
+	for seed in $(SEEDS); do $(BUILD)/$@/V$@_tb +seed=$$seed | tee $(BUILD)/$@/seed$$seed.log | tail -3; \
+	    grep -q '^BENCH PASS' $(BUILD)/$@/seed$$seed.log || exit 1; done
