@@ -90,21 +90,8 @@ def default_libraries():
 
 
 # NETLIST
-def read_netlist(path, top):
-    with open_text(path) as text:
-        source = re.sub(r"/\*.*?\*/", "", text.read(), flags=re.S)
-    source = re.sub(r"//[^\n]*", "", source)
-    modules = re.findall(r"\bmodule\s+(\S+?)\s*[(;](.*?)\bendmodule\b", source, flags=re.S)
-    if not modules:
-        sys.exit(f"{path}: no module")
-    bodies = dict(modules)
-    name = top or modules[-1][0]
-    if name not in bodies:
-        sys.exit(f"{path}: no module {name}")
-    body = bodies[name]
-
+def parse_module(body):
     widths = {}
-    directions = {}
     for kind, range_text, names in re.findall(r"\b(input|output|inout|wire)\s*(\[[^\]]*\])?\s*([^;]*);", body):
         bits = None
         if range_text:
@@ -112,11 +99,8 @@ def read_netlist(path, top):
             bits = [f"[{index}]" for index in range(min(high, low), max(high, low) + 1)]
         for net in names.replace("\n", " ").split(","):
             net = net.strip().lstrip("\\").strip()
-            if not net:
-                continue
-            widths[net] = bits
-            if kind != "wire":
-                directions[net] = kind
+            if net:
+                widths[net] = bits
 
     def expand(expression):
         expression = expression.strip()
@@ -125,28 +109,68 @@ def read_netlist(path, top):
             for part in split_top(expression[1:-1]):
                 nets.extend(expand(part))
             return nets
-        if re.match(r"^\d+'[bhd]", expression) or not expression:
-            return []
+        if re.match(r"^\d*'[bhd]", expression) or not expression:
+            return [None] * max(1, int(expression.split("'")[0] or 1)) if expression else []
         expression = expression.lstrip("\\").strip()
         if expression in widths and widths[expression]:
             return [expression + bit for bit in reversed(widths[expression])]
         return [expression]
 
-    aliases = {}
+    aliases = []
     for left, right in re.findall(r"\bassign\s+(.*?)\s*=\s*(.*?)\s*;", body, flags=re.S):
-        for target, source_net in zip(expand(left), expand(right)):
-            aliases[target] = source_net
+        aliases.extend(zip(expand(left), expand(right)))
 
     instances = []
-    statement = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\)\s*;", re.S)
+    statement = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\)\s*;", re.S)
     for cell, instance, connections in statement.findall(body):
         if cell in ("input", "output", "inout", "wire", "assign", "module"):
             continue
         pins = {}
         for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", connections):
             pins[pin] = expand(expression)
-        instances.append((cell, instance, pins))
-    return directions, widths, aliases, instances
+        instances.append((cell, instance.lstrip("\\"), pins))
+    return widths, expand, aliases, instances
+
+
+def read_netlist(path, top):
+    with open_text(path) as text:
+        source = re.sub(r"/\*.*?\*/", "", text.read(), flags=re.S)
+    source = re.sub(r"//[^\n]*", "", source)
+    modules = dict(re.findall(r"\bmodule\s+(\S+?)\s*[(;](.*?)\bendmodule\b", source, flags=re.S))
+    if top not in modules:
+        sys.exit(f"{path}: no module {top}")
+    parsed = {name: parse_module(body) for name, body in modules.items()}
+
+    # Kept modules are flattened, their nets named below the instance.
+    aliases = {}
+    instances = []
+
+    def flatten(name, prefix, outside):
+        widths, expand, local_aliases, local_instances = parsed[name]
+
+        def rename(net):
+            if net is None:
+                return None
+            return outside.get(net, prefix + net)
+
+        for target, source_net in local_aliases:
+            if target is not None and source_net is not None:
+                aliases[rename(target)] = rename(source_net)
+        for cell, instance, pins in local_instances:
+            renamed = {pin: [rename(net) for net in nets] for pin, nets in pins.items()}
+            if cell in parsed:
+                inner = {}
+                child_widths, child_expand = parsed[cell][0], parsed[cell][1]
+                for pin, nets in renamed.items():
+                    for port_bit, net in zip(child_expand(pin), nets):
+                        if net is not None:
+                            inner[port_bit] = net
+                flatten(cell, prefix + instance + "/", inner)
+            else:
+                instances.append((cell, prefix + instance, {pin: [net for net in nets if net] for pin, nets in renamed.items()}))
+
+    flatten(top, "", {})
+    return parsed[top][0], aliases, instances
 
 
 def split_top(text):
@@ -230,7 +254,7 @@ def main():
     for library in libraries:
         read_liberty(library, cells)
 
-    directions, widths, aliases, instances = read_netlist(options.netlist, options.top)
+    widths, aliases, instances = read_netlist(options.netlist, options.top)
     edges, unknown = stage_graph(cells, aliases, instances)
     if unknown:
         sys.exit("cells without a Liberty model: " + " ".join(sorted(unknown)))
