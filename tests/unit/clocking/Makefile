@@ -10,9 +10,9 @@ SEEDS  ?= 1 2 3
 RTL_clock_ctrl := clock_ctrl occ clock_mux reset_sync sync_bit clock_gate
 RTL_handshake  := handshake sync_bit
 RTL_capture    := capture capture_write capture_read clock_switch clock_gate sync_bit sram_128x64
-RTL_apb_regs   := apb_regs apb_link apb_endpoint handshake sync_bit
+RTL_apb_regs   := apb_regs apb_link apb_event sync_bit
 
-BENCHES := clock_ctrl
+BENCHES := clock_ctrl apb_regs
 
 .PHONY: all lint $(BENCHES)
 all: lint $(BENCHES)
