@@ -12,7 +12,7 @@ RTL_handshake  := handshake sync_bit
 RTL_capture    := capture capture_write capture_read clock_switch clock_gate sync_bit sram_128x64
 RTL_apb_regs   := apb_regs apb_link apb_event sync_bit
 
-BENCHES := clock_ctrl apb_regs capture
+BENCHES := clock_ctrl apb_regs capture handshake
 
 .PHONY: all lint $(BENCHES)
 all: lint $(BENCHES)
