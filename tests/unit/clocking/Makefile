@@ -7,19 +7,33 @@ SRAMS  := $(wildcard $(ROOT)/sram/*.v)
 VFLAGS := -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timescale 1ns/1ps kit_cells.vlt
 SEEDS  ?= 1 2 3
 
+LIBS   := $(KIT)/../../lib/NLDM
+
 RTL_clock_ctrl := clock_ctrl occ clock_mux reset_sync sync_bit clock_gate
 RTL_handshake  := handshake sync_bit
 RTL_capture    := capture capture_write capture_read clock_switch clock_gate sync_bit sram_128x64
 RTL_apb_regs   := apb_regs apb_link apb_event sync_bit
 
 BENCHES := clock_ctrl apb_regs capture handshake
+OWN     := $(sort $(foreach bench,$(BENCHES),$(RTL_$(bench))) sram_64x256 sram_256x64)
 
-.PHONY: all lint $(BENCHES)
-all: lint $(BENCHES)
+.PHONY: all lint parse $(BENCHES)
+all: lint parse $(BENCHES)
 
 lint:
 	for top in $(BENCHES); do \
-	    verilator --lint-only -Wall $(VFLAGS) $(CELLS) $(SRAMS) $(ROOT)/rtl/*.v --top-module $$top || exit 1; \
+	    verilator --lint-only -Wall $(VFLAGS) $(CELLS) $(SRAMS) \
+	        $(addprefix $(ROOT)/rtl/,$(addsuffix .v,$(OWN))) --top-module $$top || exit 1; \
+	done
+
+parse:
+	mkdir -p $(BUILD)/lib
+	zcat -f $(LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib > $(BUILD)/lib/seq.lib
+	zcat -f $(LIBS)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz > $(BUILD)/lib/simple.lib
+	for top in $(BENCHES) sram_64x256 sram_256x64; do \
+	    TMPDIR=/tmp yosys -q -p "read_liberty -lib $(BUILD)/lib/seq.lib $(BUILD)/lib/simple.lib; \
+	        read_verilog $(SRAMS) $(addprefix $(ROOT)/rtl/,$(addsuffix .v,$(OWN))); \
+	        hierarchy -check -top $$top; proc; check -assert" || exit 1; \
 	done
 
 $(BENCHES): %:

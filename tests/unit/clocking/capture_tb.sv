@@ -308,9 +308,29 @@ module capture_tb;
     end
 
     // RESET DRIVERS
+    // Where each reset landed: [0] during a fill, [1] during a read
+    integer obs_reset_hits [0:1];
+    integer kal_reset_hits [0:1];
+    initial begin
+        obs_reset_hits[0] = 0;
+        obs_reset_hits[1] = 0;
+        kal_reset_hits[0] = 0;
+        kal_reset_hits[1] = 0;
+    end
+
+    function automatic integer filling;
+        return (dut.u_write.armed && dut.u_write.count != 8'd0) ? 1 : 0;
+    endfunction
+
+    function automatic integer reading;
+        return rd_ready ? 1 : 0;
+    endfunction
+
     task automatic obs_reset(input integer cycles);
         @(posedge obs_clk);
         #(10ps);
+        obs_reset_hits[0] = obs_reset_hits[0] + filling();
+        obs_reset_hits[1] = obs_reset_hits[1] + reading();
         obs_rst = 1'b1;
         repeat (cycles) @(posedge obs_clk);
         #(10ps);
@@ -320,6 +340,8 @@ module capture_tb;
     task automatic kal_reset(input integer cycles);
         @(posedge kal_clk);
         #(10ps);
+        kal_reset_hits[0] = kal_reset_hits[0] + filling();
+        kal_reset_hits[1] = kal_reset_hits[1] + reading();
         kal_rst = 1'b1;
         repeat (cycles) @(posedge kal_clk);
         #(10ps);
@@ -422,6 +444,11 @@ module capture_tb;
             endcase
         end
 
+        checks = checks + 1;
+        if (obs_reset_hits[0] < 2 || obs_reset_hits[1] < 2 || kal_reset_hits[0] < 2 || kal_reset_hits[1] < 2)
+            fail($sformatf("resets landed in fills %0d %0d and reads %0d %0d, at least 2 each wanted",
+                           obs_reset_hits[0], kal_reset_hits[0], obs_reset_hits[1], kal_reset_hits[1]));
+
         // Capture keeps running after the resets and loses nothing once the lost banks are passed
         wait_reads(read_count + 2, 30000);
         lost_before = lost;
@@ -443,6 +470,8 @@ module capture_tb;
         checks = checks + 1;
 
         $display("captures %0d reads %0d discards %0d lost %0d", expected_count, read_count, discards, lost);
+        $display("obs resets in fills %0d reads %0d, kal resets in fills %0d reads %0d",
+                 obs_reset_hits[0], obs_reset_hits[1], kal_reset_hits[0], kal_reset_hits[1]);
         $display("checks %0d errors %0d", checks, errors);
         if (errors == 0)
             $display("BENCH PASS");
