@@ -60,7 +60,7 @@ module apb_regs #(
         .q   (kal_reset_seen)
     );
 
-    // BRIDGE
+    // BRIDGE STATE
     reg         busy;          // a domain access is outstanding
     reg         target_kal;
     reg         sent;

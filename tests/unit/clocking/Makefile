@@ -17,8 +17,8 @@ RTL_apb_regs   := apb_regs apb_link apb_event sync_bit
 BENCHES := clock_ctrl apb_regs capture handshake
 OWN     := $(sort $(foreach bench,$(BENCHES),$(RTL_$(bench))) sram_64x256 sram_256x64)
 
-.PHONY: all lint parse $(BENCHES)
-all: lint parse $(BENCHES)
+.PHONY: all lint parse fourstate $(BENCHES)
+all: lint parse $(BENCHES) fourstate
 
 lint:
 	for top in $(BENCHES); do \
@@ -42,3 +42,21 @@ $(BENCHES): %:
 	    $(addprefix $(ROOT)/rtl/,$(addsuffix .v,$(RTL_$@)))
 	for seed in $(SEEDS); do $(BUILD)/$@/V$@_tb +seed=$$seed | tee $(BUILD)/$@/seed$$seed.log | tail -3; \
 	    grep -q '^BENCH PASS' $(BUILD)/$@/seed$$seed.log || exit 1; done
+
+# Four-state runs from an unknown start, where the bench's syntax allows
+FOURSTATE := clock_ctrl apb_regs capture
+
+fourstate:
+	mkdir -p $(BUILD)/fourstate
+	for bench in $(FOURSTATE); do \
+	    case $$bench in \
+	        clock_ctrl) files="$(addprefix $(ROOT)/rtl/,$(addsuffix .v,$(RTL_clock_ctrl)))";; \
+	        apb_regs)   files="$(addprefix $(ROOT)/rtl/,$(addsuffix .v,$(RTL_apb_regs)))";; \
+	        capture)    files="$(addprefix $(ROOT)/rtl/,$(addsuffix .v,$(RTL_capture)))";; \
+	    esac; \
+	    iverilog -g2012 -o $(BUILD)/fourstate/$$bench.vvp -s $${bench}_tb $${bench}_tb.sv $(CELLS) $(SRAMS) $$files \
+	        2>&1 | grep -v 'sorry: ifnone'; \
+	    vvp $(BUILD)/fourstate/$$bench.vvp +seed=1 > $(BUILD)/fourstate/$$bench.log; \
+	    tail -n 2 $(BUILD)/fourstate/$$bench.log; \
+	    grep -q '^BENCH PASS' $(BUILD)/fourstate/$$bench.log || exit 1; \
+	done
