@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
 ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
 
-.PHONY: all model bench synth floorplan place cts clocks timing image equivalence early check_floorplan check_floorplan_bad ci clean
+.PHONY: all model bench synth counts floorplan place cts clocks timing image equivalence early check_floorplan check_floorplan_bad ci clean
 all: place
 
 model:
@@ -44,16 +44,30 @@ bench:
 	signoff run signoff/orxeq.toml --only lock,design,bench
 
 # SYNTHESIS
+# The flow takes a flat netlist, whose register names the equivalence check pairs with the
+# RTL. A second build keeps the units as modules, only to count their cells.
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
+
+SYNTHESIS = SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' SYNTH_PARAMETERS='TAPS=$(TAPS)' SYNTH_TOP=orxeq \
+	SYNTH_FILES='$(RTL_FILES)' SYNTH_SDC=$(FLOW_SDC) $(synthesize)
 
 $(STAMPS)/synth-$(SYNTH_KEY):
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth $(STAMPS)
-	SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' SYNTH_UNITS='$(UNITS)' SYNTH_PARAMETERS='TAPS=$(TAPS)' \
-	SYNTH_TOP=orxeq SYNTH_FILES='$(RTL_FILES)' SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(BUILD)/synth \
-	$(synthesize) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
-	PLATFORM_DIR=$(PLATFORM_DIR) COUNT_NETLIST=$(BUILD)/synth/orxeq.v COUNT_OUT=$(BUILD)/synth/units.txt openroad -no_init -no_splash -exit flow/count_cells.tcl > $(BUILD)/synth/count.log
-	cat $(BUILD)/synth/units.txt
+	SYNTH_UNITS= SYNTH_OUT=$(BUILD)/synth $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 \
+	    || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	touch $@
+
+counts: $(STAMPS)/counts-$(SYNTH_KEY)
+
+$(STAMPS)/counts-$(SYNTH_KEY):
+	rm -rf $(BUILD)/counts
+	mkdir -p $(BUILD)/counts $(STAMPS)
+	SYNTH_UNITS='$(UNITS)' SYNTH_OUT=$(BUILD)/counts $(SYNTHESIS) > $(BUILD)/counts/synth.log 2>&1 \
+	    || (tail -30 $(BUILD)/counts/synth.log; exit 1)
+	PLATFORM_DIR=$(PLATFORM_DIR) COUNT_NETLIST=$(BUILD)/counts/orxeq.v COUNT_OUT=$(BUILD)/counts/units.txt \
+	openroad -no_init -no_splash -exit flow/count_cells.tcl > $(BUILD)/counts/count.log
+	cat $(BUILD)/counts/units.txt
 	touch $@
 
 # FLOORPLAN

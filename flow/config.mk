@@ -31,7 +31,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
 # Controller flops run on the ungated fast clocks and stay out of the chains.
 export SCAN_CHAINS = 8
 export SCAN_CLOCKS = clk_obs clk_kal pclk
-export SCAN_EXCLUDE = u_clock_ctrl/u_occ_* u_clock_ctrl/u_pclk_mux*
+export SCAN_EXCLUDE = u_clock_ctrl.u_occ_* u_clock_ctrl.u_pclk_mux*
 export SCAN_SYNC_FIRST = *sync_stage1*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
 
@@ -45,7 +45,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
-export SHIFT_GATES = u_clock_ctrl/u_occ_obs.u_scan_gate.u_icg u_clock_ctrl/u_occ_kal.u_scan_gate.u_icg u_clock_ctrl/u_pclk_mux.u_test_gate.u_icg
+export SHIFT_GATES = u_clock_ctrl.u_occ_obs.u_scan_gate.u_icg u_clock_ctrl.u_occ_kal.u_scan_gate.u_icg u_clock_ctrl.u_pclk_mux.u_test_gate.u_icg
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -12,18 +12,18 @@ set fir_middle [expr {([$core yMin] + $kalman_edge) / 2 + 4 * $units}]
 set width [expr {8 * $units}]
 set height [expr {4 * $units}]
 set controllers [list \
-    u_clock_ctrl/u_occ_obs $middle_x $fir_middle \
-    u_clock_ctrl/u_occ_kal $middle_x $kalman_edge \
-    u_clock_ctrl/u_pclk_mux [expr {[$core xMax] - 30 * $units}] [expr {[$core yMin] + 12 * $units}]]
+    u_clock_ctrl.u_occ_obs $middle_x $fir_middle \
+    u_clock_ctrl.u_occ_kal $middle_x $kalman_edge \
+    u_clock_ctrl.u_pclk_mux [expr {[$core xMax] - 30 * $units}] [expr {[$core yMin] + 12 * $units}]]
 foreach {prefix x y} $controllers {
-    set name [string map {/ _} $prefix]
+    set name [string map {. _} $prefix]
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region [expr {$x - $width / 2}] [expr {$y - $height / 2}] \
         [expr {$x + $width / 2}] [expr {$y + $height / 2}]
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-        if {[string match $prefix.* [$inst getName]] || [string match $prefix/* [$inst getName]]} {
+        if {[string match $prefix.* [$inst getName]]} {
             $group addInst $inst
             incr members
         }
