@@ -74,38 +74,48 @@ set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out*]
 
 # CROSSINGS
 set sync_inputs [get_pins -hierarchical *sync_stage1*/D]
-set held_words [get_pins -of_objects [get_cells -hierarchical *held_data*] -filter "direction == output"]
+set tap_words [get_cells -hierarchical *held_data*]
+set request_words [get_cells -hierarchical *held_request*]
+set response_words [get_cells -hierarchical *held_response*]
 
-# A two-flop synchronizer takes a level that stays until the other side answers, so the first stage only needs
-# the data within one period of the faster clock, and hold across the crossing means nothing.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks clk_obs]
+# A two-flop synchronizer takes a level that stays until the other side answers, so its first stage only needs
+# the level within one period of the faster clock. Every synchronizer is bounded to one clk_obs period, the
+# fastest of the three.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -to $sync_inputs
 # Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks clk_obs]
+set_false_path -hold -from [get_clocks clk_obs] -to $sync_inputs
 
-# Synchronizers from clk_obs into clk_kal, bounded to the faster clk_obs period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks clk_kal]
+# Synchronizers from clk_kal into clk_obs and the APB flops on scan_clk, bounded as those from clk_obs.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -to $sync_inputs
 # Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks clk_kal]
+set_false_path -hold -from [get_clocks clk_kal] -to $sync_inputs
 
-# Synchronizers from the APB flops on scan_clk into clk_obs, bounded to the faster clk_obs period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks scan_clk] -through $sync_inputs -to [get_clocks clk_obs]
+# Synchronizers from the APB flops on scan_clk into both fast domains, bounded as those from clk_obs.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks scan_clk] -to $sync_inputs
 # Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks scan_clk] -through $sync_inputs -to [get_clocks clk_obs]
+set_false_path -hold -from [get_clocks scan_clk] -to $sync_inputs
 
-# Synchronizers from clk_obs into the APB flops on scan_clk, bounded to the faster clk_obs period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks scan_clk]
-# Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks scan_clk]
+# A handshake word loads only while request and acknowledge are both low and is then held until the
+# acknowledge returns, so the receiver never samples it while it moves. The tap word from the Kalman engine
+# is bounded to one clk_obs period.
+set_max_delay 941 -ignore_clock_latency -from $tap_words -to [get_clocks clk_obs]
+# A held handshake word has no hold relation to the receiving clock.
+set_false_path -hold -from $tap_words -to [get_clocks clk_obs]
 
-# Synchronizers from the APB flops on scan_clk into clk_kal, bounded to the faster clk_kal period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks scan_clk] -through $sync_inputs -to [get_clocks clk_kal]
-# Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks scan_clk] -through $sync_inputs -to [get_clocks clk_kal]
+# APB request words are held as the tap word is, and bounded to one period of the bank's clock.
+set_max_delay 941 -ignore_clock_latency -from $request_words -to [get_clocks clk_obs]
+# A held handshake word has no hold relation to the receiving clock.
+set_false_path -hold -from $request_words -to [get_clocks clk_obs]
 
-# Synchronizers from clk_kal into the APB flops on scan_clk, bounded to the faster clk_kal period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks scan_clk]
-# Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks scan_clk]
+# APB request words into the Kalman engine's bank, bounded to one clk_kal period.
+set_max_delay 1250 -ignore_clock_latency -from $request_words -to [get_clocks clk_kal]
+# A held handshake word has no hold relation to the receiving clock.
+set_false_path -hold -from $request_words -to [get_clocks clk_kal]
+
+# Read data from both banks is held from the acknowledge until the request falls, bounded to one clk_obs period.
+set_max_delay 941 -ignore_clock_latency -from $response_words -to [get_clocks scan_clk]
+# A held handshake word has no hold relation to the receiving clock.
+set_false_path -hold -from $response_words -to [get_clocks scan_clk]
 
 # test_occ_sel is static for a whole pattern and each controller synchronizes it into its fast clock, so
 # beyond the pin's 4.0 ns budget it is bounded to one clk_obs period.
@@ -113,28 +123,20 @@ set_max_delay 4941 -ignore_clock_latency -from [get_ports test_occ_sel]
 # Hold has no meaning between the tester and a synchronizer on a fast clock.
 set_false_path -hold -from [get_ports test_occ_sel]
 
-# A handshake word loads only while request and acknowledge are both low and is then held until the
-# acknowledge returns, so the receiver never samples it while it moves. The tap word from the Kalman engine
-# is bounded to one clk_obs period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -through $held_words -to [get_clocks clk_obs]
-# A held handshake word has no hold relation to the receiving clock.
-set_false_path -hold -from [get_clocks clk_kal] -through $held_words -to [get_clocks clk_obs]
-
 # func_idle of the pclk mux opens its test gate from pclk, a full pclk cycle after the last pclk pulse, and
 # then stays, so the path to the gate latch is bounded to one period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA] -to [get_clocks scan_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA]
 # The test gate enable changes only while scan_clk is idle at the gate, so it has no hold relation.
-set_false_path -hold -from [get_clocks pclk] -through [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA]
 
 # SCAN CHAINS
 set lockups [get_cells -hierarchical -filter "ref_name =~ DLLx*" *]
 if {[llength $lockups]} {
-    set lockup_outputs [get_pins -of_objects $lockups -filter "direction == output"]
     # A chain changes domain only through a lockup latch, and no flop reads its scan input while scan_en is low,
     # so the path from the latch into the next domain is bounded to one clk_obs period.
-    set_max_delay 941 -ignore_clock_latency -through $lockup_outputs
+    set_max_delay 941 -ignore_clock_latency -from $lockups
     # A scan input that is never read while scan_en is low has no hold relation across the domains.
-    set_false_path -hold -through $lockup_outputs
+    set_false_path -hold -from $lockups
 }
 
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]

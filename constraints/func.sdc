@@ -87,53 +87,55 @@ set_false_path -hold -from [get_ports rst_apb_n]
 
 # CROSSINGS
 set sync_inputs [get_pins -hierarchical *sync_stage1*/D]
-set held_words [get_pins -of_objects [get_cells -hierarchical *held_data*] -filter "direction == output"]
+set tap_words [get_cells -hierarchical *held_data*]
+set request_words [get_cells -hierarchical *held_request*]
+set response_words [get_cells -hierarchical *held_response*]
 
-# A two-flop synchronizer takes a level that stays until the other side answers, so the first stage only needs
-# the data within one period of the faster clock, and hold across the crossing means nothing.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks clk_obs]
+# A two-flop synchronizer takes a level that stays until the other side answers, so its first stage only needs
+# the level within one period of the faster clock. Every synchronizer is bounded to one clk_obs period, the
+# fastest of the three.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -to $sync_inputs
 # Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks clk_obs]
+set_false_path -hold -from [get_clocks clk_obs] -to $sync_inputs
 
-# Synchronizers from clk_obs into clk_kal, bounded to the faster clk_obs period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks clk_kal]
+# Synchronizers from clk_kal into clk_obs and pclk, bounded as those from clk_obs.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -to $sync_inputs
 # Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks clk_kal]
+set_false_path -hold -from [get_clocks clk_kal] -to $sync_inputs
 
-# Synchronizers from pclk into clk_obs, bounded to the faster clk_obs period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -through $sync_inputs -to [get_clocks clk_obs]
+# Synchronizers from pclk into both fast domains, bounded as those from clk_obs.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to $sync_inputs
 # Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks pclk] -through $sync_inputs -to [get_clocks clk_obs]
-
-# Synchronizers from clk_obs into pclk, bounded to the faster clk_obs period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks pclk]
-# Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks clk_obs] -through $sync_inputs -to [get_clocks pclk]
-
-# Synchronizers from pclk into clk_kal, bounded to the faster clk_kal period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -through $sync_inputs -to [get_clocks clk_kal]
-# Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks pclk] -through $sync_inputs -to [get_clocks clk_kal]
-
-# Synchronizers from clk_kal into pclk, bounded to the faster clk_kal period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks pclk]
-# Hold has no meaning between unrelated clocks at a synchronizer.
-set_false_path -hold -from [get_clocks clk_kal] -through $sync_inputs -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to $sync_inputs
 
 # A handshake word loads only while request and acknowledge are both low and is then held until the
 # acknowledge returns, so the receiver never samples it while it moves. The tap word from the Kalman engine
 # is bounded to one clk_obs period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -through $held_words -to [get_clocks clk_obs]
+set_max_delay 941 -ignore_clock_latency -from $tap_words -to [get_clocks clk_obs]
 # A held handshake word has no hold relation to the receiving clock.
-set_false_path -hold -from [get_clocks clk_kal] -through $held_words -to [get_clocks clk_obs]
+set_false_path -hold -from $tap_words -to [get_clocks clk_obs]
+
+# APB request words are held as the tap word is, and bounded to one period of the bank's clock.
+set_max_delay 941 -ignore_clock_latency -from $request_words -to [get_clocks clk_obs]
+# A held handshake word has no hold relation to the receiving clock.
+set_false_path -hold -from $request_words -to [get_clocks clk_obs]
+
+# APB request words into the Kalman engine's bank, bounded to one clk_kal period.
+set_max_delay 1250 -ignore_clock_latency -from $request_words -to [get_clocks clk_kal]
+# A held handshake word has no hold relation to the receiving clock.
+set_false_path -hold -from $request_words -to [get_clocks clk_kal]
+
+# Read data from both banks is held from the acknowledge until the request falls, bounded to one clk_obs period.
+set_max_delay 941 -ignore_clock_latency -from $response_words -to [get_clocks pclk]
+# A held handshake word has no hold relation to the receiving clock.
+set_false_path -hold -from $response_words -to [get_clocks pclk]
 
 # SCAN CHAINS
 set lockups [get_cells -hierarchical -filter "ref_name =~ DLLx*" *]
 if {[llength $lockups]} {
-    set lockup_outputs [get_pins -of_objects $lockups -filter "direction == output"]
     # A chain changes domain only through a lockup latch, and no flop reads its scan input while scan_en is low,
     # so the path from the latch into the next domain is bounded to one clk_obs period.
-    set_max_delay 941 -ignore_clock_latency -through $lockup_outputs
+    set_max_delay 941 -ignore_clock_latency -from $lockups
     # A scan input that is never read while scan_en is low has no hold relation across the domains.
-    set_false_path -hold -through $lockup_outputs
+    set_false_path -hold -from $lockups
 }
