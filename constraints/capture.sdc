@@ -23,6 +23,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# CAPTURE BANKS
+# Each bank's SRAMs are clocked through a switch from both fast clocks. A clock of each master at the switch
+# output tells which side launches or captures at the SRAMs. They are made once the tree is built, because the
+# tree builder stops at two generated clocks on one pin.
+set bank_clock_pins [get_pins -hierarchical *u_capture*u_switch*u_clock_or/Y]
+set bank_clocks_made [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$bank_clocks_made} {
+    # The clk_obs side of both bank switches.
+    create_generated_clock -name clk_obs_bank -source [get_ports clk_obs] -master_clock clk_obs -combinational -add $bank_clock_pins
+    # The clk_kal side of both bank switches.
+    create_generated_clock -name clk_kal_bank -source [get_ports clk_kal] -master_clock clk_kal -combinational -add $bank_clock_pins
+    set_clock_uncertainty -setup 30 [get_clocks {clk_obs_bank clk_kal_bank}]
+    set_clock_uncertainty -hold 8 [get_clocks {clk_obs_bank clk_kal_bank}]
+    set_propagated_clock [get_clocks {clk_obs_bank clk_kal_bank}]
+}
+
 # MODE
 # Capture mode holds test_mode high, which also keeps the reset synchronizers out of reset.
 set_case_analysis 1 [get_ports test_mode]
@@ -128,6 +144,50 @@ set_false_path -hold -from [get_ports test_occ_sel]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA]
 # The test gate enable changes only while scan_clk is idle at the gate, so it has no hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA]
+
+# A bank's context tag is written when its capture starts and held until the bank comes back to the write side,
+# so the engine never samples it while it moves. It is bounded to one clk_obs period.
+set bank_tags [get_cells -hierarchical {*u_write*tag0* *u_write*tag1*}]
+set_max_delay 941 -ignore_clock_latency -from $bank_tags -to [get_clocks clk_kal]
+# A held tag has no hold relation to clk_kal.
+set_false_path -hold -from $bank_tags -to [get_clocks clk_kal]
+
+# The address, data and enable muxes in front of a bank's SRAMs switch only while both of its clocks are stopped,
+# so the side that does not own the bank never launches into it or captures from it. Those paths are bounded
+# to one clk_obs period.
+set bank_inputs [get_pins -of_objects [get_cells -hierarchical *u_capture*u_sram*u_macro] -filter "direction == input"]
+set bank_outputs [get_pins -of_objects [get_cells -hierarchical *u_capture*u_sram*u_macro] -filter "direction == output"]
+if {$bank_clocks_made} {
+    # Read-side address and enables into a bank that is on clk_obs.
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -to [get_clocks clk_obs_bank]
+    # The muxes hold while both clocks are stopped, so there is no hold relation.
+    set_false_path -hold -from [get_clocks clk_kal] -to [get_clocks clk_obs_bank]
+
+    # Write-side address, data, enables and the mux select into a bank that is on clk_kal.
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_kal_bank]
+    # The muxes hold while both clocks are stopped, so there is no hold relation.
+    set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks clk_kal_bank]
+
+    # Read data of a bank on clk_obs, which the read side takes only after the switch has moved to clk_kal.
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs_bank] -to [get_clocks clk_kal]
+    # Read data is not taken while the bank is on clk_obs, so there is no hold relation.
+    set_false_path -hold -from [get_clocks clk_obs_bank] -to [get_clocks clk_kal]
+} else {
+    # Before the tree the SRAMs see both masters. Read-side paths into a bank on clk_obs are bounded as above.
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_kal] -through $bank_inputs -to [get_clocks clk_obs]
+    # The muxes hold while both clocks are stopped, so there is no hold relation.
+    set_false_path -hold -from [get_clocks clk_kal] -through $bank_inputs -to [get_clocks clk_obs]
+
+    # Write-side paths into a bank on clk_kal, bounded as above.
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -through $bank_inputs -to [get_clocks clk_kal]
+    # The muxes hold while both clocks are stopped, so there is no hold relation.
+    set_false_path -hold -from [get_clocks clk_obs] -through $bank_inputs -to [get_clocks clk_kal]
+
+    # Read data of a bank on clk_obs, bounded as above.
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -through $bank_outputs -to [get_clocks clk_kal]
+    # Read data is not taken while the bank is on clk_obs, so there is no hold relation.
+    set_false_path -hold -from [get_clocks clk_obs] -through $bank_outputs -to [get_clocks clk_kal]
+}
 
 # SCAN CHAINS
 set lockups [get_cells -hierarchical -filter "ref_name =~ DLLx*" *]

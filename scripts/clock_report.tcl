@@ -109,9 +109,10 @@ if {[info exists ::env(CLOCK_SPEF_$corner)]} {
 # SINKS
 # The clock network is traced without constants, so a register can be listed under a clock whose
 # rising edge never reaches it. Membership and latency are taken from the arrivals themselves.
+# The capture SRAMs are clocked by each master's bank clock (clk_obs_bank), counted with the master.
 proc arrivals {pin clock} {
     with_output_to_variable text [list report_arrival $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return {} }
+    if {![regexp "\\($clock(?:_bank)? \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return {} }
     return [list $late [expr {($late + $early) / 2.0}]]
 }
 
