@@ -20,7 +20,8 @@ MACRO_LIBS := $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(P
 # A stage is redone when the content of its inputs changes. Its key hashes those files and
 # the key of the stage before it, and names the stamp that marks the stage done.
 key = $(shell (echo $(2); sha256sum $(sort $(1))) | sha256sum | cut -c1-16)
-SYNTH_KEY := $(call key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk flow/count_cells.tcl,TAPS=$(TAPS))
+SYNTH_KEY := $(call key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,TAPS=$(TAPS))
+COUNT_KEY := $(call key,flow/count_cells.tcl,$(SYNTH_KEY))
 FLOORPLAN_KEY := $(call key,flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/controllers.tcl flow/pdn.tcl,$(SYNTH_KEY))
 PLACE_KEY := $(call key,flow/pins.tcl flow/scan_stitch.tcl flow/export.tcl,$(FLOORPLAN_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh tools/equivalence.yaml,$(PLACE_KEY))
@@ -58,9 +59,9 @@ $(STAMPS)/synth-$(SYNTH_KEY):
 	    || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 	touch $@
 
-counts: $(STAMPS)/counts-$(SYNTH_KEY)
+counts: $(STAMPS)/counts-$(COUNT_KEY)
 
-$(STAMPS)/counts-$(SYNTH_KEY):
+$(STAMPS)/counts-$(COUNT_KEY):
 	rm -rf $(BUILD)/counts
 	mkdir -p $(BUILD)/counts $(STAMPS)
 	SYNTH_UNITS='$(UNITS)' SYNTH_OUT=$(BUILD)/counts $(SYNTHESIS) > $(BUILD)/counts/synth.log 2>&1 \
