@@ -5,7 +5,7 @@ foreach lef [concat [glob $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.l
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -resolution 0.1 \
+save_image -resolution 0.25 \
     -display_option {Layers/* false} \
     -display_option {Tracks/* false} \
     -display_option {Instances/Physical/* false} \
