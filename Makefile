@@ -80,6 +80,7 @@ $(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
 	rm -rf $(RESULTS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/orxeq.v $(RESULTS)/1_2_yosys.v
+	cp $(BUILD)/synth/orxeq.v $(RESULTS)/1_synth.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	cp $(FLOW_SDC) $(RESULTS)/2_1_floorplan.sdc
