@@ -10,6 +10,9 @@ wires estimated from the placement.
 Floorplan
 ---------
 
+.. image:: 002-first-placement.png
+
+
 The die is 181.44 x 129.60 um (1.400:1) and the core 177.12 x 125.28 um. The
 scan netlist and the macros fill 54.6% of the core at the floorplan
 (6,123 um2 of cells and 5,961 um2 of macros). The chains hold 837, 836 x 7
