@@ -13,8 +13,17 @@ THREADS := 8
 RTL_FILES := $(sort $(filter-out rtl/fakeram%.v,$(wildcard rtl/*.v)))
 UNITS := clock_ctrl ingress wl_fir obs_regs tap_manager capture kalman handshake apb_regs
 FLOW_SDC := $(firstword $(wildcard constraints/flow.sdc constraints/func.sdc) $(BUILD)/private.sdc)
+MODE_DIR := constraints
+MODES := $(basename $(notdir $(wildcard $(MODE_DIR)/func.sdc $(MODE_DIR)/capture.sdc $(MODE_DIR)/shift.sdc)))
+
+# LIBRARIES
 SLOW_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2[0-9]*.lib*)))
+FAST_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[0-9]*.lib*)))
 MACRO_LIBS := $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# FLOW SETTINGS USED OUTSIDE THE FLOW
+SCAN_EXCLUDE := $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk)
+SHIFT_GATES := $(shell sed -n 's/^export SHIFT_GATES = //p' flow/config.mk)
 
 # CONTENT KEYS
 # A stage is redone when the content of its inputs changes. Its key hashes those files and
@@ -25,7 +34,7 @@ COUNT_KEY := $(call key,flow/count_cells.tcl,$(SYNTH_KEY))
 FLOORPLAN_KEY := $(call key,flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/controllers.tcl flow/pdn.tcl,$(SYNTH_KEY))
 PLACE_KEY := $(call key,flow/pins.tcl flow/scan_stitch.tcl flow/export.tcl,$(FLOORPLAN_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh tools/equivalence.yaml,$(PLACE_KEY))
-CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl flow/balance_shift.tcl $(wildcard constraints/shift.sdc),$(PLACE_KEY))
+CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl flow/balance_shift.tcl $(MODE_DIR)/shift.sdc,$(PLACE_KEY))
 
 # FLOW
 # The stock flow runs one stage at a time, from the netlist that synthesis left in its results.
@@ -35,7 +44,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
 ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
 
-.PHONY: all model bench synth counts floorplan place cts clocks timing image equivalence early check_floorplan check_floorplan_bad ci clean
+.PHONY: all model bench synth counts floorplan place cts clocks timing cts_timing image equivalence early check_floorplan check_floorplan_bad ci clean
 all: place
 
 model:
@@ -101,8 +110,6 @@ $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 # CLOCK TREE
 # A trial tree on the placed design, without timing repair. The scan_clk branches to the
 # three controllers are then evened out in shift mode, where all flops form one domain.
-SHIFT_GATES := $(shell sed -n 's/^export SHIFT_GATES = //p' flow/config.mk)
-
 cts: $(STAMPS)/cts-$(CTS_KEY)
 
 $(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/place-$(PLACE_KEY)
@@ -114,9 +121,6 @@ $(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/place-$(PLACE_KEY)
 	touch $@
 
 # Insertion and skew per domain, in every mode at both corners.
-FAST_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[0-9]*.lib*)))
-SCAN_EXCLUDE := $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk)
-
 clocks: cts
 	printf "%-8s %-5s %-9s %7s %8s %8s %8s %8s\n" mode corner clock sinks min_ps max_ps skew_ps left_out > $(BUILD)/clocks.txt
 	@for mode in $(MODES); do for corner in slow fast; do \
@@ -137,10 +141,8 @@ $(STAMPS)/equivalence-$(EQUIV_KEY): | $(STAMPS)/place-$(PLACE_KEY)
 	touch $@
 
 # TIMING
-# Each mode is timed alone at the slow corner on the placed design.
-MODE_DIR := constraints
-MODES := $(basename $(notdir $(wildcard $(MODE_DIR)/func.sdc $(MODE_DIR)/capture.sdc $(MODE_DIR)/shift.sdc)))
-
+# Each mode is timed alone, at the slow corner on the placed design, and at both corners
+# once the trial tree is built.
 timing: place
 	mkdir -p $(BUILD)/timing
 	@for mode in $(MODES); do \
@@ -149,6 +151,16 @@ timing: place
 	    $(ROUTER) flow/report_timing.tcl > $(BUILD)/timing/$$mode.log 2>&1 || exit 1; \
 	    echo "$$mode"; cat $(BUILD)/timing/$$mode.txt; \
 	done
+
+cts_timing: cts
+	mkdir -p $(BUILD)/timing
+	@for mode in $(MODES); do for corner in slow fast; do \
+	    libs='$(SLOW_LIBS) $(MACRO_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS) $(MACRO_LIBS)'; \
+	    TIMING_LIBS="$$libs" TIMING_SDC=$(MODE_DIR)/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) STAGE=4_cts \
+	    TIMING_REPORT=$(BUILD)/timing/cts_$${mode}_$$corner.txt TIMING_PATHS=$(BUILD)/timing/cts_$${mode}_$$corner.paths \
+	    $(ROUTER) flow/report_timing.tcl > $(BUILD)/timing/cts_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    echo "$$mode $$corner"; cat $(BUILD)/timing/cts_$${mode}_$$corner.txt; \
+	done; done
 
 # PICTURE
 image: place

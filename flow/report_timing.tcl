@@ -1,11 +1,14 @@
 # DESIGN
-# One mode at the slow corner, with wires estimated from the placement.
+# One mode at one corner, with wires estimated from the placement. Once the tree is
+# built, the constraints propagate the clocks.
 foreach library $::env(TIMING_LIBS) {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+set ::clock_tree_built [expr {$::env(STAGE) ne "3_place"}]
 read_sdc $::env(TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # SLACK PER CLOCK

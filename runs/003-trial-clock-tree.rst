@@ -56,6 +56,27 @@ The four capture SRAMs, clocked through their bank switches, are reached at
 202-211 ps at SS, inside the spread of the flops that address them. Every
 figure is within the 350 ps insertion and 80 ps skew limits.
 
+Timing on the tree
+------------------
+
+With the clocks propagated through the trial tree, setup still meets in every
+mode: clk_obs by 8 ps and clk_kal by 135 ps in func at SS, scan_clk by 4.4 ns in
+shift. Hold, which no repair has touched yet, misses at 46 endpoints in func and
+51 in shift at SS, by up to 23 ps and 44 ps. Every one is an input port into its
+first register (``ref_*`` and ``obs_*`` into ingress, ``scan_in`` into a chain
+head), whose minimum input delay of 0 meets a clock latency of about 200 ps. The
+paths inside the chains, lockup latches included, meet hold at both corners.
+
+======== ====== ========= =========
+mode     corner setup ns  hold ns
+======== ====== ========= =========
+func     SS     +0.008    -0.023
+func     FF     +0.276    -0.023
+capture  SS     +0.008    -0.023
+shift    SS     +4.408    -0.044
+shift    FF     +4.560    -0.032
+======== ====== ========= =========
+
 Left out
 --------
 
