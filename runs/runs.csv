@@ -2,3 +2,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 001-first-synthesis,2026-12-22,76d8046,synthesis,0.011,0.000,,,,11422
 002-first-placement,2026-12-22,76d8046,placement,0.028,0.000,0.006,,,12286
 003-trial-clock-tree,2026-12-22,74535f3,cts,,,,,,12286
+004-equivalence,2026-12-22,df7ef96,equivalence,,,,,,12286
