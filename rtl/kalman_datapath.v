@@ -78,13 +78,16 @@ module kalman_datapath (
     wire [17:0] fetch_sources = {fetch_c_source, fetch_b_source, fetch_a_source};
     reg  [95:0] special;
 
+    wire [95:0]  pairs_padded = {12'd0, pairs};   // out-of-range fields read zero
+    wire [255:0] sums_padded  = {96'd0, sums};
+
     genvar slot;
     generate
         for (slot = 0; slot < 3; slot = slot + 1) begin : operand
             wire [5:0]  source      = fetch_sources[6 * slot +: 6];
             wire [2:0]  pair_offset = source[2:0] - SOURCE_PAIR[2:0];
             wire [2:0]  sum_offset  = source[2:0] - SOURCE_SUM[2:0];
-            wire [11:0] sample      = pairs[12 * pair_offset +: 12];
+            wire [11:0] sample      = pairs_padded[12 * pair_offset +: 12];
             wire [31:0] sample_value;
             reg  [31:0] value;
 
@@ -109,7 +112,7 @@ module kalman_datapath (
                         if (source >= SOURCE_PAIR && source < SOURCE_PAIR + 6'd7)
                             value = sample_value;
                         else if (source >= SOURCE_SUM && source < SOURCE_SUM + 6'd5)
-                            value = sums[32 * sum_offset +: 32];
+                            value = sums_padded[32 * sum_offset +: 32];
                         else
                             value = 32'd0;
                     end

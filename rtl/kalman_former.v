@@ -80,10 +80,11 @@ module kalman_former (
     reg         converting;
     reg  [159:0] values;
     wire [31:0] value;
+    wire [255:0] totals_padded = {96'd0, totals};   // index 5 to 7 reads zero
 
     fp_from_int u_convert (
         .clk    (clk),
-        .number (totals[32 * convert_index +: 32]),
+        .number (totals_padded[32 * convert_index +: 32]),
         .value  (value)
     );
 

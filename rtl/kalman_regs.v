@@ -137,6 +137,7 @@ module kalman_regs (
     end
 
     // READ DATA
+    wire [511:0] state_padded = {224'd0, state_read};
     wire [3:0] state_index = reg_addr[5:2];   // 0x40 + 4i gives i
 
     always @(posedge clk) begin
@@ -155,7 +156,7 @@ module kalman_regs (
             GAIN_IM:           reg_rdata <= gain_im;
             default: begin
                 if (reg_addr >= STATE_READ && reg_addr <= STATE_READ + 8'h20)
-                    reg_rdata <= state_read[32 * state_index +: 32];
+                    reg_rdata <= state_padded[32 * state_index +: 32];
                 else
                     reg_rdata <= 32'd0;
             end
