@@ -5,7 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/asap7/orxeq/base
-TAPS ?= 4
+TAPS ?= 6
 THREADS := 8
 
 # SOURCES

@@ -9,7 +9,7 @@ import fp32
 import kalman
 import stimulus
 
-TAPS = 4
+TAPS = 6
 CONTEXT = 5
 S_MIN_RESET = 0x33800000
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")

@@ -1,6 +1,6 @@
 // Observation equalizer with Kalman-tracked IQ mismatch, one per group of eight transmit chains.
 module orxeq #(
-    parameter TAPS = 4
+    parameter TAPS = 6
 ) (
     // WEST
     input  wire        clk_obs,

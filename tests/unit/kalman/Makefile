@@ -3,6 +3,7 @@ BUILD ?= $(ROOT)/build/kalman/unit
 RTL   := $(ROOT)/rtl
 VERILATOR_FLAGS := --cc --exe --build -O2 -j 2 -Wno-fatal -CFLAGS "-O2 -ffp-contract=off"
 VECTORS ?= 1000000
+TAPS ?= 6
 
 .PHONY: all fma clean
 
@@ -34,7 +35,7 @@ bank: bank-build
 bank-build:
 	mkdir -p $(BUILD)/bank
 	verilator $(VERILATOR_FLAGS) -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-LATCH --public-flat-rw \
-	    --top-module kalman -Mdir $(BUILD)/bank -o bank_bench $(CELLS) $(KALMAN_RTL) $(CURDIR)/bank_bench.cpp
+	    -GTAPS=$(TAPS) -CFLAGS -DTAPS=$(TAPS) --top-module kalman -Mdir $(BUILD)/bank -o bank_bench $(CELLS) $(KALMAN_RTL) $(CURDIR)/bank_bench.cpp
 
 lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD $(CURDIR)/waivers.vlt $(CELLS) $(KALMAN_RTL) \

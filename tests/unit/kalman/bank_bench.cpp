@@ -20,7 +20,8 @@ static uint64_t read_delay_data[3] = {0, 0, 0};
 // TAP LINK
 static int link_busy = 0;
 static long words_taken = 0;
-static uint32_t last_direct[3], last_conj[3];
+static const int TAP_WORDS = (24 * TAPS + 31) / 32;
+static uint32_t last_direct[TAP_WORDS], last_conj[TAP_WORDS];
 
 static void tick() {
     // tap link: takes a word, then stays busy for a while
@@ -28,7 +29,7 @@ static void tick() {
     dut->eval();
     if (dut->tap_valid && link_busy == 0) {
         dut->tap_taken = 1;
-        for (int i = 0; i < 3; i++) {
+        for (int i = 0; i < TAP_WORDS; i++) {
             last_direct[i] = dut->tap_direct[i];
             last_conj[i] = dut->tap_conj[i];
         }
@@ -105,7 +106,7 @@ static std::vector<uint64_t> read_hex(const std::string &path) {
 }
 
 struct Wide {
-    uint32_t word[3];
+    uint32_t word[TAP_WORDS];
 };
 
 static std::vector<Wide> read_wide(const std::string &path) {
@@ -119,9 +120,11 @@ static std::vector<Wide> read_wide(const std::string &path) {
     while (fgets(line, sizeof line, file)) {
         std::string text(line);
         while (!text.empty() && (text.back() == '\n' || text.back() == '\r')) text.pop_back();
-        if (text.size() != 24) continue;
+        if (text.size() != (size_t)(6 * TAPS)) continue;
+        text.insert(0, 8 * TAP_WORDS - text.size(), '0');
         Wide value;
-        for (int i = 0; i < 3; i++) value.word[2 - i] = (uint32_t)strtoul(text.substr(8 * i, 8).c_str(), nullptr, 16);
+        for (int i = 0; i < TAP_WORDS; i++)
+            value.word[TAP_WORDS - 1 - i] = (uint32_t)strtoul(text.substr(8 * i, 8).c_str(), nullptr, 16);
         values.push_back(value);
     }
     fclose(file);
@@ -213,7 +216,7 @@ static int run_case(const std::string &folder, const std::string &name) {
 
         // taps: the last word taken is the one formed after the last stored update
         if (result[4 * bank] > 0) {
-            for (int i = 0; i < 3; i++) {
+            for (int i = 0; i < TAP_WORDS; i++) {
                 snprintf(what, sizeof what, "%s bank %d direct taps word %d", name.c_str(), bank, i);
                 check(what, last_direct[i], taps[2 * bank].word[i]);
                 snprintf(what, sizeof what, "%s bank %d conjugate taps word %d", name.c_str(), bank, i);
