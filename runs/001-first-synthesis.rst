@@ -39,3 +39,11 @@ period with 11 ps to spare, on the FIR's M1 stage
 (``operand_i`` to ``m1_q_from_i_sum``).
 
 Not checked here: timing after layout, which is in the placement record.
+
+Decision
+--------
+
+``TAPS`` was set to 6 in commit f098fc6, because its 47,510 logic cells come
+nearest the planned 50,000. The cell split of the plan is restated from the
+column for ``TAPS`` = 6: about 21,500 for the FIR, 20,600 for the Kalman
+engine and 5,400 for the rest.
