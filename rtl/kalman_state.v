@@ -96,8 +96,20 @@ module kalman_state (
                              : store   ? bank_context
                              : (init_pending_all ? 6'd0 : init_pending_context);
 
+    // The writer takes rst only after three cycles of it, when any started write has ended, so that its flops
+    // leave an unknown power-up state within the reset's minimum length.
+    reg [2:0] reset_history;
+    wire      writer_reset = rst & (&reset_history);
+
+    always @(posedge clk)
+        reset_history <= {reset_history[1:0], rst};
+
     always @(posedge clk) begin
-        if (writing) begin
+        if (writer_reset) begin
+            writing      <= 1'b0;
+            write_word_q <= 2'd0;
+            write_init_q <= 1'b0;
+        end else if (writing) begin
             if (write_word_q == 2'd2) begin
                 if (write_init_q & write_all_q & (write_context_q != 6'd63) & ~rst) begin
                     write_word_q    <= 2'd0;
