@@ -40,7 +40,7 @@ CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl flow/balance_shift.
 # The stock flow runs one stage at a time, from the netlist that synthesis left in its results.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
-	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) \
+	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) TREE_SDC=$(abspath $(FLOW_SDC)) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
 ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
 
@@ -187,3 +187,16 @@ ci: bench place equivalence early check_floorplan check_floorplan_bad
 
 clean:
 	rm -rf $(BUILD)
+
+# OWN SIMULATIONS
+# The scan flush runs on the newest stitched netlist; its bad case must fail on the broken chain alone.
+.PHONY: scan-flush scan-flush-bad fourstate
+
+scan-flush: place
+	python3 scripts/scan_flush.py --results $(RESULTS) --platform $(PLATFORM_DIR)
+
+scan-flush-bad: place
+	python3 scripts/scan_flush.py --results $(RESULTS) --platform $(PLATFORM_DIR) --broken
+
+fourstate: synth
+	FLOW_HOME=$(FLOW_HOME) bash tools/fourstate.sh build/verify/fourstate synth=$(BUILD)/synth/orxeq.v
