@@ -112,7 +112,7 @@ if {[info exists ::env(CLOCK_SPEF_$corner)]} {
 # The capture SRAMs are clocked by each master's bank clock (clk_obs_bank), counted with the master.
 proc arrivals {pin clock} {
     with_output_to_variable text [list report_arrival $pin]
-    if {![regexp "\\($clock(?:_bank)? \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return {} }
+    if {![regexp "\\(${clock}(?:_bank)? \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return {} }
     return [list $late [expr {($late + $early) / 2.0}]]
 }
 
