@@ -139,7 +139,7 @@ set_max_delay 4941 -ignore_clock_latency -from [get_ports test_occ_sel]
 # Hold has no meaning between the tester and a synchronizer on a fast clock.
 set_false_path -hold -from [get_ports test_occ_sel]
 
-# func_idle of the pclk mux opens its test gate from pclk, a full pclk cycle after the last pclk pulse, and
+# test_allowed of the pclk mux opens its test gate from pclk a cycle after the functional gate has closed, and
 # then stays, so the path to the gate latch is bounded to one period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA]
 # The test gate enable changes only while scan_clk is idle at the gate, so it has no hold relation.

@@ -67,18 +67,18 @@ set_max_delay 4941 -ignore_clock_latency -from [get_ports test_occ_sel]
 # Hold has no meaning between the tester and a synchronizer on a fast clock.
 set_false_path -hold -from [get_ports test_occ_sel]
 
-# fast_idle opens the scan gate of a controller from its fast clock. It settles a full fast cycle after the
+# scan_allowed opens the scan gate of a controller from its fast clock. It rises a full fast cycle after the
 # last fast pulse and then stays, so the path to the gate latch is bounded to one clk_obs period.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_pins -hierarchical *u_occ_obs*u_scan_gate*/ENA]
 # The scan gate enable changes only while scan_clk is idle at the gate, so it has no hold relation.
 set_false_path -hold -from [get_clocks clk_obs] -to [get_pins -hierarchical *u_occ_obs*u_scan_gate*/ENA]
 
-# The clk_kal controller's fast_idle is bounded to one clk_kal period, as in the clk_obs controller.
+# The clk_kal controller's scan_allowed is bounded to one clk_kal period, as in the clk_obs controller.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_kal] -to [get_pins -hierarchical *u_occ_kal*u_scan_gate*/ENA]
 # The scan gate enable changes only while scan_clk is idle at the gate, so it has no hold relation.
 set_false_path -hold -from [get_clocks clk_kal] -to [get_pins -hierarchical *u_occ_kal*u_scan_gate*/ENA]
 
-# func_idle of the pclk mux opens its test gate from pclk, a full pclk cycle after the last pclk pulse, and
+# test_allowed of the pclk mux opens its test gate from pclk a cycle after the functional gate has closed, and
 # then stays, so the path to the gate latch is bounded to one period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins -hierarchical *u_pclk_mux*u_test_gate*/ENA]
 # The test gate enable changes only while scan_clk is idle at the gate, so it has no hold relation.
