@@ -3,3 +3,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 002-first-placement,2026-12-22,76d8046,placement,0.028,0.000,0.006,,,12286
 003-trial-clock-tree,2026-12-22,74535f3,cts,,,,,,12286
 004-equivalence,2026-12-22,df7ef96,equivalence,,,,,,12286
+005-placement-taps6,2026-12-22,7354bd9,placement,0.043,0.000,0.020,,,13698
