@@ -5,6 +5,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/asap7/orxeq/base
+ECO_RESULTS := $(BUILD)/results/asap7/orxeq/eco
+VIEWS := $(BUILD)/views
 TAPS ?= 6
 THREADS := 8
 
@@ -35,17 +37,25 @@ FLOORPLAN_KEY := $(call key,flow/config.mk flow/outline.tcl flow/scan_swap.tcl f
 PLACE_KEY := $(call key,flow/pins.tcl flow/scan_stitch.tcl flow/export.tcl,$(FLOORPLAN_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh tools/equivalence.yaml,$(PLACE_KEY))
 CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl flow/balance_shift.tcl $(MODE_DIR)/shift.sdc,$(PLACE_KEY))
+GRT_KEY := $(call key,flow/config.mk,grt-$(CTS_KEY))
+ROUTE_KEY := $(call key,flow/config.mk,route-$(GRT_KEY))
+FINAL_KEY := $(call key,flow/export.tcl,final-$(ROUTE_KEY))
+ECO_KEY := $(call key,flow/eco.tcl,$(FINAL_KEY))
+VIEWS_KEY := $(call key,flow/views.tcl $(wildcard $(MODE_DIR)/*.sdc),$(ECO_KEY))
 
 # FLOW
 # The stock flow runs one stage at a time, from the netlist that synthesis left in its results.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+SHIFT_HOLD_MARGIN := $(shell sed -n 's/^export SHIFT_HOLD_MARGIN = //p' flow/config.mk)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
 	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) TREE_SDC=$(abspath $(FLOW_SDC)) \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
+	DONT_USE_CELLS='$(DONT_USE)'
 ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
 
-.PHONY: all model bench synth counts floorplan place cts clocks timing cts_timing image equivalence early check_floorplan check_floorplan_bad ci clean
-all: place
+.PHONY: all model bench synth counts floorplan place cts grt route final eco views clocks timing cts_timing grt_timing final_timing
+.PHONY: image layout_image equivalence early check_floorplan check_floorplan_bad occ signoff ci clean
+all: eco
 
 model:
 	python3 model/gen_cases.py
@@ -108,16 +118,103 @@ $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	touch $@
 
 # CLOCK TREE
-# A trial tree on the placed design, without timing repair. The scan_clk branches to the
-# three controllers are then evened out in shift mode, where all flops form one domain.
+# The tree is built and setup and hold repaired on it at both corners. The scan_clk branches
+# to the three controllers are then evened out in shift mode, where all flops form one domain,
+# and the chain heads get their hold repair in that mode.
 cts: $(STAMPS)/cts-$(CTS_KEY)
 
 $(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/place-$(PLACE_KEY)
 	$(ORFS) do-cts
 	BALANCE_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' BALANCE_SDC=$(MODE_DIR)/shift.sdc BALANCE_GATES='$(SHIFT_GATES)' \
+	BALANCE_DONT_USE='$(DONT_USE)' BALANCE_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(RESULTS) $(ROUTER) flow/balance_shift.tcl > $(BUILD)/balance_shift.log 2>&1
 	grep "Shift balance" $(BUILD)/balance_shift.log
 	RESULTS_DIR=$(RESULTS) STAGE=4_cts $(ROUTER) flow/export.tcl
+	touch $@
+
+# GLOBAL ROUTE
+# The stage repairs design rules and timing on the routed estimates. It is judged here, by its
+# overflow and slack, before detailed routing starts.
+grt: $(STAMPS)/grt-$(GRT_KEY)
+
+$(STAMPS)/grt-$(GRT_KEY): | $(STAMPS)/cts-$(CTS_KEY)
+	$(ORFS) do-5_1_grt
+	RESULTS_DIR=$(RESULTS) STAGE=5_1_grt $(ROUTER) flow/export.tcl
+	touch $@
+
+# DETAILED ROUTE
+# Signals on M2 to M7, then filler cells in every free site.
+route: $(STAMPS)/route-$(ROUTE_KEY)
+
+$(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/grt-$(GRT_KEY)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# FINAL
+# The final report writes the database and DEF before it extracts the wires, then the GDS is
+# merged from the DEF and the cells' layouts.
+final: $(STAMPS)/final-$(FINAL_KEY)
+
+$(STAMPS)/final-$(FINAL_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+	$(ORFS) do-finish do-gds
+	touch $@
+
+# ECO
+# The last setup, hold, slew and load misses of the extracted design are repaired on the routed
+# database, which is then routed again where it changed, refilled and extracted. The flow's
+# constraints cover the fast clocks of func and capture and get setup and hold repair. Shift
+# mode gets hold repair only, because its setup has over 4 ns to spare. A pass that finds
+# nothing passes the design on unchanged. The result is finished as a variant of its own, with
+# its own report and GDS.
+ECO_PASSES := $(FLOW_SDC):setup,hold $(MODE_DIR)/shift.sdc:hold
+
+eco: $(STAMPS)/eco-$(ECO_KEY)
+
+$(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/final-$(FINAL_KEY)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_0.odb
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_0.spef
+	@pass=0; for step in $(ECO_PASSES); do \
+	    next=$$((pass + 1)); sdc=$${step%%:*}; repair=$${step#*:}; \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco_$$next \
+	        ECO_SDC=$(abspath .)/$$sdc ECO_REPAIR="$$(echo $$repair | tr , " ")" \
+	        ECO_INPUT=$(abspath $(ECO_RESULTS))/6_eco_$$pass ECO_OUTPUT=$(abspath $(ECO_RESULTS))/6_eco_$$next \
+	        > $(ECO_RESULTS)/6_eco_$$next.log 2>&1 || { tail -20 $(ECO_RESULTS)/6_eco_$$next.log; exit 1; }; \
+	    grep "^ECO" $(ECO_RESULTS)/6_eco_$$next.log; \
+	    pass=$$next; \
+	done; \
+	cp $(ECO_RESULTS)/6_eco_$$pass.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	cp $(ECO_RESULTS)/6_eco_1.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+# VIEWS
+# The hand-off views of the final design: GDS, LEF, a Liberty view for every mode and corner,
+# the netlist, the extracted wires and the constraints of the three modes.
+views: $(STAMPS)/views-$(VIEWS_KEY)
+
+$(STAMPS)/views-$(VIEWS_KEY): | $(STAMPS)/eco-$(ECO_KEY)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/sdc $(VIEWS)/lib $(VIEWS)/logs
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/orxeq.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/orxeq.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/orxeq.spef
+	cp $(addprefix $(MODE_DIR)/,$(addsuffix .sdc,$(MODES))) $(VIEWS)/sdc/
+	VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/orxeq.lef \
+	$(ROUTER) flow/abstract.tcl > $(VIEWS)/logs/lef.log 2>&1
+	@for mode in $(MODES); do \
+	    grep -v '^set_driving_cell' $(MODE_DIR)/$$mode.sdc > $(VIEWS)/logs/$$mode.sdc; \
+	    for corner in slow fast; do \
+	        libs='$(SLOW_LIBS) $(MACRO_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS) $(MACRO_LIBS)'; \
+	        echo "view $$mode $$corner"; \
+	        VIEW_LIBS="$$libs" VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/logs/$$mode.sdc \
+	        VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	        VIEW_LIB=$(VIEWS)/lib/orxeq_$${mode}_$$corner.lib \
+	        $(ROUTER) flow/views.tcl > $(VIEWS)/logs/$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done; \
+	done
+	ls -l $(VIEWS) $(VIEWS)/lib
 	touch $@
 
 # Insertion and skew per domain, in every mode at both corners.
@@ -162,10 +259,26 @@ cts_timing: cts
 	    echo "$$mode $$corner"; cat $(BUILD)/timing/cts_$${mode}_$$corner.txt; \
 	done; done
 
-# PICTURE
+# Each mode at each corner on the final design, with its extracted wires.
+final_timing: eco
+	mkdir -p $(BUILD)/timing
+	@for mode in $(MODES); do for corner in slow fast; do \
+	    libs='$(SLOW_LIBS) $(MACRO_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS) $(MACRO_LIBS)'; \
+	    TIMING_LIBS="$$libs" TIMING_SDC=$(MODE_DIR)/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    RESULTS_DIR=$(ECO_RESULTS) STAGE=6_final TIMING_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    TIMING_REPORT=$(BUILD)/timing/final_$${mode}_$$corner.txt TIMING_PATHS=$(BUILD)/timing/final_$${mode}_$$corner.paths \
+	    $(ROUTER) flow/report_timing.tcl > $(BUILD)/timing/final_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    echo "$$mode $$corner"; cat $(BUILD)/timing/final_$${mode}_$$corner.txt; \
+	done; done
+
+# PICTURES
 image: place
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_PNG=$(BUILD)/placed.png \
 	openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1
+
+layout_image: eco
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(BUILD)/layout.png \
+	openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/layout_image.log 2>&1
 
 # CHECKS
 early: place
@@ -184,6 +297,55 @@ check_floorplan_bad:
 	! CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_bad/placed.def $(CHECK)
 
 ci: bench place equivalence early check_floorplan check_floorplan_bad
+
+# OCC SIMULATION
+# Both clock controllers and the pclk mux in the simulator, with the kit's models of their
+# gates and ORs. The bench must end on its pass line.
+OCC_WORK := build/verify/occ
+OCC_RTL := clock_ctrl occ clock_mux clock_gate reset_sync sync_bit
+
+occ:
+	rm -rf $(OCC_WORK)
+	mkdir -p $(OCC_WORK)
+	printf "%s\n" $(abspath tb/occ_tb.sv) $(abspath $(addprefix rtl/,$(addsuffix .v,$(OCC_RTL)))) \
+	    $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) > $(OCC_WORK)/files.f
+	bash tools/simulate.sh $(OCC_WORK)/files.f occ_tb > $(OCC_WORK)/occ.log 2>&1 || (tail -20 $(OCC_WORK)/occ.log; exit 1)
+	grep "^FIGURE\|^BENCH" $(OCC_WORK)/occ.log
+	grep -q "^BENCH PASS" $(OCC_WORK)/occ.log
+
+# SIGNOFF
+# The sign-off command on the final design, then the project's own checks on the same design.
+# Every check runs, and any that fails or cannot run fails the target.
+SIGNOFF_OUT := build/signoff/full
+
+signoff: eco views
+	@status=0; \
+	echo "== sign-off"; \
+	signoff run signoff/orxeq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	echo "== clock report"; \
+	CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_SPEF_SS=$(ECO_RESULTS)/6_final.spef CLOCK_SPEF_FF=$(ECO_RESULTS)/6_final.spef \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(BUILD)/clock_report.txt 2>&1 || status=1; \
+	grep -v "^SRAM\|^LEFT" $(BUILD)/clock_report.txt; \
+	echo "== SLVT share"; \
+	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.def || status=1; \
+	echo "== latency"; \
+	python3 scripts/latency_check.py $(ECO_RESULTS)/6_final.v || status=1; \
+	echo "== floorplan"; \
+	CHECK_STAGE=placed CHECK_DEF=$(ECO_RESULTS)/6_final.def $(CHECK) > $(BUILD)/check_floorplan_final.log 2>&1 || status=1; \
+	grep "FAIL\|check_floorplan" $(BUILD)/check_floorplan_final.log; \
+	echo "== scan flush"; \
+	if [ -f scripts/scan_flush.py ]; then \
+	    python3 scripts/scan_flush.py --netlist $(ECO_RESULTS)/6_final.v --platform $(PLATFORM_DIR) || status=1; \
+	else echo "FAIL scan flush: scripts/scan_flush.py is missing"; status=1; fi; \
+	echo "== four-state"; \
+	if [ -f tools/fourstate.sh ]; then \
+	    FLOW_HOME=$(FLOW_HOME) bash tools/fourstate.sh build/verify/fourstate final=$(ECO_RESULTS)/6_final.v || status=1; \
+	else echo "FAIL four-state: tools/fourstate.sh is missing"; status=1; fi; \
+	echo "== OCC"; \
+	if [ -f tb/occ_tb.sv ]; then \
+	    $(MAKE) --no-print-directory occ || status=1; \
+	else echo "FAIL OCC simulation: tb/occ_tb.sv is missing"; status=1; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

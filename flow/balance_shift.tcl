@@ -93,6 +93,12 @@ foreach {gate sinks} $gates {
         [$gate getName] [mean_arrival $sinks] $target $added]
 }
 
+# SHIFT HOLD
+# The flow's constraints hold scan_in constant, so the chain heads get no hold repair from them.
+# Here they are timed from the tester on scan_clk, and repaired with the flow's margin.
+set_dont_use $::env(BALANCE_DONT_USE)
+repair_timing -hold -hold_margin $::env(BALANCE_HOLD_MARGIN)
+
 global_connect
 detailed_placement
 write_db $::env(RESULTS_DIR)/4_cts.odb

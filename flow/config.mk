@@ -33,6 +33,9 @@ export SCAN_CHAINS = 8
 export SCAN_CLOCKS = clk_obs clk_kal pclk
 export SCAN_EXCLUDE = u_clock_ctrl.u_occ_* u_clock_ctrl.u_pclk_mux*
 export SCAN_SYNC_FIRST = *sync_stage1*
+# The chain heads are repaired for hold in shift mode with twice the flow's margin, because the
+# placement estimate of scan_clk at a head was 33 ps early against the extracted tree.
+export SHIFT_HOLD_MARGIN = 40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
 
 # PLACEMENT
@@ -40,12 +43,19 @@ export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# A trial tree without repair, in SLVT buffers, for the insertion and skew figures.
+# The tree is built in SLVT buffers. The stage's own repair is skipped, because the finishing
+# script repairs setup and hold once the constraints are read again on the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired to 20 ps, which covers the gap between estimated and extracted wires.
+export HOLD_SLACK_MARGIN = 20
 export SHIFT_GATES = u_clock_ctrl.u_occ_obs.u_scan_gate.u_icg u_clock_ctrl.u_occ_kal.u_scan_gate.u_icg u_clock_ctrl.u_pclk_mux.u_test_gate.u_icg
+
+# ECO
+# The ECO repairs hold on extracted wires, which need only a small margin.
+export ECO_HOLD_MARGIN = 5
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -45,3 +45,15 @@ foreach {inst root} $::sram_clocks {
 }
 global_connect
 detailed_placement
+
+# TIMING ON THE TREE
+# The constraints are read again now that the tree is built, so that port delays count from the
+# mean arrival at the registers and each capture bank gets a clock of each master. Setup and hold
+# are then repaired at both corners. The flow clears SDC_FILE before this stage, so the path
+# comes in TREE_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement

@@ -28,11 +28,14 @@ set channel 10.0
 # CAPTURE SRAMS
 # Two columns in the north-west corner, one bank in each, with pins facing east towards the
 # Kalman engine. The west column is flush with the west edge and its pins face the channel.
+# The two halves of a bank stand 2.16 um apart, because a pin at the corner where they abut
+# was hemmed in by the other half's obstruction and left a spacing fault on M4.
 set width 16.72
 set height 21.6
+set stack_gap 2.16
 foreach inst $capture column {0 0 1 1} row {0 1 0 1} {
     set x [expr {$core_left + $column * ($width + $channel)}]
-    set y [expr {$core_top - ($row + 1) * $height}]
+    set y [expr {$core_top - ($row + 1) * $height - $row * $stack_gap}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
 }
 

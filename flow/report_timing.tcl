@@ -1,15 +1,19 @@
 # DESIGN
-# One mode at one corner, with wires estimated from the placement. Once the tree is
-# built, the constraints propagate the clocks.
+# One mode at one corner, with wires extracted once routed and estimated from the placement
+# before. Once the tree is built, the constraints propagate the clocks.
 foreach library $::env(TIMING_LIBS) {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 set ::clock_tree_built [expr {$::env(STAGE) ne "3_place"}]
 read_sdc $::env(TIMING_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)]} {
+    read_spef $::env(TIMING_SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # SLACK PER CLOCK
 set report [open $::env(TIMING_REPORT) w]
@@ -25,6 +29,12 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
         [expr {[llength $setup] ? [get_property [lindex $setup 0] slack] / 1000.0 : 0.0}] [expr {$tns / 1000.0}] \
         [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] / 1000.0 : 0.0}]]
 }
+
+# Every path group together, the bounded crossings and the recovery checks included.
+puts $report [format "%-10s %10.3f %10.3f %10.3f" all [expr {[sta::worst_slack -max] / 1000.0}] \
+    [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] / 1000.0}] [expr {[sta::worst_slack -min] / 1000.0}]]
+puts $report [format "violations: %d slew, %d capacitance, %d fanout" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 close $report
 
 # WORST PATHS

@@ -1,0 +1,98 @@
+# DESIGN
+# The routed and filled design in one mode, with the constraints of the built tree and the
+# extracted wires at both corners. ECO_REPAIR names what the pass may repair.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT).odb
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_INPUT).spef
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set output $::env(ECO_OUTPUT)
+set mode [file rootname [file tail $::env(ECO_SDC)]]
+
+# VIOLATIONS
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $mode $setup $hold $slews $loads]
+set repair_setup [expr {"setup" in $::env(ECO_REPAIR) && $setup < 0}]
+set repair_hold [expr {"hold" in $::env(ECO_REPAIR) && $hold < 0}]
+set repair_rules [expr {$slews > 0 || $loads > 0}]
+if {!$repair_setup && !$repair_hold && !$repair_rules} {
+    puts "ECO $mode: nothing to repair, the design is passed on unchanged"
+    file copy -force $::env(ECO_INPUT).odb $output.odb
+    file copy -force $::env(ECO_INPUT).spef $output.spef
+    write_sdc -no_timestamp $output.sdc
+    exit
+}
+
+# CELLS BEFORE
+# Every cell's master and place are kept, so that the nets of new, resized and moved cells can
+# be found after the repair.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# Fillers make way for new buffers, and the incremental global route follows every change.
+remove_fillers
+global_route -start_incremental
+if {$repair_rules} {
+    repair_design
+}
+if {$repair_setup} {
+    repair_timing -setup -repair_tns 100
+}
+if {$repair_hold} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+detailed_placement
+check_placement
+
+# CHANGED NETS
+# The wires of every net on a new, resized or moved cell are taken up and routed again.
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO $mode: [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTE AND FILL
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${mode}_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# RESULT
+# The database is written before the extraction, which drops the router's patches.
+write_db $output.odb
+write_sdc -no_timestamp $output.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $output.spef
