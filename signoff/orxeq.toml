@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/orxeq/base/1_synth.v"
-def = "build/flow/results/asap7/orxeq/base/6_final.def"
-gds = "build/flow/results/asap7/orxeq/base/6_final.gds"
+def = "build/flow/results/asap7/orxeq/eco/6_final.def"
+gds = "build/flow/results/asap7/orxeq/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,3 +36,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained in the layout database after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_obs_n", "rst_kal_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released by the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_ctrl.u_obs_reset.retime_stage2", "u_clock_ctrl.u_kal_reset.retime_stage2"]
+reason = "a fast domain's reset reaches pclk through a two-flop synchronizer for DOMAIN_STATUS"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_link.request", "u_tap_link.acknowledge", "u_apb_regs.u_obs_link.request_flag", "u_apb_regs.u_obs_link.acknowledge", "u_apb_regs.u_kal_link.request_flag", "u_apb_regs.u_kal_link.acknowledge", "u_apb_regs.u_*_event.toggle", "u_capture.g_bank[*].u_switch.open_a", "u_capture.g_bank[*].u_switch.open_b", "u_capture.u_write.grant"]
+reason = "four-phase request and acknowledge levels, event toggles and bank gate states, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_link.held_data", "u_apb_regs.u_*_link.held_request", "u_apb_regs.u_*_link.held_response", "u_capture.u_write.tag0", "u_capture.u_write.tag1"]
+reason = "words load only while request and acknowledge are low and are held until the acknowledge returns; tags are held while the bank is granted"
+
+[[crossing]]
+scheme = "other"
+from = ["u_capture.u_write.select_kal", "u_capture.u_write.write_addr", "u_capture.u_write.write_data", "u_capture.u_write.write_bank", "u_capture.u_write.write_half", "u_capture.u_write.write_valid", "u_capture.u_read.hold", "u_capture.u_read.hold_bank", "u_capture.g_bank[*].u_switch.open_b", "u_kalman.u_sequencer.cap_rd_addr", "u_kalman.u_sequencer.cap_rd_en", "u_capture.g_bank[*].g_half[*].u_sram.u_macro"]
+reason = "a capture bank's pin muxes change only while both switch clocks are stopped, and its read data is taken only after the switch has moved to clk_kal"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_occ_sel"]
+modes = ["shift", "capture"]
+reason = "static for a pattern and synchronized into each controller's fast clock"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_ctrl.u_pclk_mux.test_allowed"]
+modes = ["shift", "capture"]
+reason = "the test gate enable rises a pclk cycle after the functional gate closes and then holds while scan_clk is idle"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["capture"]
+reason = "a chain's last flop changes only on a capture pulse, and the tester strobes scan_out a scan_clk period later"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
