@@ -129,9 +129,12 @@ set_max_delay 1250 -ignore_clock_latency -from $request_words -to [get_clocks cl
 set_false_path -hold -from $request_words -to [get_clocks clk_kal]
 
 # Read data from both banks is held from the acknowledge until the request falls, bounded to one clk_obs period.
-set_max_delay 941 -ignore_clock_latency -from $response_words -to [get_clocks scan_clk]
+# The bound ends at the APB registers: a response flop that closes a scan chain also reaches scan_out, which
+# keeps its own budget below.
+set apb_registers [all_registers -clock scan_clk]
+set_max_delay 941 -ignore_clock_latency -from $response_words -to $apb_registers
 # A held handshake word has no hold relation to the receiving clock.
-set_false_path -hold -from $response_words -to [get_clocks scan_clk]
+set_false_path -hold -from $response_words -to $apb_registers
 
 # test_occ_sel is static for a whole pattern and each controller synchronizes it into its fast clock, so
 # beyond the pin's 4.0 ns budget it is bounded to one clk_obs period.
