@@ -32,7 +32,8 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
 export SCAN_CHAINS = 8
 export SCAN_CLOCKS = clk_obs clk_kal pclk
 export SCAN_EXCLUDE = u_clock_ctrl.u_occ_* u_clock_ctrl.u_pclk_mux*
-export SCAN_SYNC_FIRST = *sync_stage1*
+# Registers that no chain may end on: synchronizer first stages, held crossing words and bank tags.
+export SCAN_END_AVOID = *sync_stage1* *held_* *u_write*tag*
 # The chain heads are repaired for hold in shift mode with twice the flow's margin, because the
 # placement estimate of scan_clk at a head was 33 ps early against the extracted tree.
 export SHIFT_HOLD_MARGIN = 40

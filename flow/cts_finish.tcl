@@ -1,17 +1,34 @@
 # SRAM CLOCK PINS
-# Each SRAM taken off the tree gets a buffer of its own beside its clock pin, fed from the
-# nearest leaf of its own clock. The pin's 25 fF then loads no leaf, and the SRAM is clocked
-# one buffer after the flops of that leaf.
+# Each SRAM taken off the tree gets a buffer of its own beside its clock pin. The buffer is fed
+# from the input of the nearest leaf at the deepest level of its own clock, so that it stands
+# in for that leaf and the SRAM is clocked with the flops. A shallow leaf near the SRAM would
+# clock it 50 ps early, and a leaf's output one buffer late.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 foreach {inst root} $::sram_clocks {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
-    set nearest ""
-    set distance 0
+    set leaves {}
+    set deepest 0
     foreach leaf [$block getInsts] {
         if {![string match "clkbuf_leaf_*_$root" [$leaf getName]]} {
+            continue
+        }
+        set level 0
+        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+        while {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+            incr level
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+        lappend leaves [list $leaf $level]
+        set deepest [expr {max($deepest, $level)}]
+    }
+    set nearest ""
+    set distance 0
+    foreach entry $leaves {
+        lassign $entry leaf level
+        if {$level < $deepest} {
             continue
         }
         lassign [$leaf getLocation] x y
@@ -24,11 +41,7 @@ foreach {inst root} $::sram_clocks {
     if {$nearest eq ""} {
         set leaf_net [$block findNet $root]
     } else {
-        foreach iterm [$nearest getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set leaf_net [$iterm getNet]
-            }
-        }
+        set leaf_net [[$nearest findITerm A] getNet]
     }
     set name [string map {/ _ . _ \\ {}} [$inst getName]]
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$name"]

@@ -50,10 +50,16 @@ for {set chain 0} {$chain < $count} {incr chain} {
     incr start $length
 
     # A chain must not end on a synchronizer's first stage, whose output would then reach
-    # logic other than the second stage.
+    # logic other than the second stage, nor on a held crossing word, whose bound to the
+    # receiving clock would then also reach scan_out.
     set last [expr {[llength $members] - 1}]
     for {set index $last} {$index > 0} {incr index -1} {
-        if {![string match $::env(SCAN_SYNC_FIRST) [[lindex $members $index 0] getName]]} {
+        set name [[lindex $members $index 0] getName]
+        set avoided 0
+        foreach pattern $::env(SCAN_END_AVOID) {
+            set avoided [expr {$avoided || [string match $pattern $name]}]
+        }
+        if {!$avoided} {
             break
         }
     }
@@ -70,15 +76,25 @@ for {set chain 0} {$chain < $count} {incr chain} {
 # lockup latch on the launching clock holds the bit for half a cycle.
 set lockup [$db findMaster DLLx1_ASAP7_75t_L]
 set gate [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 set test_mode [[$block findBTerm test_mode] getNet]
 set latches 0
 for {set chain 0} {$chain < $count} {incr chain} {
+    # Each scan port gets a buffer of its own, which the flow's port buffering skips on
+    # ports held by case analysis.
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in_net\[$chain\]"]
-        $scan_in connect $net
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_net\[$chain\]"]
+        $scan_in connect $port_net
     }
+    set first [lindex $chains $chain 0 0]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $port_net
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm Y] connect $net
     set previous_domain ""
     set previous_inst ""
     foreach member [lindex $chains $chain] {
@@ -131,7 +147,13 @@ for {set chain 0} {$chain < $count} {incr chain} {
     $and setPlacementStatus PLACED
     [$and findITerm A] connect $net
     [$and findITerm B] connect $test_mode
-    [$and findITerm Y] connect $out_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$and findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    $buffer setLocation {*}[$previous_inst getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $out_net
 }
 
 # REPORT
