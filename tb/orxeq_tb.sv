@@ -1073,10 +1073,11 @@ module orxeq_tb;
 
     if (survivors.size() == 0) begin
       tracker_errors++;
-      fail($sformatf("filter output at cycle %0d (sample %0d): valid %0d i %0d q %0d, expected valid %0d i %0d q %0d%s (epoch %0d of %0d, set %0d)",
+      fail($sformatf("filter output at cycle %0d (sample %0d): valid %0d i %0d q %0d, expected valid %0d i %0d q %0d%s (epoch %0d of %0d from sample %0d, due %0d, set %0d; last flag %0d)",
                      t, n, out_valid[slot_t], out_i[slot_t], out_q[slot_t], first_valid, first_i, first_q,
                      first_known ? "" : " with undefined terms", first_window[15:0], epoch_set.size(),
-                     epoch_set[first_window[15:0]]));
+                     epoch_start[first_window[15:0]], epoch_deadline[first_window[15:0]],
+                     epoch_set[first_window[15:0]], last_flag_cycle));
       // carry on from the most likely order, so one fault is reported once
       keep_window(survivors, first_window);
     end
@@ -1555,9 +1556,12 @@ module orxeq_tb;
     end
   endtask
 
+  bit [287:0] state_seen;                 // last state read back
+
   task automatic expect_state(int context_index, bit [287:0] expected, string what);
     bit [287:0] state;
     read_state(context_index, state);
+    state_seen = state;
     for (int i = 0; i < 9; i++)
       if (state_word(state, i) != state_word(expected, i))
         fail($sformatf("%s: STATE_READ %0d of context %0d is 0x%08h, expected 0x%08h", what, i, context_index,
@@ -1753,7 +1757,9 @@ module orxeq_tb;
                      bank_nonfinite));
     if (after[2] - counts_before[2] != 1)
       fail($sformatf("%s: BANK_COUNT moved by %0d", what, after[2] - counts_before[2]));
-    if (!accept || bank_updates == 0) begin
+    if (counts_before[3] == 32'hFFFF_FFFF) begin
+      // ENGINE_WORD_COUNT was cleared by rst_obs_n during the bank
+    end else if (!accept || bank_updates == 0) begin
       if (after[3] != counts_before[3])
         fail($sformatf("%s: ENGINE_WORD_COUNT moved by %0d with no word to write", what, after[3] - counts_before[3]));
     end else if (after[3] == counts_before[3] || after[3] - counts_before[3] > bank_updates) begin
@@ -1764,10 +1770,20 @@ module orxeq_tb;
     reg_expect(ADDR_GAIN_IM, bank_gain_im, 32'hFFFF_FFFF, {what, ": GAIN_IM"});
     expect_state(context_index, bank_final, what);
     if (accept && bank_updates > 0) begin
-      sram_direct[context_index] = step_direct[step_direct.size() - 1];
-      sram_conj[context_index] = step_conj[step_conj.size() - 1];
+      bit [143:0] word;
+
+      // later checks go on from what the SRAM holds, so one fault is reported once
+      readback(context_index, 1'b0, word);
+      if (word != step_direct[step_direct.size() - 1])
+        fail($sformatf("%s: engine direct taps of context %0d read %h, expected %h", what, context_index, word,
+                       step_direct[step_direct.size() - 1]));
+      sram_direct[context_index] = word;
+      readback(context_index, 1'b1, word);
+      if (word != step_conj[step_conj.size() - 1])
+        fail($sformatf("%s: engine conjugate taps of context %0d read %h, expected %h", what, context_index,
+                       word, step_conj[step_conj.size() - 1]));
+      sram_conj[context_index] = word;
       sram_known[context_index] = 1'b1;
-      expect_sram(context_index, sram_direct[context_index], sram_conj[context_index], {what, ": engine taps"});
     end
   endtask
 
@@ -1832,8 +1848,10 @@ module orxeq_tb;
 
     state = case_state(0);
     for (int bank = 0; bank < banks; bank++) begin
-      model_bank(state, 256 * bank, q, r, s_min);
+      model_bank(case_state(bank), 256 * bank, q, r, s_min);
       check_model(bank);
+      if (state != case_state(bank))
+        model_bank(state, 256 * bank, q, r, s_min);
       read_counts(counts);
       capture_bank(256 * bank);
       sram_known[context_index] = 1'b0;
@@ -1869,7 +1887,7 @@ module orxeq_tb;
         wait_ns(100.0);
         check_bank(context_index, counts, 1'b1, $sformatf("workload bank %0d", bank));
       end
-      state = bank_final;
+      state = state_seen;
     end
 
     // figures
@@ -1899,7 +1917,8 @@ module orxeq_tb;
   // REGISTER MAP
   task automatic check_reset_values(bit obs_side, bit kal_side, bit apb_side, string what);
     if (apb_side) begin
-      reg_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ": IRQ_STATUS"});
+      if (events_quiet)
+        reg_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ": IRQ_STATUS"});
       reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, {what, ": IRQ_ENABLE"});
     end
     if (obs_side) begin
@@ -2525,8 +2544,10 @@ module orxeq_tb;
     reg_write(ADDR_KAL_CTRL, 32'h1);
     state = case_state(0);
     for (int bank = 0; bank < banks; bank++) begin
-      model_bank(state, 256 * bank, q, r, s_min);
+      model_bank(case_state(bank), 256 * bank, q, r, s_min);
       check_model(bank);
+      if (state != case_state(bank))
+        model_bank(state, 256 * bank, q, r, s_min);
       move_to(context_index, 32);
       read_counts(counts);
       capture_bank(256 * bank);
@@ -2540,7 +2561,7 @@ module orxeq_tb;
       wait_bank_count(int'(counts[2]) + 1, 60000.0);
       wait_ns(100.0);
       check_bank(context_index, counts, 1'b1, $sformatf("%s bank %0d", name, bank));
-      state = bank_final;
+      state = state_seen;
     end
     if (check_unity && bank_updates > 0)
       unity_check(name, step_direct[step_direct.size() - 1], step_conj[step_conj.size() - 1]);
@@ -2660,6 +2681,7 @@ module orxeq_tb;
     rst_obs_n = 1'b0;
     wait_ns(RESET_MIN_NS + $urandom_range(40));
     rst_obs_n = 1'b1;
+    counts[3] = 32'hFFFF_FFFF;
     first_access_write(ADDR_TEMP_BIN, 32'h1, applied);
     if (applied) begin
       bin_now = 1;
@@ -2763,6 +2785,7 @@ module orxeq_tb;
   endtask
 
   bit [31:0] random_settings [3];
+  bit        events_quiet = 1'b1;          // no event may set IRQ_STATUS right after a reset
 
   task automatic run_reset_min();
     bit [31:0]  settings [4];
@@ -2770,6 +2793,7 @@ module orxeq_tb;
     bit [31:0]  data;
     int         context_index;
     int         kinds [8];
+    int         saved_rate;
     valid_rate = 70 + $urandom_range(30);
     pin_gain = 4'($urandom_range(3));
     bring_up();
@@ -2788,6 +2812,7 @@ module orxeq_tb;
     reg_write(ADDR_KAL_CTRL, 32'h1);
     ref_rate = 100;
     ref_zero = 1'b1;
+    events_quiet = 1'b0;
 
     // each reset alone, all together in four release orders
     kinds = '{0, 1, 2, 3, 3, 3, 3, 0};
@@ -2808,10 +2833,13 @@ module orxeq_tb;
         reg_write(ADDR_P_INIT, settings[2]);
         reg_write(ADDR_KAL_CTRL, 32'h1);
       end
+      saved_rate = valid_rate;
+      valid_rate = 100;
       reg_write(ADDR_CAPTURE_COUNT, 32'h0);
       reg_write(ADDR_OBS_CTRL, 32'h2);
       wait_obs(700);
       reg_write(ADDR_OBS_CTRL, 32'h0);
+      valid_rate = saved_rate;
       reg_read(ADDR_CAPTURE_COUNT, data);
       if (data == 0)
         fail($sformatf("no bank filled after reset event %0d (kind %0d)", i, kinds[i]));
@@ -3048,9 +3076,25 @@ module orxeq_tb;
     state = case_state(0);
     period = 0;
     for (int phase = 0; phase <= period + 1; phase++) begin
+      int         first_epoch;
+      bit [143:0] previous_direct;
+      bit [143:0] previous_conj;
+      bit [143:0] word_direct;
+      bit [143:0] word_conj;
+      int         word_found;
       model_bank(state, 0, settings[0], settings[1], settings[3]);
+      if (phase == 0) begin
+        readback(context_index, 1'b0, previous_direct);
+        readback(context_index, 1'b1, previous_conj);
+      end else begin
+        previous_direct = word_direct;
+        previous_conj = word_conj;
+      end
+      move_to(context_index, 40);
       capture_bank(0);
+      first_epoch = epoch_set.size();
       engine_epochs(pairs_done_cycle, FOREVER, 1'b0);
+      leave_engine_context((context_index + 1) % 4, first_epoch);
       if (phase == 0) begin
         wait_ns(600.0);
         update_period(period);
@@ -3063,6 +3107,10 @@ module orxeq_tb;
       rst_kal_n = 1'b0;
       wait_ns(RESET_MIN_NS);
       rst_kal_n = 1'b1;
+
+      // a word held in the link may still land after the reset, none is formed after it
+      for (int e = first_epoch; e < epoch_set.size(); e++)
+        epoch_latest[e] = obs_cycle + 64;
       wait_domains_up();
       reg_write(ADDR_Q, settings[0]);
       reg_write(ADDR_R, settings[1]);
@@ -3078,6 +3126,20 @@ module orxeq_tb;
                        phase, state_word(read_back, 0), state_word(read_back, 3), state_word(read_back, 8)));
       else
         depth[found] = 1;
+
+      // the tap words are one pair, from a stored update no later than the state
+      readback(context_index, 1'b0, word_direct);
+      readback(context_index, 1'b1, word_conj);
+      word_found = (word_direct == previous_direct && word_conj == previous_conj) ? 0 : -1;
+      for (int k = 0; k < step_direct.size(); k++)
+        if (word_direct == step_direct[k] && word_conj == step_conj[k] && (found < 0 || k < found))
+          word_found = k + 1;
+      if (word_found < 0)
+        fail($sformatf("tap words after rst_kal_n in phase %0d are no pair of one stored update: %h %h", phase,
+                       word_direct, word_conj));
+      sram_direct[context_index] = word_direct;
+      sram_conj[context_index] = word_conj;
+      sram_known[context_index] = 1'b1;
       state = read_back;
       reg_write(ADDR_KAL_CTRL, 32'h1);
     end
@@ -3086,11 +3148,8 @@ module orxeq_tb;
     // a known bank still comes out exact
     kalman_setup(settings[0], settings[1], settings[2], settings[3], context_index);
     model_bank(case_state(0), 0, settings[0], settings[1], settings[3]);
-    read_counts(counts);
-    capture_bank(0);
-    engine_epochs(pairs_done_cycle, FOREVER, 1'b1);
+    bank_on_context(context_index, 0, counts);
     wait_bank_count(int'(counts[2]) + 1, 60000.0);
-    epoch_deadline[epoch_set.size() - 1] = obs_cycle + 200;
     wait_ns(100.0);
     check_bank(context_index, counts, 1'b1, "known bank after resets in state stores");
   endtask
