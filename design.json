@@ -94,7 +94,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=fir",
+      "+test=tap_write",
+      "+test=capture",
+      "+test=kalman",
+      "+test=reset_alone",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_transfer",
+      "+test=state_store"
     ]
   },
   "spec": "doc/plan.rst",

@@ -78,7 +78,7 @@ def full_scale_input():
     for sample_i in extremes:
         for sample_q in extremes:
             for sign in (1, -1, 1, -1):
-                samples.append((max(-2048, sign * sample_i), max(-2048, sign * sample_q)))
+                samples.append((min(2047, max(-2048, sign * sample_i)), min(2047, max(-2048, sign * sample_q))))
                 valid.append(True)
     return samples, valid
 
