@@ -4,3 +4,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 003-trial-clock-tree,2026-12-22,74535f3,cts,,,,,,12286
 004-equivalence,2026-12-22,df7ef96,equivalence,,,,,,12286
 005-placement-taps6,2026-12-22,7354bd9,placement,0.043,0.000,0.020,,,13698
+006-routed-design,2026-12-23,8691bff,route,-3.266,-3.266,0.007,0,0,13956
+007-first-full-signoff,2026-12-23,b3d1ea0,signoff,-3.266,-3.266,0.007,0,0,13956
