@@ -51,7 +51,7 @@ reason = "a fast domain's reset reaches pclk through a two-flop synchronizer for
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap_link.request", "u_tap_link.acknowledge", "u_apb_regs.u_obs_link.request_flag", "u_apb_regs.u_obs_link.acknowledge", "u_apb_regs.u_kal_link.request_flag", "u_apb_regs.u_kal_link.acknowledge", "u_apb_regs.u_*_event.toggle", "u_capture.g_bank[*].u_switch.open_a", "u_capture.g_bank[*].u_switch.open_b", "u_capture.u_write.grant"]
+from = ["u_tap_link.request", "u_tap_link.acknowledge", "u_apb_regs.u_obs_link.request_flag", "u_apb_regs.u_obs_link.acknowledge", "u_apb_regs.u_kal_link.request_flag", "u_apb_regs.u_kal_link.acknowledge", "u_apb_regs.u_*_event.toggle", "u_capture.g_bank[*].u_switch.open_a", "u_capture.u_write.grant"]
 reason = "four-phase request and acknowledge levels, event toggles and bank gate states, each into a two-flop synchronizer"
 
 [[crossing]]
