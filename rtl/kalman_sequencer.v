@@ -381,7 +381,9 @@ module kalman_sequencer (
 
             case (phase)
                 IDLE: begin
-                    if (enable & cap_ready & ~command_waiting) begin
+                    // The read side still shows ready in the cycle of the release, so that cycle
+                    // must not take the returned bank a second time.
+                    if (enable & cap_ready & ~cap_release & ~command_waiting) begin
                         phase        <= START;
                         bank_active  <= 1'b1;
                         bank_context <= cap_context;

@@ -176,6 +176,7 @@ static int run_case(const std::string &folder, const std::string &name) {
     for (int bank = 0; bank < banks; bank++) {
         uint32_t updates_before = reg_read(0x220);
         uint32_t nonfinite_before = reg_read(0x224);
+        uint32_t banks_before = reg_read(0x228);
         long taken_before = words_taken;
         bank_pairs.assign(pairs.begin() + 256 * bank, pairs.begin() + 256 * (bank + 1));
         dut->cap_ready = 1;
@@ -183,12 +184,13 @@ static int run_case(const std::string &folder, const std::string &name) {
         int done = 0, released = 0;
         for (long i = 0; i < 40000 && !done; i++) {
             tick();
-            if (dut->cap_release) {
-                released = 1;
-                dut->cap_ready = 0;
-            }
+            if (dut->cap_release) released = 1;
             if (dut->bank_done) done = 1;
         }
+
+        // The read side drops ready at the edge that takes the release, so ready is still high in the
+        // release cycle.
+        tick();
         dut->cap_ready = 0;
         if (!done || !released) {
             printf("FAIL: %s bank %d did not finish\n", name.c_str(), bank);
@@ -202,6 +204,10 @@ static int run_case(const std::string &folder, const std::string &name) {
         check(what, reg_read(0x220) - updates_before, result[4 * bank]);
         snprintf(what, sizeof what, "%s bank %d NONFINITE_COUNT increment", name.c_str(), bank);
         check(what, reg_read(0x224) - nonfinite_before, result[4 * bank + 1]);
+        snprintf(what, sizeof what, "%s bank %d BANK_COUNT increment", name.c_str(), bank);
+        check(what, reg_read(0x228) - banks_before, 1);
+        snprintf(what, sizeof what, "%s bank %d no bank in progress after the release", name.c_str(), bank);
+        check(what, reg_read(0x218) & 1, 0);
         snprintf(what, sizeof what, "%s bank %d GAIN_RE", name.c_str(), bank);
         check(what, reg_read(0x22C), result[4 * bank + 2]);
         snprintf(what, sizeof what, "%s bank %d GAIN_IM", name.c_str(), bank);
