@@ -73,7 +73,10 @@ module apb_regs #(
     wire [31:0] kal_response;
 
     // DECODE
-    wire setup      = psel & ~penable & ~pready & ~busy;
+    // In the first cycle after this side's reset an access is also taken in its access phase,
+    // because one held through the reset had its setup phase while the slave was in reset.
+    reg  reset_exit;
+    wire setup      = psel & (~penable | reset_exit) & ~pready & ~busy;
     wire aligned    = paddr[1:0] == 2'b00;
     wire local_hit  = aligned & (paddr[11:8] == 4'h0) & (paddr[7:0] <= ADDR_IRQ_ENABLE);
     wire obs_hit    = aligned & (paddr[11:8] == 4'h1);
@@ -163,6 +166,10 @@ module apb_regs #(
     wire target_done       = target_kal ? kal_done : obs_done;
     wire [31:0] target_response = target_kal ? kal_response : obs_response;
     wire start             = busy & ~sent & target_idle;
+
+    always @(posedge pclk) begin
+        reset_exit <= prst;
+    end
 
     always @(posedge pclk) begin
         if (prst) begin

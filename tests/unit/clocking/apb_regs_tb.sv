@@ -350,6 +350,20 @@ module apb_regs_tb;
             expect_read(address, address[9] ? kal_bank[address[7:2]] : obs_bank[address[7:2]], 1'b0);
         end
 
+        // An access held in its access phase through the pclk reset completes after the release
+        for (step = 0; step < 2; step = step + 1) begin
+            address = step ? {4'h2, 2'b00, 4'($urandom), 2'b00} : 12'h000;
+            value = step ? kal_bank[address[7:2]] : 32'h4F52_5851;
+            set_reset(2, 1'b1);
+            fork
+                expect_read(address, value, 1'b0);
+                begin
+                    #(100ns);
+                    set_reset(2, 1'b0);
+                end
+            join
+        end
+
         // Events set IRQ_STATUS and irq, and write one clears
         expect_write(12'h00C, 32'hF, 1'b0);
         expect_write(12'h010, 32'h5, 1'b0);
