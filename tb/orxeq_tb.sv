@@ -1390,8 +1390,17 @@ module orxeq_tb;
 
   // APB MASTER
   int apb_waits = 0;
-  bit apb_aborted = 1'b0;                   // the last transfer met rst_apb_n
   longint apb_setup_cycle = 0;
+
+  // pready low in the pclk reset, once the reset has reached the slave
+  real apb_reset_fall = 0.0;
+
+  always @(negedge rst_apb_n)
+    apb_reset_fall = $realtime;
+
+  always @(negedge pclk)
+    if (!rst_apb_n && $realtime - apb_reset_fall > 4.5 * apb_period && apb_pready === 1'b1)
+      fail("pready high while the APB side is in reset");
 
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
                             output bit [31:0] read_data, output bit error);
@@ -1413,26 +1422,19 @@ module orxeq_tb;
       apb_penable = 1'b1;
       #(apb_period / 4.0);
       waits = 0;
-      apb_aborted = 1'b0;
-      while (apb_pready !== 1'b1 && waits <= 300 && !apb_aborted) begin
+      while (apb_pready !== 1'b1 && waits <= 300) begin
         @(negedge pclk);
         #(apb_period / 4.0);
         waits++;
-        apb_aborted = !rst_apb_n;
       end
       if (waits > 300)
         fail($sformatf("APB transfer to 0x%03h never completed", register_port::request_address));
       if (waits > apb_waits)
         apb_waits = waits;
-      if (apb_aborted) begin
-        register_port::result_data = '0;
-        register_port::result_error = 1'b1;
-      end else begin
-        register_port::result_data = apb_prdata;
-        register_port::result_error = apb_pslverr;
-        @(posedge pclk);
-        #(apb_period / 4.0);
-      end
+      register_port::result_data = apb_prdata;
+      register_port::result_error = apb_pslverr;
+      @(posedge pclk);
+      #(apb_period / 4.0);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       apb_pwrite = 1'b0;
@@ -1977,6 +1979,7 @@ module orxeq_tb;
     bit [31:0] read_data;
     bit        error;
     real       released;
+    real       ready_rise;
     longint    flag_cycle;
     valid_rate = 60;
     pin_gain = 4'($urandom_range(15));
@@ -2126,32 +2129,24 @@ module orxeq_tb;
     check_reset_values(1'b1, 1'b0, 1'b0, "after rst_obs_n");
     reg_expect(ADDR_Q, 32'h3F80_0000, 32'hFFFF_FFFF, "Q kept over rst_obs_n");
 
-    // pclk side in reset: an access held through it never sees pready, and the bus is idle at release
+    // pclk side in reset: an access held in its access phase completes once pready rises
     rst_apb_n = 1'b0;
     fork
       begin
-        wait_ns(RESET_MIN_NS - 2.0 * apb_period);
-        apb_psel = 1'b0;
-        apb_penable = 1'b0;
-        wait_ns(2.0 * apb_period + 10.0);
+        wait_ns(RESET_MIN_NS + $urandom_range(20));
         rst_apb_n = 1'b1;
+        released = $realtime;
+        @(posedge apb_pready);
+        ready_rise = $realtime;
       end
       begin
         wait_ns(40.0);
-        @(negedge pclk);
-        apb_psel = 1'b1;
-        apb_penable = 1'b0;
-        apb_pwrite = 1'b0;
-        apb_paddr = ADDR_ID;
-        @(negedge pclk);
-        apb_penable = 1'b1;
-        while (apb_psel) begin
-          @(negedge pclk);
-          if (apb_pready === 1'b1 && apb_psel)
-            fail("pready high while the APB side is in reset");
-        end
+        reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "access held through rst_apb_n");
       end
     join
+    if (ready_rise - released < 4.0 * apb_period - 0.01 || ready_rise - released > 5.0 * apb_period + 0.01)
+      fail($sformatf("pready of the access held through rst_apb_n rose %0.2f pclk cycles after the release",
+                     (ready_rise - released) / apb_period));
     reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after rst_apb_n");
     check_reset_values(1'b0, 1'b0, 1'b1, "after rst_apb_n");
     reg_expect(ADDR_Q, 32'h3F80_0000, 32'hFFFF_FFFF, "Q kept over rst_apb_n");
