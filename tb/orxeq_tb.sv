@@ -2347,8 +2347,7 @@ module orxeq_tb;
       old_set = context_set(target);
       word = old_direct;
       word[24 * center +: 12] = 12'($urandom_range(600) + 700);
-      reg_write(ADDR_TAP_SELECT, 32'(target));
-      reg_write(ADDR_TAP_STAGE + 12'(4 * center), {8'b0, word[24 * center +: 24]});
+      stage_word(target, 1'b0, word);
 
       // announcement from the pclk edge and whole pclk periods before the setup phase
       @(negedge pclk);
