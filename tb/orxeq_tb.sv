@@ -2448,7 +2448,10 @@ module orxeq_tb;
     check_model(0);
 
     // flag inside a capture: discarded, restarts after the flag on the new context
+    // The engine finishes the first bank alone, so its counters can be read between the banks.
     note("flag inside a capture");
+    reg_poll(ADDR_KAL_STATUS, 32'h1, 32'h1, 20, "engine takes the bank after a valid gap");
+    reg_write(ADDR_KAL_CTRL, 32'h0);
     reg_write(ADDR_CAPTURE_TRIGGER, 32'h1);
     gain_at.push_back(obs_cycle + 2);
     gain_value.push_back(4'd6);
@@ -2467,6 +2470,7 @@ module orxeq_tb;
     check_bank(context_index, counts, 1'b0, "bank after a valid gap");
     read_counts(counts);
     model_bank(start, 256, q, r, s_min);
+    reg_write(ADDR_KAL_CTRL, 32'h1);
     wait_bank_count(2, 60000.0);
     check_bank(6, counts, 1'b0, "bank after a flag inside a capture");
     state_6 = bank_final;
