@@ -2992,12 +2992,14 @@ module orxeq_tb;
         end else begin
           wait_kal(offset + 2);
           pulse_reset(1, RESET_MIN_NS);
+        end
+        wait_domains_up();
+        if (which == 1) begin
           reg_write(ADDR_Q, settings[0]);
           reg_write(ADDR_R, settings[1]);
           reg_write(ADDR_P_INIT, settings[2]);
           reg_write(ADDR_KAL_CTRL, 32'h1);
         end
-        wait_domains_up();
         reg_write(ADDR_OBS_CTRL, 32'h0);
         reg_write(ADDR_CAPTURE_COUNT, 32'h0);
         reg_write(ADDR_CAPTURE_TRIGGER, 32'h1);
