@@ -78,10 +78,21 @@ set lockup [$db findMaster DLLx1_ASAP7_75t_L]
 set gate [$db findMaster AND2x2_ASAP7_75t_L]
 set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 set test_mode [[$block findBTerm test_mode] getNet]
+
+# The output gates take test_mode from a buffer of their own, on a net that timing repair
+# leaves alone. Repair would otherwise rebuild it with inverter pairs, through which the
+# chain ends can no longer be traced to test_mode.
+set test_buffer [odb::dbInst_create $block $port_buffer scan_test_mode_buffer]
+$test_buffer setLocation {*}[[lindex $chains 0 0 0] getLocation]
+$test_buffer setPlacementStatus PLACED
+[$test_buffer findITerm A] connect $test_mode
+set gate_enable [odb::dbNet_create $block scan_test_mode]
+[$test_buffer findITerm Y] connect $gate_enable
+
 set latches 0
 for {set chain 0} {$chain < $count} {incr chain} {
     # Each scan port gets a buffer of its own, which the flow's port buffering skips on
-    # ports held by case analysis.
+    # ports held by case analysis. The buffers are kept from the placer's buffer removal.
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set port_net [$scan_in getNet]
     if {$port_net eq "NULL"} {
@@ -95,6 +106,7 @@ for {set chain 0} {$chain < $count} {incr chain} {
     [$buffer findITerm A] connect $port_net
     set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
     [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
     set previous_domain ""
     set previous_inst ""
     foreach member [lindex $chains $chain] {
@@ -146,7 +158,7 @@ for {set chain 0} {$chain < $count} {incr chain} {
     $and setLocation {*}[$previous_inst getLocation]
     $and setPlacementStatus PLACED
     [$and findITerm A] connect $net
-    [$and findITerm B] connect $test_mode
+    [$and findITerm B] connect $gate_enable
     set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$and findITerm Y] connect $gated
     set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
@@ -154,7 +166,11 @@ for {set chain 0} {$chain < $count} {incr chain} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $out_net
+    $buffer setDoNotTouch 1
 }
+
+$test_buffer setDoNotTouch 1
+$gate_enable setDoNotTouch 1
 
 # REPORT
 set lengths {}
