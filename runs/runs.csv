@@ -6,3 +6,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 005-placement-taps6,2026-12-22,7354bd9,placement,0.043,0.000,0.020,,,13698
 006-routed-design,2026-12-23,8691bff,route,-3.266,-3.266,0.007,0,0,13956
 007-first-full-signoff,2026-12-23,b3d1ea0,signoff,-3.266,-3.266,0.007,0,0,13956
+008-second-full-signoff,2026-12-23,7f549be,signoff,0.044,0.000,0.010,0,0,13842
