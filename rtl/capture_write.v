@@ -76,11 +76,14 @@ module capture_write (
     assign cap_busy  = pending | armed;
 
     // CAPTURE
+    // A capture starts with the first cycle of both valids, and a flag in that cycle discards it too.
     wire capturing  = armed & open[fill_bank];
-    wire pair_ok    = x_valid & r_valid & ~x_flag;
+    wire both_valid = x_valid & r_valid;
+    wire pair_ok    = both_valid & ~x_flag;
     wire pair_write = capturing & pair_ok;
     wire last_pair  = pair_write & (count == 8'd255);
-    wire discard    = capturing & ~pair_ok & (count != 8'd0);
+    wire started    = count != 8'd0;
+    wire discard    = capturing & (started ? ~pair_ok : both_valid & x_flag);
 
     always @(posedge clk) begin
         if (rst) begin

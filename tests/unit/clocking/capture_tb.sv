@@ -364,6 +364,7 @@ module capture_tb;
     integer seed;
     integer step;
     integer lost_before;
+    integer discards_before;
 
     initial begin
         #(3ms);
@@ -400,12 +401,35 @@ module capture_tb;
         if (cap_busy || done_count != 1)
             fail($sformatf("after one trigger busy %b, %0d captures", cap_busy, done_count));
 
+        // A flag in the first cycle of a capture discards it, and the capture restarts after it
+        discards_before = discards;
+        @(posedge obs_clk);
+        #(10ps);
+        cap_trigger = 1'b1;
+        @(posedge obs_clk);
+        #(10ps);
+        cap_trigger = 1'b0;
+        step = 0;
+        while (step == 0) begin
+            @(posedge obs_clk);
+            #(20ps);
+            if (dut.u_write.capturing && dut.u_write.count == 8'd0 && x_valid && r_valid) begin
+                x_flag = 1'b1;
+                step = 1;
+            end
+        end
+        wait_reads(2, 2000);
+        checks = checks + 1;
+        if (discards != discards_before + 1 || done_count != 2)
+            fail($sformatf("flag in the first cycle of a capture gave %0d discards and %0d captures",
+                           discards - discards_before, done_count - 1));
+
         // Continuous with gaps and flags
         gap_per_mille = 2;
         flag_per_mille = 1;
         stall_per_mille = 100;
         cap_continuous = 1'b1;
-        wait_reads(13, 60000);
+        wait_reads(14, 60000);
         checks = checks + 1;
         if (discards == 0)
             fail("no capture was discarded");
@@ -414,7 +438,7 @@ module capture_tb;
         hold_cycles = 900;
         gap_per_mille = 0;
         flag_per_mille = 0;
-        wait_reads(19, 60000);
+        wait_reads(20, 60000);
 
         // Common reset released in either order: the read side never claims a bank on its own
         allow_loss = 1'b1;
