@@ -123,7 +123,12 @@ latches wherever a chain changes domain. The test pins behave as follows:
   scan_clk. The burst ends within about 6 ns of scan_en falling (up to 3 fast cycles to synchronize scan_en, then
   two pulses), so one scan_clk period with scan_en low covers it (estimate, shown by the controller
   simulations).
-- In func mode test_mode and scan_en are 0 and scan_out is held at 0.
+- In func mode test_mode and scan_en are 0 and scan_out is held at 0. The functional constraints also take
+  scan_clk, test_occ_sel and scan_in as 0, so the top must hold them low outside test.
+- The chains hold 7,854 flops (982 x 6 and 981 x 2) with two lockup latches at TAPS = 6. The first shift pulse must
+  come at least 50 ns after test_mode rises, and the functional clocks must run for a few hundred ns after
+  test_mode and scan_en are set, because the controllers switch to scan_clk in their own clocks. The functional
+  clocks resume about 10 cycles after test_mode falls.
 
 The OCC flops and the asynchronous flops of the reset synchronizers are not in a chain. The SRAMs are disabled
 while test_mode is high, so the patterns do not test them.
@@ -155,8 +160,8 @@ Latency and DPD alignment
 The delay from the observed pins to the equalized pins is constant. A sample taken at clk_obs edge n is loaded
 into the output register at edge n+6, which the specification counts as 7 cycles against its limit of 9.
 eq_valid follows obs_valid with the same delay. The taps that the Kalman engine writes carry the signal through
-the center tap c = floor((TAPS-1)/2), so the equalized signal lags the observed signal by 7 + c cycles, 8 at
-TAPS = 4. DPD alignment uses this figure. It changes only with TAPS, or with taps uploaded over APB that put the
+the center tap c = floor((TAPS-1)/2), so the equalized signal lags the observed signal by 7 + c cycles, 9 at
+TAPS = 6. DPD alignment uses this figure. It changes only with TAPS, or with taps uploaded over APB that put the
 main tap elsewhere.
 
 The AGC must change obs_gain at least 32 clk_obs cycles before it raises obs_gain_change with the first sample of

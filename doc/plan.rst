@@ -50,7 +50,8 @@ SRAMs, clock gates, clock switches and synchronizers sit behind the wrappers ``s
 ``sram_128x64``, ``clock_gate``, ``clock_switch`` and ``sync_bit``. The tap link from the Kalman engine to the
 tap manager is one ``handshake``.
 
-The parameter TAPS sets the complex taps per branch. The design accepts 3 to 6 and TAPS = 4 is planned. The
+The parameter TAPS sets the complex taps per branch. The design accepts 3 to 6. The plan named 4, and the first synthesis set TAPS = 6, whose 47,510 logic cells
+come nearest the planned 50,000 (run record First synthesis). The
 sample rate and the latency of the newest tap do not depend on TAPS.
 
 Formats
@@ -578,8 +579,10 @@ utilization:
 
 ``core area = (cell area of the scan netlist + 5,961 um²) / 0.54``, ``width = sqrt(1.4 · core area)``
 
-With an estimated 5,800 um² of cells the core is 21,780 um², about 174.6 x 124.7 um (estimate). The measured
-cell area of the scan netlist sets the final outline at RTL freeze. The macros are:
+The plan's estimate of 5,800 um² of cells gave a core of 21,780 um², about 174.6 x 124.7 um. At TAPS = 6 the
+scan netlist holds 7,384 um² of cells, so the core is 24,533 um² (186.19 x 131.76 um) and the die 190.51 x
+136.08 um, which starts at 54.4% utilization (run record Placement at six taps). This outline is fixed at RTL
+freeze. The macros are:
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +683,9 @@ be SLVT.
      - 345 ps
      - 5 ps
 
-The tree figure is an estimate until the first trial tree is built and measured on the trial netlist. Skew is at
+The tree figure was an estimate until the first trial tree. On the routed design at TAPS = 6 the insertion is at
+most 257 ps at SS in every mode, controller included, and the skew at most 23 ps (run record Second full
+sign-off, own clock report). Skew is at
 most 80 ps per domain in every mode (in shift mode every flop is one domain), and registers on port paths stay
 within 30 ps of the domain's mean. The capture SRAMs are sinks of both trees through their switches and are
 balanced against the flops that address them.
@@ -698,7 +703,9 @@ asynchronous synchronizer flops are not in a chain.
 Sizes and margins
 -----------------
 
-The planned cell split at TAPS = 4 (estimate, restated from the counts of the first synthesis):
+The planned cell split at TAPS = 4 was an estimate. The first synthesis counted 38,990 logic cells at TAPS = 4
+and 47,510 at TAPS = 6 (about 21,500 for the FIR, 20,600 for the Kalman engine and 5,400 for the rest), so TAPS = 6
+was chosen. The plan's split:
 
 .. list-table::
    :header-rows: 1
