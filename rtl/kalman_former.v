@@ -115,9 +115,18 @@ module kalman_former (
     always @(posedge clk) begin
         index_delay[1] <= convert_index;
         index_delay[2] <= index_delay[1];
-        if (capture_valid[1])
-            values[32 * index_delay[2] +: 32] <= value;
     end
+
+    // Write each sum at a fixed slot, because a write at a variable offset becomes a select with a negative start
+    // in the netlist that synthesis writes, and the simulator reads that select as zero.
+    generate
+        for (term = 0; term < 5; term = term + 1) begin : result
+            always @(posedge clk) begin
+                if (capture_valid[1] && index_delay[2] == term)
+                    values[32 * term +: 32] <= value;
+            end
+        end
+    endgenerate
 
     assign converted = result_valid[2];
     assign sums      = values;
