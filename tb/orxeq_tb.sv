@@ -1752,6 +1752,9 @@ module orxeq_tb;
     bit [31:0] after [4];
     bit [31:0] data;
     read_counts(after);
+
+    // the engine takes no further bank before a check, so it stays idle
+    reg_expect(ADDR_KAL_STATUS, 32'h0, 32'h1, {what, ": KAL_STATUS bank in progress after the bank"});
     if (after[0] - counts_before[0] != bank_updates)
       fail($sformatf("%s: UPDATE_COUNT moved by %0d, expected %0d", what, after[0] - counts_before[0], bank_updates));
     if (after[1] - counts_before[1] != bank_nonfinite)
@@ -1787,6 +1790,7 @@ module orxeq_tb;
       sram_conj[context_index] = word;
       sram_known[context_index] = 1'b1;
     end
+    reg_expect(ADDR_BANK_COUNT, after[2], 32'hFFFF_FFFF, {what, ": BANK_COUNT at the end of the checks"});
   endtask
 
   task automatic move_to(int context_index, int lead);
