@@ -23,6 +23,7 @@ module capture (
     output wire        cap_done,
     output wire        cap_discard,
 
+    input  wire        rd_accept,
     output wire        rd_ready,
     output wire [5:0]  rd_context,
     input  wire        rd_en,
@@ -89,6 +90,7 @@ module capture (
         .tag1       (tag1),
         .open       (kal_open),
         .enable     (kal_enable),
+        .rd_accept  (rd_accept),
         .rd_ready   (rd_ready),
         .rd_context (rd_context),
         .rd_en      (rd_en),

@@ -12,6 +12,7 @@ module capture_read (
     output wire [1:0]   enable,
 
     // Engine port
+    input  wire         rd_accept,      // engine enabled
     output wire         rd_ready,
     output wire [5:0]   rd_context,
     input  wire         rd_en,
@@ -45,10 +46,11 @@ module capture_read (
     );
 
     // BANK HOLD
-    // The gate opens only on a grant. A reset drops the hold, which closes the gate and gives the
-    // bank back to the write side.
+    // The gate opens only on a grant, and only while the engine is enabled, so a stopped engine
+    // holds no bank. A reset drops the hold, which closes the gate and gives the bank back to the
+    // write side.
     wire [1:0] offer = grant_seen & ~used;
-    wire       take  = ~hold & (offer[0] | offer[1]);
+    wire       take  = ~hold & rd_accept & (offer[0] | offer[1]);
 
     always @(posedge clk) begin
         if (rst) begin

@@ -8,6 +8,7 @@ module kalman #(
     input  wire                test_mode,
 
     // CAPTURE
+    output wire                cap_accept,
     input  wire                cap_ready,
     input  wire [5:0]          cap_context,
     output wire                cap_rd_en,
@@ -307,6 +308,7 @@ module kalman #(
         .tap_taken          (tap_taken)
     );
 
-    assign bank_done = bank_finished;
+    assign cap_accept = enable;
+    assign bank_done  = bank_finished;
 
 endmodule

@@ -237,6 +237,7 @@ module orxeq #(
     );
 
     // CAPTURE
+    wire        cap_accept;
     wire        cap_ready;
     wire [5:0]  cap_context;
     wire        cap_rd_en;
@@ -265,6 +266,7 @@ module orxeq #(
         .cap_owner      (cap_owner),
         .cap_done       (cap_done),
         .cap_discard    (cap_discard),
+        .rd_accept      (cap_accept),
         .rd_ready       (cap_ready),
         .rd_context     (cap_context),
         .rd_en          (cap_rd_en),
@@ -295,6 +297,7 @@ module orxeq #(
         .rst              (kal_rst),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
+        .cap_accept       (cap_accept),
         .cap_ready        (cap_ready),
         .cap_context      (cap_context),
         .cap_rd_en        (cap_rd_en),

@@ -34,6 +34,7 @@ module capture_tb;
     reg  [7:0]  rd_addr = 8'b0;
     wire [63:0] rd_data;
     reg         rd_release = 1'b0;
+    reg         rd_accept = 1'b1;
 
     integer errors = 0;
     integer checks = 0;
@@ -59,6 +60,7 @@ module capture_tb;
         .cap_owner      (cap_owner),
         .cap_done       (cap_done),
         .cap_discard    (cap_discard),
+        .rd_accept      (rd_accept),
         .rd_ready       (rd_ready),
         .rd_context     (rd_context),
         .rd_en          (rd_en),
@@ -424,12 +426,31 @@ module capture_tb;
             fail($sformatf("flag in the first cycle of a capture gave %0d discards and %0d captures",
                            discards - discards_before, done_count - 1));
 
+        // A stopped engine takes no bank: both banks fill and wait with cap_owner low
+        rd_accept = 1'b0;
+        for (step = 0; step < 2; step = step + 1) begin
+            @(posedge obs_clk);
+            #(10ps);
+            cap_trigger = 1'b1;
+            @(posedge obs_clk);
+            #(10ps);
+            cap_trigger = 1'b0;
+            wait (done_count == 3 + step);
+        end
+        #(300ns);
+        checks = checks + 1;
+        if (cap_owner !== 2'b00 || rd_ready || read_count != 2)
+            fail($sformatf("stopped engine: cap_owner %b rd_ready %b, %0d banks read", cap_owner, rd_ready,
+                           read_count));
+        rd_accept = 1'b1;
+        wait_reads(4, 4000);
+
         // Continuous with gaps and flags
         gap_per_mille = 2;
         flag_per_mille = 1;
         stall_per_mille = 100;
         cap_continuous = 1'b1;
-        wait_reads(14, 60000);
+        wait_reads(16, 60000);
         checks = checks + 1;
         if (discards == 0)
             fail("no capture was discarded");
@@ -438,7 +459,7 @@ module capture_tb;
         hold_cycles = 900;
         gap_per_mille = 0;
         flag_per_mille = 0;
-        wait_reads(20, 60000);
+        wait_reads(22, 60000);
 
         // Common reset released in either order: the read side never claims a bank on its own
         allow_loss = 1'b1;
