@@ -1753,8 +1753,9 @@ module orxeq_tb;
     bit [31:0] data;
     read_counts(after);
 
-    // the engine takes no further bank before a check, so it stays idle
+    // the engine takes no further bank before a check, so it stays idle and holds none
     reg_expect(ADDR_KAL_STATUS, 32'h0, 32'h1, {what, ": KAL_STATUS bank in progress after the bank"});
+    reg_expect(ADDR_CAPTURE_STATUS, 32'h0, 32'h6, {what, ": CAPTURE_STATUS cap_owner after the bank"});
     if (after[0] - counts_before[0] != bank_updates)
       fail($sformatf("%s: UPDATE_COUNT moved by %0d, expected %0d", what, after[0] - counts_before[0], bank_updates));
     if (after[1] - counts_before[1] != bank_nonfinite)
