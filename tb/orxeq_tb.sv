@@ -2053,16 +2053,20 @@ module orxeq_tb;
     // tap upload and readback through every stage register
     expect_sram(active_context, sram_direct[active_context], sram_conj[active_context], "readback");
 
-    // event counters, write clears
+    // event counters, write clears, with a capture discarded by a flag in its first cycle and one by a gap
     reg_write(ADDR_CAPTURE_TRIGGER, 32'h1);
     load_kalman_case("kalman_workload");
+    gain_at.push_back(obs_cycle + 2);
+    gain_value.push_back(4'((gain_now + 1) % 16));
+    wait_obs(40);
+    pair_queue.push_back({3'b100, case_pairs[300]});
     queue_pairs(0, 100);
     pair_queue.push_back({3'b010, 48'h0});
     queue_pairs(0, 256);
     wait (pair_queue.size() == 0);
     wait_obs(40);
     reg_expect(ADDR_CAPTURE_COUNT, 32'h1, 32'hFFFF_FFFF, "CAPTURE_COUNT after one bank");
-    reg_expect(ADDR_DISCARD_COUNT, 32'h1, 32'hFFFF_FFFF, "DISCARD_COUNT after a gap");
+    reg_expect(ADDR_DISCARD_COUNT, 32'h2, 32'hFFFF_FFFF, "DISCARD_COUNT after a flag in the first cycle and a gap");
     reg_expect(ADDR_IRQ_STATUS, 32'h2, 32'hFFFF_FFFF, "IRQ_STATUS after a discard");
     reg_write(ADDR_CAPTURE_COUNT, 32'h5A5A_5A5A);
     reg_expect(ADDR_CAPTURE_COUNT, 32'h0, 32'hFFFF_FFFF, "CAPTURE_COUNT after a write");
