@@ -1389,14 +1389,18 @@ module orxeq_tb;
   endtask
 
   // APB MASTER
-  int apb_waits = 0;
+  localparam int APB_CYCLES_MAX = 12;       // setup phase to completion
   longint apb_setup_cycle = 0;
 
   // pready low in the pclk reset, once the reset has reached the slave
   real apb_reset_fall = 0.0;
+  real apb_reset_rise = 0.0;
 
   always @(negedge rst_apb_n)
     apb_reset_fall = $realtime;
+
+  always @(posedge rst_apb_n)
+    apb_reset_rise = $realtime;
 
   always @(negedge pclk)
     if (!rst_apb_n && $realtime - apb_reset_fall > 4.5 * apb_period && apb_pready === 1'b1)
@@ -1408,11 +1412,15 @@ module orxeq_tb;
   endtask
 
   initial begin
-    int waits;
+    int  waits;
+    real setup_time;
+    bit  settled;
     forever begin
       wait (register_port::request);
       @(negedge pclk);
       apb_setup_cycle = obs_cycle;
+      setup_time = $realtime;
+      settled = rst_apb_n && $realtime - apb_reset_rise > 6.0 * apb_period;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = register_port::request_write;
@@ -1429,8 +1437,10 @@ module orxeq_tb;
       end
       if (waits > 300)
         fail($sformatf("APB transfer to 0x%03h never completed", register_port::request_address));
-      if (waits > apb_waits)
-        apb_waits = waits;
+
+      // an access that meets no pclk reset completes within 12 cycles
+      if (settled && apb_reset_fall < setup_time && waits + 2 > APB_CYCLES_MAX)
+        fail($sformatf("APB transfer to 0x%03h took %0d pclk cycles", register_port::request_address, waits + 2));
       register_port::result_data = apb_prdata;
       register_port::result_error = apb_pslverr;
       @(posedge pclk);
