@@ -1393,17 +1393,22 @@ module orxeq_tb;
   longint apb_setup_cycle = 0;
 
   // pready low in the pclk reset, once the reset has reached the slave
+  // The power-up reset has no falling edge, so the synchronizer's clear waits for a clock edge there
+  // and the check starts with the first timed reset.
   real apb_reset_fall = 0.0;
   real apb_reset_rise = 0.0;
+  bit  apb_reset_timed = 1'b0;
 
-  always @(negedge rst_apb_n)
+  always @(negedge rst_apb_n) begin
     apb_reset_fall = $realtime;
+    apb_reset_timed = 1'b1;
+  end
 
   always @(posedge rst_apb_n)
     apb_reset_rise = $realtime;
 
   always @(negedge pclk)
-    if (!rst_apb_n && $realtime - apb_reset_fall > 4.5 * apb_period && apb_pready === 1'b1)
+    if (apb_reset_timed && !rst_apb_n && $realtime - apb_reset_fall > 4.5 * apb_period && apb_pready === 1'b1)
       fail("pready high while the APB side is in reset");
 
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
