@@ -59,8 +59,5 @@ export SHIFT_GATES = u_clock_ctrl.u_occ_obs.u_scan_gate.u_icg u_clock_ctrl.u_occ
 export ECO_HOLD_MARGIN = 5
 
 # ROUTING
-# Clock trunks keep to M5 and above, and every clock net takes the double rule of route_setup.tcl.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_setup.tcl

@@ -7,3 +7,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 006-routed-design,2026-12-23,8691bff,route,-3.266,-3.266,0.007,0,0,13956
 007-first-full-signoff,2026-12-23,b3d1ea0,signoff,-3.266,-3.266,0.007,0,0,13956
 008-second-full-signoff,2026-12-23,7f549be,signoff,0.044,0.000,0.010,0,0,13842
+009-clock-rule-signoff,2026-12-23,e765acc,signoff,0.068,0.000,0.015,0,0,13842
