@@ -2171,6 +2171,21 @@ module orxeq_tb;
     if (ready_rise - released < 4.0 * apb_period - 0.01 || ready_rise - released > 5.0 * apb_period + 0.01)
       fail($sformatf("pready of the access held through rst_apb_n rose %0.2f pclk cycles after the release",
                      (ready_rise - released) / apb_period));
+
+    // a write to the engine domain held through rst_apb_n takes effect
+    rst_apb_n = 1'b0;
+    fork
+      begin
+        wait_ns(RESET_MIN_NS + $urandom_range(20));
+        rst_apb_n = 1'b1;
+      end
+      begin
+        wait_ns(40.0);
+        reg_write(ADDR_Q, 32'h4040_0000);
+      end
+    join
+    reg_expect(ADDR_Q, 32'h4040_0000, 32'hFFFF_FFFF, "write of Q held through rst_apb_n");
+    reg_write(ADDR_Q, 32'h3F80_0000);
     reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after rst_apb_n");
     check_reset_values(1'b0, 1'b0, 1'b1, "after rst_apb_n");
     reg_expect(ADDR_Q, 32'h3F80_0000, 32'hFFFF_FFFF, "Q kept over rst_apb_n");
