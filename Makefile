@@ -60,8 +60,9 @@ all: eco
 model:
 	python3 model/gen_cases.py
 
+# The mutant check joined the bench check once every run passed.
 bench:
-	signoff run signoff/orxeq.toml --only lock,design,bench
+	signoff run signoff/orxeq.toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
 
 # SYNTHESIS
 # The flow takes a flat netlist, whose register names the equivalence check pairs with the
