@@ -7,9 +7,12 @@ from that review, grouped by ordinary operation, limits and errors, and budgets.
 second reading of the plan against the same documents. The ORXEQ specification and ORXEQ ports and registers
 carry every fix.
 
-A finding stays open until the test or run that covers it has landed and passes. The model tests named below
-have landed and pass. The bench runs, the timing runs and the layout scripts have not landed yet, so every finding
-is open.
+A finding stays open until the test or run that covers it has landed and passes. The model tests, the eleven bench
+runs, the sign-off runs and the own scripts named below have landed. The bench runs pass on the RTL at commit
+4f61ac5 and later, and the sign-off and script figures are those of the run records Second full sign-off and Sign-off
+with the double clock rule. Finding 21 also led to a second rule: an update whose S or new diagonal of P is
+negative is dropped and counted, because the reference model showed that FP32 loses the definiteness of P once
+P_INIT exceeds about 1e8 times R.
 
 .. list-table::
    :header-rows: 1
@@ -26,65 +29,64 @@ is open.
      - high
      - Five sums per bank give the I path's complex gain, and each reference is scaled by it before z and h are
        formed.
-     - model test_loop_gain_without_imbalance_keeps_unity_taps, bench run test=loop_gain (open)
+     - model test_loop_gain_without_imbalance_keeps_unity_taps, bench run test=kalman (loop gain case, passes)
    * - 2
      - Dropping 6 bits maps a unit tap to full scale, so a peak corrected by g = -0.03 or phi = 0.02 saturates.
      - medium
      - Drop 7 bits, which leaves 6 dB of headroom.
      - model test_full_scale_with_imbalance_does_not_saturate, bench run test=fir with the fir_fullscale case
-       (open)
+       (passes)
    * - 3
      - After rst_obs_n alone, or a bin write at a steady gain, the FIR keeps cleared or stale taps until the AGC
        moves.
      - medium
      - Reset release and a bin write load {bin, current gain} without a flag, and eq_valid stays low until the
        first set is in.
-     - bench runs test=resets and test=tap_writes (open)
+     - bench runs test=reset_alone and test=tap_write (pass)
    * - 4
      - A one-cycle valid gap inside a capture stretches the derivative or stores an invalid reference, which biases
        tau or corrupts theta and P.
      - medium
      - A cycle with either valid low discards the capture and counts it.
-     - bench run test=capture with a gap at pair 100 (open)
+     - bench runs test=capture and test=registers, gap at pair 100 (pass)
    * - 5
      - Derivative weights chosen per TAPS give the skew correction a gain of 1.33 at TAPS = 6, or a false Q gain
        term at TAPS = 4, because the engine fits tau against the 3-point difference.
      - medium
      - The taps use the measurement's central difference, -tau/4 and +tau/4 at c-1 and c+1.
-     - model test_skew_only_at_three_and_six_taps, bench run test=workload at the chosen TAPS (open)
+     - model test_skew_only_at_three_and_six_taps, bench run test=workload at TAPS = 6 (passes)
    * - 6
      - Taps written once a bank break the requirement that every update is followed by its write-back.
      - medium
      - Taps are formed and sent after every stored update, in the next update's idle slots, and a newer word
        replaces one not yet sent.
-     - bench run test=workload, ENGINE_WORD_COUNT against UPDATE_COUNT (open)
+     - bench run test=workload, ENGINE_WORD_COUNT against UPDATE_COUNT (passes)
    * - 7
      - With a bank read by the engine, rst_obs_n alone either opens the clk_obs gate beside the open clk_kal gate
        or is taken by the reader as a release.
      - high
      - A gate opens only while the other side's synchronized enable is low, and a reset never takes a bank from
        the other side (see 18).
-     - bench runs test=resets and test=reset_sweep, clock at the SRAM pins and results (open)
+     - bench runs test=reset_alone and test=reset_transfer, capture unit bench at the SRAM clock pins (pass)
    * - 8
      - A clk_kal reset just after a tap request zeroes the data register before clk_obs samples it, so zero taps
        go live.
      - high
      - Handshake data registers have no reset and load only while request and acknowledge are both low.
-     - bench run test=reset_sweep, rst_kal_n in each cycle of a tap transfer and rst_apb_n in each cycle of an
-       upload (open)
+     - bench runs test=reset_transfer and test=state_store, handshake unit bench with resets in every cycle (pass)
    * - 9
      - A legal write to the pending context at cycle 20 restarts the read, which then misses the flag at cycle 32.
        A reset during a pending change leaves the cleared shadow to be applied.
      - high
      - A write to the pending context also writes the shadow, a prefetch done after its flag applies at once and
        sets tap_late, and reset release reloads as in 3.
-     - bench runs test=tap_writes (write at each cycle between announcement and flag) and test=resets (open)
+     - bench run test=tap_write (write at each cycle between announcement and flag) and test=reset_alone (pass)
    * - 10
      - In shift mode functional ports still reach scan flops, and a full false path drops a clocked port's hold
        check or leaves an asynchronous input unbounded.
      - medium
      - Every port is timed against scan_clk with the test pins' 4.0 ns budget in shift mode.
-     - signoff run, shift mode (open)
+     - sign-off slack and constrained checks in shift mode (pass, run record Sign-off with the double clock rule)
    * - 11
      - R = 0 with an idle reference gives S = 0, then NaN in K, theta and P stored for the context, and undefined
        taps.
@@ -92,38 +94,41 @@ is open.
      - S is clamped to S_MIN, an update with a value that is not finite writes nothing and is counted, and float
        to fixed maps NaN to 0 and infinities to the limits.
      - model tests test_zero_reference_with_zero_r_writes_nothing and
-       test_huge_initial_covariance_is_finite_or_counted, bench run test=nonfinite (open)
+       test_huge_initial_covariance_is_finite_or_counted, bench run test=kalman (passes)
    * - 12
      - A clock gate and mux take about 63 ps at SS, not 40, and trees of this size reach 260 to 300 ps, so 350 ps
        insertion fails.
      - high
      - Controller budget 65 ps, SLVT clock cells, M5 and M6 clock wires, a trunk of at most 60 ps, and the tree
        figure taken from a trial tree.
-     - insertion script on the first trial tree (open)
+     - own clock report on the routed design: insertion at most 257 ps, skew at most 23 ps (run record Second full
+       sign-off)
    * - 13
      - scan_clk climbing 122 um to a controller at the north pin gives 351 to 374 ps in shift mode.
      - high
      - The clk_kal controller stands at the south edge of the Kalman band, so every scan_clk branch is about
        85 um, and the budget has a shift row.
-     - insertion script in shift mode (open)
+     - own clock report in shift mode on the routed design (run record Second full sign-off)
    * - 14
      - rst_kal_n on the north edge breaks the rule that the north edge carries clk_kal only.
      - medium
      - rst_kal_n enters on the south edge.
-     - pin-side check in CI (open)
+     - floorplan check in CI, pin sides (passes)
    * - 15
      - The OCC's synchronizer and pulse counter run on the ungated clock, about 240 ps ahead of the domain's flops
        and not on scan_clk in shift mode.
      - medium
      - They are clock infrastructure, kept out of the chains and out of the skew figure with a written reason,
        and every mode creates clk_obs and clk_kal.
-     - skew script's list of exclusions, scan flush test's list of flops outside the chains (open)
+     - own clock report's list of exclusions and the scan flush's chain list (run records Trial clock tree and
+       First full sign-off)
    * - 16
      - The cell split added to 46,000, and a 176 x 126 um core gives 53% utilization.
      - medium
      - Split restated to 50,000 and core to 21,780 um² (174.6 x 124.7 um), both restated from the first
        synthesis.
-     - cell count at first synthesis, utilization check in CI (open)
+     - cell count at first synthesis (run record First synthesis), utilization in the floorplan check in CI
+       (passes)
    * - 17
      - rst_kal_n falls during the store of context 13 word 2 (address 00110110). One address flop takes the reset
        and clears bit 4 while the write enable still samples 1, so context 9 word 2 is overwritten and stays
@@ -131,32 +136,32 @@ is open.
      - high
      - Two plain flops follow each reset synchronizer, so assertion is clocked and timed, and their cycles count
        in the 100 ns minimum.
-     - setup and hold of the reset fanout in signoff run, func mode, and bench run test=reset_sweep (open)
+     - sign-off slack of the reset fanout in func mode (passes), bench run test=reset_min (passes)
    * - 18
      - Released together, both sides see the other's enable low and claim the same bank, so both clocks reach its
        SRAMs. Released clk_kal first, the engine claims both empty banks and the capture hangs.
      - high
      - The clk_obs side is the only arbiter. The clk_kal side opens its gate only on a grant and returns any bank
        it holds after its own reset.
-     - bench run test=reset_sweep, resets released together and in each order (open)
+     - bench runs test=reset_min at two seeds, resets released together and in each order (pass)
    * - 19
      - Gain 3 is active, obs_gain announces 5 at cycle 0 and the flag comes at cycle 200. A bin write at cycle 20
        loads {1, 5} at once, so samples of gain 3 are equalized with gain 5 taps until the flag.
      - medium
      - A bin write during a pending change is held until the flag has been applied, then loads {bin, current
        gain}.
-     - bench run test=tap_writes (open)
+     - bench run test=tap_write (passes)
    * - 20
      - Gain 3 is active, 5 is announced at cycle 0 and flagged at cycle 400. A capture from cycle 20 to 275 is
        tagged 5, so context 5 learns from gain 3 data and its taps are applied at the flag.
      - high
      - The active context is the one applied at the last swap. It tags the capture and fills the pair's gain
        index.
-     - bench run test=capture, capture between announcement and flag (open)
+     - bench run test=capture, capture between announcement and flag (passes)
    * - 21
      - rst_kal_n stops a store after P00, leaving P00 = 0.0099 beside P01 = 0.9 and P11 = 1. A later h = (1, -1)
        gives S = -0.78, clamped to S_MIN, and the huge gain writes finite but wrong taps.
      - high
      - A store that has started finishes before the reset clears the store logic, and its 3 cycles count in the
        minimum length of rst_kal_n.
-     - bench run test=reset_sweep, rst_kal_n in each cycle of a store (open)
+     - bench run test=state_store, rst_kal_n in each cycle of a store, and the Kalman unit bench (pass)
