@@ -8,3 +8,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 007-first-full-signoff,2026-12-23,b3d1ea0,signoff,-3.266,-3.266,0.007,0,0,13956
 008-second-full-signoff,2026-12-23,7f549be,signoff,0.044,0.000,0.010,0,0,13842
 009-clock-rule-signoff,2026-12-23,e765acc,signoff,0.068,0.000,0.015,0,0,13842
+010-full-signoff,2026-12-23,078bc68,signoff,0.055,0.000,0.013,0,0,13842
