@@ -54,6 +54,7 @@ def trace(chain, instances, driver):
         kind = base_name(master)
         if kind.startswith(("BUF", "HB")):
             net = connections["A"]
+            continue
         elif kind.startswith("INV"):
             inversions += 1
             net = connections["A"]
