@@ -60,9 +60,9 @@ all: eco
 model:
 	python3 model/gen_cases.py
 
-# The mutant check joined the bench check once every run passed.
+# The mutant check joined the bench check once every run passed, and coverage at RTL freeze.
 bench:
-	signoff run signoff/orxeq.toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	signoff run signoff/orxeq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
 # SYNTHESIS
 # The flow takes a flat netlist, whose register names the equivalence check pairs with the

@@ -131,7 +131,7 @@ set_false_path -hold -from $request_words -to [get_clocks clk_kal]
 # Read data from both banks is held from the acknowledge until the request falls, bounded to one clk_obs period.
 # The bound ends at the APB registers: a response flop that closes a scan chain also reaches scan_out, which
 # keeps its own budget below.
-set apb_registers [all_registers -clock scan_clk]
+set apb_registers [get_cells -hierarchical *u_apb_regs*prdata*]
 set_max_delay 941 -ignore_clock_latency -from $response_words -to $apb_registers
 # A held handshake word has no hold relation to the receiving clock.
 set_false_path -hold -from $response_words -to $apb_registers

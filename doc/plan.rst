@@ -581,8 +581,13 @@ utilization:
 
 The plan's estimate of 5,800 um² of cells gave a core of 21,780 um², about 174.6 x 124.7 um. At TAPS = 6 the
 scan netlist holds 7,384 um² of cells, so the core is 24,533 um² (186.19 x 131.76 um) and the die 190.51 x
-136.08 um, which starts at 54.4% utilization (run record Placement at six taps). This outline is fixed at RTL
-freeze. The macros are:
+136.08 um, which starts at 54.4% utilization (run record Placement at six taps).
+
+The RTL was frozen with its content at commit 4f61ac5, once the full sign-off of the routed design (run record
+Full sign-off of the routed design) had passed every check but the mutant score and the record. The final outline
+is a die of 190.51 x 136.08 um (25,925 um²) and a core of 186.19 x 131.76 um (24,533 um²). The frozen RTL's scan
+netlist holds 7,330 um² of cells, which the outline script rounds to the same rows and sites. From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test. The macros are:
 
 .. list-table::
    :header-rows: 1
