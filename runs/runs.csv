@@ -9,3 +9,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 008-second-full-signoff,2026-12-23,7f549be,signoff,0.044,0.000,0.010,0,0,13842
 009-clock-rule-signoff,2026-12-23,e765acc,signoff,0.068,0.000,0.015,0,0,13842
 010-full-signoff,2026-12-23,078bc68,signoff,0.055,0.000,0.013,0,0,13842
+011-recorded-signoff,2026-12-23,b723c7e,signoff,0.055,0.000,0.013,0,0,13718

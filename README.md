@@ -30,6 +30,7 @@ are typical only, so slack on paths through the SRAMs and the macros' share of p
 | Outline 1.4:1, 54% start | 1.4:1, 54% | die 190.51 x 136.08 um, core 186.19 x 131.76 um, 54.2% | 010, floorplan check |
 | Routing, DRC, LVS | clean | 0 router faults, 0 DRC markers beyond a stock block's, LVS passes | 010 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 76.7% and 75% | 010 (open) |
+| Sign-off record | figures within 2% | 16 figures recorded in runs/signoff.csv | 011 recorded sign-off |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 010 |
 | Controllers: two pulses per trigger, none short | pass | pass, 110 bursts, shortest pulse 470 ps (clk_obs) | OCC simulation |
 | Scan chains | 8, balanced | 982 x 7 and 981, 7,855 flops, flush passes | scan flush on the final netlist |
@@ -51,7 +52,6 @@ Open (signoff/pending):
   fixed and the FMA's sticky bit, the Kalman engine's integer-to-float converter, the pclk test mux, which the
   top-level bench never takes out of functional mode, and the arbitration of an APB upload against an engine
   word in the same cycle. They need better tests, not design changes.
-- Record: runs/signoff.csv holds the figures of a recording run only where that run has landed.
 - The clock plan's double-width, double-spacing rule on clock wires was tried (run 009) and taken out, because
   the tree was not balanced with the rule in view. The clock wires use the platform's rules.
 - The IR drop is measured from the block's own M7 pins. The chip's bump positions are not known here.
