@@ -32,3 +32,7 @@ Not run
 
 Mutants were left out of the recording run, since their figures are not
 recorded. Their result is that of run 010.
+
+The narrower bound took the excepted endpoints from 4,694 to 4,438, so the
+constraint figures were recorded again with ``--record --only
+sdc,exceptions,constrained`` on the same design, and all three checks passed.

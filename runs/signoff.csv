@@ -5,7 +5,7 @@ orxeq,bench_latency_cycles,7
 orxeq,cell_area_um2,7756.78
 orxeq,core_area_um2,24532.7
 orxeq,die_area_um2,25924.9
-orxeq,excepted_endpoints,4694
+orxeq,excepted_endpoints,4438
 orxeq,exceptions,83
 orxeq,hold_slack_ns,0.012772
 orxeq,max_delays_ns,17.132
