@@ -117,7 +117,7 @@ module orxeq_tb;
   localparam bit [31:0] FP_QUARTER    = 32'h3E80_0000;
   localparam bit [31:0] FP_NAN        = 32'h7FC0_0000;
 
-  localparam int     LATENCY_SPEC  = 7;      // contract figure, newest tap
+  localparam int     LATENCY_SPEC  = 7;      // specified figure, newest tap
   localparam int     HISTORY       = 2048;   // samples kept for the filter check
   localparam int     LAG           = 600;    // cycles the filter check runs behind the pins
   localparam longint FOREVER       = 64'h3FFF_FFFF_FFFF_FFFF;
