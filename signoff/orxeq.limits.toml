@@ -97,3 +97,8 @@ max = 9
 [[goal]]
 figure = "macro_area_um2"
 min = 5961
+
+# Outline fixed at RTL freeze: die 190.51 x 136.08 um from the 54% starting utilization and the 1.4:1 aspect.
+[[goal]]
+figure = "die_area_um2"
+max = 25925
