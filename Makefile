@@ -296,10 +296,13 @@ check_floorplan: place
 	floorplan=$$?; \
 	CHECK_STAGE=placed CHECK_DEF=$(RESULTS)/3_place.def $(CHECK) && exit $$floorplan
 
-# The bad case must fail at both stages.
+# The bad case must fail at both stages, and a die of the right shape but another size must
+# fail on the fixed outline.
 check_floorplan_bad:
 	! CHECK_STAGE=floorplan CHECK_DEF=tests/cases/floorplan_bad/floorplan.def $(CHECK)
 	! CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_bad/placed.def $(CHECK)
+	! CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_bad/outline.def $(CHECK) > $(BUILD)/check_floorplan_outline.log 2>&1
+	grep "FAIL: die is 191.520 x 136.800 um, not the fixed 190.512 x 136.080 um" $(BUILD)/check_floorplan_outline.log
 
 ci: bench place equivalence early check_floorplan check_floorplan_bad
 

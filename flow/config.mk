@@ -15,6 +15,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
+# The die is fixed at RTL freeze: 190.512 x 136.08 um, 1.4:1, a core of whole rows and sites
+# inside a 2.16 um margin. The utilization target is only reported against.
+export DIE_WIDTH_UM = 190.512
+export DIE_HEIGHT_UM = 136.080
 export UTILIZATION_TARGET = 0.54
 export OUTLINE_ASPECT = 1.4
 export CORE_MARGIN_UM = 2.16

@@ -23,26 +23,17 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is 1.4 times as wide as tall, and the core inside an even margin holds the
-# cells and macros at the target utilization. The core height snaps to 2.16 um, a whole
-# number of rows and of M4 tracks, so that macros flush with the north edge keep their
-# pins on track. The width then follows the aspect ratio.
-set site_width 0.054
-set height_step 2.16
+# The outline is fixed at RTL freeze. The measured area only gives the starting utilization,
+# which is printed against the target so that a grown netlist shows at the floorplan.
+set die_width $::env(DIE_WIDTH_UM)
+set die_height $::env(DIE_HEIGHT_UM)
 set margin $::env(CORE_MARGIN_UM)
-set aspect $::env(OUTLINE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION_TARGET)}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $height_step) * $height_step}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1), utilization %.1f%%" \
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1), utilization %.1f%% against %.0f%%" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $::env(UTILIZATION_TARGET)}]]

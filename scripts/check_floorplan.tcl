@@ -46,6 +46,20 @@ if {abs($aspect / $target - 1.0) > 0.005} {
     fail [format "outline is %.3f:1, not %.1f:1 within 0.5%%" $aspect $target]
 }
 
+# FIXED OUTLINE
+# The die and core are frozen with the RTL, so a DEF of another size fails at any stage.
+set die_width [expr {[$die dx] / $units}]
+set die_height [expr {[$die dy] / $units}]
+set fixed_width [dict get $settings DIE_WIDTH_UM]
+set fixed_height [dict get $settings DIE_HEIGHT_UM]
+set margin [dict get $settings CORE_MARGIN_UM]
+if {abs($die_width - $fixed_width) > 0.001 || abs($die_height - $fixed_height) > 0.001} {
+    fail [format "die is %.3f x %.3f um, not the fixed %.3f x %.3f um" $die_width $die_height $fixed_width $fixed_height]
+}
+if {abs($core_width - ($fixed_width - 2.0 * $margin)) > 0.001 || abs($core_height - ($fixed_height - 2.0 * $margin)) > 0.001} {
+    fail [format "core is %.3f x %.3f um, not the fixed die less %.2f um on each side" $core_width $core_height $margin]
+}
+
 # UTILIZATION
 # At the floorplan the block holds the scan netlist and the macros, without taps.
 if {$stage eq "floorplan"} {
