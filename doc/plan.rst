@@ -586,7 +586,9 @@ scan netlist holds 7,384 um² of cells, so the core is 24,533 um² (186.19 x 131
 The RTL was frozen with its content at commit 4f61ac5, once the full sign-off of the routed design (run record
 Full sign-off of the routed design) had passed every check but the mutant score and the record. The final outline
 is a die of 190.51 x 136.08 um (25,925 um²) and a core of 186.19 x 131.76 um (24,533 um²). The frozen RTL's scan
-netlist holds 7,330 um² of cells, which the outline script rounds to the same rows and sites. From the freeze on, an
+netlist holds 7,330 um² of cells. From the freeze on the die and core are fixed settings of the floorplan
+(DIE_WIDTH_UM and DIE_HEIGHT_UM in the flow configuration, with the 2.16 um margin), and the floorplan stage only
+prints the starting utilization against 54%. The floorplan check fails on a DEF with any other die or core. An
 RTL change needs a reason from a report, a review or a failing test. The macros are:
 
 .. list-table::
