@@ -370,3 +370,28 @@ scan-flush-bad: place
 
 fourstate: synth
 	FLOW_HOME=$(FLOW_HOME) bash tools/fourstate.sh build/verify/fourstate synth=$(BUILD)/synth/orxeq.v
+
+# WORST PATHS
+# The three worst setup paths of each mode at the slow corner and the three worst hold paths at
+# the fast one, on the final design with its extracted wires. Each session loads one corner,
+# because with both loaded the generated clocks' latencies mix the corners.
+WORST_PATHS := $(BUILD)/worst_paths
+
+.PHONY: worst_paths
+worst_paths: eco
+	rm -rf $(WORST_PATHS)
+	mkdir -p $(WORST_PATHS)
+	@for mode in $(MODES); do for check in setup hold; do \
+	    libs='$(SLOW_LIBS) $(MACRO_LIBS)'; corner=SS; \
+	    [ $$check = hold ] && libs='$(FAST_LIBS) $(MACRO_LIBS)' && corner=FF; \
+	    WORST_LIBS="$$libs" WORST_ODB=$(ECO_RESULTS)/6_final.odb WORST_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    WORST_SDC=$(MODE_DIR)/$$mode.sdc WORST_MODE=$$mode WORST_CORNER=$$corner WORST_CHECK=$$check \
+	    WORST_REPORT=$(WORST_PATHS)/$${mode}_$$check.txt \
+	    $(ROUTER_EXE) -no_init -threads 3 -exit scripts/worst_paths.tcl > $(WORST_PATHS)/$${mode}_$$check.log 2>&1 \
+	        || { tail -20 $(WORST_PATHS)/$${mode}_$$check.log; exit 1; }; \
+	done; done
+	@echo "Written by scripts/worst_paths.tcl (make worst_paths) from $(ECO_RESULTS)/6_final.odb and 6_final.spef" > $(BUILD)/worst_paths.txt
+	@for mode in $(MODES); do for check in setup hold; do \
+	    echo >> $(BUILD)/worst_paths.txt; cat $(WORST_PATHS)/$${mode}_$$check.txt >> $(BUILD)/worst_paths.txt; \
+	done; done
+	cat $(BUILD)/worst_paths.txt

@@ -1,0 +1,94 @@
+# DESIGN
+# One mode at one corner. The extracted wires are read before the constraints, so that the port
+# budgets take their reference pin from the routed clock tree.
+foreach library $::env(WORST_LIBS) {
+    read_liberty $library
+}
+read_db $::env(WORST_ODB)
+read_spef $::env(WORST_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(WORST_SDC)
+
+# WORST PATHS
+set check $::env(WORST_CHECK)
+set delay [dict get {setup max hold min} $check]
+set paths [lrange [find_timing_paths -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] 0 2]
+if {![llength $paths]} {
+    error "worst_paths: no constrained $check path in $::env(WORST_MODE)"
+}
+
+proc instance_of {pin} {
+    set cells [get_cells -quiet -of_objects $pin]
+    expr {[llength $cells] ? [get_full_name $cells] : ""}
+}
+
+# The launch clock's arrival at the start register, from the pin's report: late for setup, early for hold.
+proc launch_arrival {pin clock delay} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double $early] || ![string is double $late]} {
+        error "worst_paths: no arrival of $clock at [get_full_name $pin]"
+    }
+    expr {$delay eq "max" ? $late : $early}
+}
+
+set report [open $::env(WORST_REPORT) w]
+puts $report "$::env(WORST_MODE) $check at $::env(WORST_CORNER)"
+set rank 0
+foreach path $paths {
+    incr rank
+    set start [get_property $path startpoint]
+    set launch_clock [get_name [get_property $path startpoint_clock]]
+    set capture_clock [get_name [get_property $path endpoint_clock]]
+
+    # The clock pin follows the start pin in the path's pins, which run from the end back to the clock source.
+    set pins [[$path path] pins]
+    set clock_pin [lindex $pins [expr {[lsearch -exact $pins $start] + 1}]]
+    set launch $launch_clock
+    set steps {}
+    if {$clock_pin ne "" && [instance_of $clock_pin] eq [instance_of $start]} {
+        set clock_at [launch_arrival $clock_pin $launch_clock $delay]
+        set launch "$launch_clock at [format %.1f $clock_at] ps"
+        lappend steps [list [instance_of $clock_pin] $clock_pin $clock_at]
+    }
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        lappend steps [list [instance_of $pin] $pin [get_property $point arrival]]
+    }
+    set capture "$capture_clock at [format %.1f [expr {[$path target_clk_delay] * 1e12}]] ps"
+
+    # Pins of one instance in a row make one cell delay, the step to the next instance a wire.
+    set worst_cell {0.0 {}}
+    set worst_wire {0.0 {}}
+    set entry [lindex $steps 0]
+    set last $entry
+    foreach step [concat [lrange $steps 1 end] {{{} {} {}}}] {
+        lassign $step instance pin arrival
+        if {$instance ne "" && $instance eq [lindex $last 0]} {
+            set last $step
+            continue
+        }
+        set cell [expr {[lindex $last 2] - [lindex $entry 2]}]
+        if {[lindex $entry 0] ne "" && $cell > [lindex $worst_cell 0]} {
+            set worst_cell [list $cell [list [lindex $entry 0] [get_property [get_cells -of_objects [lindex $entry 1]] ref_name] \
+                [get_property [lindex $entry 1] lib_pin_name] [get_property [lindex $last 1] lib_pin_name]]]
+        }
+        if {$pin ne "" && $arrival - [lindex $last 2] > [lindex $worst_wire 0]} {
+            set worst_wire [list [expr {$arrival - [lindex $last 2]}] [list [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]]]
+        }
+        set entry $step
+        set last $step
+    }
+
+    puts $report [format "%d  slack %.1f ps  %s -> %s" $rank [get_property $path slack] [get_full_name $start] \
+        [get_full_name [get_property $path endpoint]]]
+    puts $report "   clocks  $launch -> $capture"
+    if {[llength [lindex $worst_cell 1]]} {
+        lassign [lindex $worst_cell 1] instance master input output
+        puts $report [format "   cell    %.1f ps  %s (%s %s -> %s)" [lindex $worst_cell 0] $instance $master $input $output]
+    }
+    if {[llength [lindex $worst_wire 1]]} {
+        lassign [lindex $worst_wire 1] net load
+        puts $report [format "   wire    %.1f ps  %s to %s" [lindex $worst_wire 0] $net $load]
+    }
+}
+close $report
