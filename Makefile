@@ -395,3 +395,11 @@ worst_paths: eco
 	    echo >> $(BUILD)/worst_paths.txt; cat $(WORST_PATHS)/$${mode}_$$check.txt >> $(BUILD)/worst_paths.txt; \
 	done; done
 	cat $(BUILD)/worst_paths.txt
+
+# UNIT PICTURE
+# The placed cells of the final design coloured by unit, over the macros and pins, for the README.
+.PHONY: unit_image
+unit_image: eco
+	mkdir -p $(BUILD)/unit_image
+	python3 scripts/unit_image.py --def $(ECO_RESULTS)/6_final.def --platform $(PLATFORM_DIR) --png $(BUILD)/unit_image/layout.png
+	cp $(BUILD)/unit_image/layout.png doc/layout.png
