@@ -278,12 +278,11 @@ image: place
 	IMAGE_RESOLUTION=0.25 \
 	openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/image.log 2>&1
 
-# The routed design with its clock wires, small enough for the README.
+# The routed design with its clock wires, for run records. The README's picture is unit_image.
 layout_image: eco
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(BUILD)/layout.png \
 	IMAGE_RESOLUTION=0.3 IMAGE_LAYERS='M2 M3 M4 M5 M6 M7' \
 	openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/layout_image.log 2>&1
-	cp $(BUILD)/layout.png doc/layout.png
 
 # CHECKS
 early: place
