@@ -308,16 +308,20 @@ ci: bench place equivalence early check_floorplan check_floorplan_bad
 # OCC SIMULATION
 # Both clock controllers and the pclk mux in the simulator, with the kit's models of their
 # gates and ORs. The bench must end on its pass line.
-OCC_WORK := build/verify/occ
+OCC_REPORT := build/occ-report
+OCC_WORK := $(OCC_REPORT)/rtl
 OCC_RTL := clock_ctrl occ clock_mux clock_gate reset_sync sync_bit
+OCC_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+OCC_SEED ?= 1
 
 occ:
 	rm -rf $(OCC_WORK)
 	mkdir -p $(OCC_WORK)
 	printf "%s\n" $(abspath tb/occ_tb.sv) $(abspath $(addprefix rtl/,$(addsuffix .v,$(OCC_RTL)))) \
-	    $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) > $(OCC_WORK)/files.f
-	bash tools/simulate.sh $(OCC_WORK)/files.f occ_tb > $(OCC_WORK)/occ.log 2>&1 || (tail -20 $(OCC_WORK)/occ.log; exit 1)
-	grep "^FIGURE\|^BENCH" $(OCC_WORK)/occ.log
+	    $(OCC_MODELS) > $(OCC_WORK)/files.f
+	SEED=$(OCC_SEED) bash tools/simulate.sh $(OCC_WORK)/files.f occ_tb +seed=$(OCC_SEED) > $(OCC_WORK)/occ.log 2>&1 \
+	    || (tail -20 $(OCC_WORK)/occ.log; exit 1)
+	grep "^FIGURE\|^Cases\|^BENCH" $(OCC_WORK)/occ.log
 	grep -q "^BENCH PASS" $(OCC_WORK)/occ.log
 
 # SIGNOFF
@@ -402,3 +406,52 @@ unit_image: eco
 	mkdir -p $(BUILD)/unit_image
 	python3 scripts/unit_image.py --def $(ECO_RESULTS)/6_final.def --platform $(PLATFORM_DIR) --png $(BUILD)/unit_image/layout.png
 	cp $(BUILD)/unit_image/layout.png doc/layout.png
+
+# CONTROLLER REPORT
+# The OCC bench on the controllers' cells as the final netlist has them: once on the fan-in of
+# the controller outputs, cut out of the flat netlist, and once on the whole netlist, each under
+# the RTL's module name. Then the bench's two bad inputs on every design, each of which must
+# fail, and the tables and waveforms of the controller report. OCC_SIGNOFF_RUN names the run
+# whose sign-off is quoted, and must be the run of the current layout.
+OCC_CUT := $(OCC_REPORT)/cut
+OCC_WHOLE := $(OCC_REPORT)/whole
+OCC_NETLIST := $(ECO_RESULTS)/6_final.v
+OCC_SIGNOFF := build/signoff/full
+OCC_SIGNOFF_RUN ?= 010-full-signoff
+OCC_BAD := squeeze_ps=300 extra_pulse
+OCC_RUN = SEED=$(OCC_SEED) bash tools/simulate.sh $(1)/files.f occ_tb +seed=$(OCC_SEED) > $(1)/occ.log 2>&1 \
+	    || (tail -20 $(1)/occ.log; exit 1); \
+	grep "^Cases\|^BENCH" $(1)/occ.log; \
+	grep -q "^BENCH PASS" $(1)/occ.log
+
+.PHONY: occ-final occ-bad occ-report
+
+occ-final:
+	rm -rf $(OCC_CUT) $(OCC_WHOLE)
+	mkdir -p $(OCC_CUT) $(OCC_WHOLE)
+	python3 tests/scan/kit_cells.py $(OCC_CUT)/kit_wrappers.v $(OCC_MODELS)
+	python3 tests/occ/extract_controllers.py $(OCC_NETLIST) $(OCC_CUT)/clock_ctrl.v $(OCC_MODELS) > $(OCC_CUT)/extract.log
+	cat $(OCC_CUT)/extract.log
+	printf "%s\n" $(abspath tb/occ_tb.sv $(OCC_CUT)/clock_ctrl.v $(OCC_CUT)/kit_wrappers.v) \
+	    $(OCC_MODELS) > $(OCC_CUT)/files.f
+	$(call OCC_RUN,$(OCC_CUT))
+	python3 tests/occ/extract_controllers.py --whole $(OCC_NETLIST) $(OCC_WHOLE)/clock_ctrl.v $(OCC_MODELS)
+	printf "%s\n" $(abspath tb/occ_tb.sv $(OCC_WHOLE)/clock_ctrl.v $(OCC_NETLIST) $(OCC_CUT)/kit_wrappers.v) \
+	    $(OCC_MODELS) $(abspath $(wildcard sram/*.v)) > $(OCC_WHOLE)/files.f
+	$(call OCC_RUN,$(OCC_WHOLE))
+
+occ-bad: occ occ-final
+	@for design in $(OCC_WORK) $(OCC_CUT) $(OCC_WHOLE); do for bad in $(OCC_BAD); do \
+	    log=$$design/bad_$${bad%%=*}.log; \
+	    SEED=$(OCC_SEED) bash tools/simulate.sh $$design/files.f occ_tb +seed=$(OCC_SEED) +$$bad > $$log 2>&1; \
+	    if grep -q "^BENCH FAIL" $$log && grep -q "^ERROR" $$log; then \
+	        echo "OCC $$design +$$bad: fails as it must, $$(grep -m1 "^ERROR" $$log)"; \
+	    else echo "OCC $$design +$$bad: FAIL, the bad input was not caught"; exit 1; fi; \
+	done; done
+
+occ-report: occ-bad
+	mkdir -p doc/controller
+	python3 tests/occ/waveform.py $(OCC_WHOLE)/occ.log obs doc/controller/obs_waveform.png --source "$(OCC_NETLIST)"
+	python3 tests/occ/waveform.py $(OCC_WHOLE)/occ.log kal doc/controller/kal_waveform.png --source "$(OCC_NETLIST)"
+	python3 tests/occ/report.py --work $(OCC_REPORT) --netlist $(OCC_NETLIST) --signoff $(OCC_SIGNOFF) \
+	    --run $(OCC_SIGNOFF_RUN) --seed $(OCC_SEED)
