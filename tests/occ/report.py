@@ -176,7 +176,7 @@ def main():
         print(f"Controller report: FAIL, {problem}")
         return 1
 
-    commit = git("log", "-1", "--format=%h")
+    commit = git("log", "-1", "--format=%h", "--", *SOURCES)
     changed = git("status", "--porcelain", "--", *SOURCES)
     bench_commit = f"commit {commit}" + (" with uncommitted changes" if changed else "")
     netlist_sum = sha256(options.netlist)[:12]
