@@ -92,7 +92,7 @@ Results
 
 .. results begin
 
-Every run used seed 1 and the bench of commit 19d12e6. The netlist runs simulate the final netlist (sha256
+Every run used seed 1 and the bench of commit dc33e47. The netlist runs simulate the final netlist (sha256
 c93f6e0371f6) of run record Full sign-off of the routed design, whose design is that of commit 078bc68. The
 cut holds 259 cells, and scan data into its 6 reset retiming flops is tied low, since the chains lie outside
 it.
