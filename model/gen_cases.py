@@ -62,6 +62,121 @@ def run_banks(pairs, bank_settings, taps):
     return results
 
 
+# FLOATING-POINT CORNERS
+# With Q = 0, R = 0, a power-of-two P_INIT and a pair whose h has one non-zero component that is a power of two,
+# S = P h^2, K = 1/h and theta = z/h are exact, and the update clears that row of P. After the first bank every
+# row is clear, so the later banks leave the state alone and only their gain estimates change.
+CORNERS_SETTINGS = kalman.Settings(fp32.POSITIVE_ZERO, fp32.POSITIVE_ZERO, fp32.ONE, S_MIN_RESET)
+SKEW_PAIR = 39
+GAIN_PAIR = 40
+PHASE_PAIR = 120
+
+
+def empty_bank():
+    return [[0, 0, 0, 0] for _ in range(kalman.PAIRS_PER_BANK)]
+
+
+def ties_bank():
+    # tau = 5/512 from pair 39, g = -2047/1024 from pair 40 and phi = -4 from pair 120, so the tap parts
+    # times 1024 are tq = 2.5, hg = 2047.5, gr = -1023.5 and ph = -2048
+    bank = empty_bank()
+    bank[GAIN_PAIR][3] = 1024
+    bank[SKEW_PAIR][1] = 5
+    bank[GAIN_PAIR][1] = -1023
+    bank[PHASE_PAIR][2] = 256
+    bank[PHASE_PAIR][0] = 256
+    bank[PHASE_PAIR][1] = 1024
+    return bank
+
+
+def full_scale_bank():
+    # SII and SYI sit at both ends of the sums' range. One Q sample of 2046 keeps SII SQQ - SIQ^2 positive, but
+    # the rounded sums give det = 0 with nr and ni not zero.
+    bank = empty_bank()
+    for pair in bank:
+        pair[0] = 2047
+        pair[2] = -2048
+        pair[3] = 2047
+    bank[128][3] = 2046
+    return bank
+
+
+def sum_of_squares(total):
+    # roots of at most 2047, the last one 1 for the final adjustment of a correlation
+    roots = []
+    total -= 1
+    while total > 0:
+        root = min(2047, math.isqrt(total))
+        roots.append(root)
+        total -= root * root
+    return roots + [1]
+
+
+def fit_observations(roots, target):
+    observations = []
+    for root in roots:
+        observation = max(-2048, min(2047, round(target / root)))
+        observations.append(observation)
+        target -= observation * root
+    assert target == 0
+    return observations
+
+
+def bank_with_sums(sii, sqq, siq, syi, syq):
+    # one pair with both reference parts for SIQ, then pairs with one reference part each
+    bank = empty_bank()
+    cross = (1, siq) if siq else (0, 0)
+    assert abs(siq) <= 2047
+    i_roots = sum_of_squares(sii - cross[0] ** 2)
+    q_roots = sum_of_squares(sqq - cross[1] ** 2)
+    bank[0][2:4] = cross
+    index = 1
+    for root, observation in zip(i_roots, fit_observations(i_roots, syi)):
+        bank[index][0] = observation
+        bank[index][2] = root
+        index += 1
+    for root, observation in zip(q_roots, fit_observations(q_roots, syq)):
+        bank[index][0] = observation
+        bank[index][3] = root
+        index += 1
+    assert index <= kalman.PAIRS_PER_BANK
+    return bank
+
+
+def partly_below_sums():
+    # det = fii fqq - 576: 576 = 2^9 + 2^6 and the product's last place is 2^8, so 2^6 lies below the guard
+    # bit. fii fqq - 512 is an exact tie that would round up to even, and the sticky bit rounds it down.
+    # nr = fyi fqq + 120 with 120 wholly below the guard bit and fyi fqq an exact tie that would round down to
+    # even, so the sticky bit rounds it up. SII and SYI are rounding ties of the conversion, SQQ rounds up.
+    odd = (3 << 21) | 1
+    while True:
+        mantissa_i = 2 * odd
+        mantissa_q = ((1 << 23) + (1 << 22) + 1) * pow(odd, -1, 1 << 24) % (1 << 24)
+        if (mantissa_q >= 1 << 23 and 3 * mantissa_q < 1 << 25 and not (3 * mantissa_q) & 2
+                and mantissa_i * mantissa_q >= 1 << 47):
+            break
+        odd += 2
+    return 16 * mantissa_i - 8, 16 * mantissa_q - 7, -24, -(3 << 26) - 8, -5
+
+
+def last_place_sums():
+    # det = fii fqq - 1 with t1 = 1 at the product's last place, nothing below it, and an exact tie that
+    # rounds up to even
+    sii = (11 << 20) | 1
+    while True:
+        sqq = ((1 << 24) + (1 << 23) + 1) * pow(sii, -1, 1 << 25) % (1 << 25)
+        if sqq >= 1 << 23 and sqq < 1 << 24 and sii * sqq >= 1 << 47:
+            break
+        sii += 2
+    return sii, sqq, 1, 1024 * (sii * 9 // 10240), -1024
+
+
+def corners_stream():
+    banks = [ties_bank(), full_scale_bank(), bank_with_sums(*partly_below_sums()),
+             bank_with_sums(*last_place_sums())]
+    return [tuple(pair) for bank in banks for pair in bank]
+
+
 # FILTER STIMULI
 def full_scale_input():
     observed = [(obs_i, obs_q) for obs_i, obs_q, _, _ in full_scale_stream(512)]
@@ -163,6 +278,7 @@ def generate(folder):
     write_kalman_case(folder, "kalman_loopgain", loopgain_stream(2), WORKLOAD_SETTINGS)
     write_kalman_case(folder, "kalman_zero_ref", zero_ref_stream(), ZERO_REF_SETTINGS)
     write_kalman_case(folder, "kalman_huge_p", workload_stream(1), HUGE_P_SETTINGS)
+    write_kalman_case(folder, "kalman_corners", corners_stream(), CORNERS_SETTINGS)
     write_fir_case(folder, "fir_fullscale", *full_scale_taps(), *full_scale_input())
     write_fir_case(folder, "fir_saturate", *saturate_taps(), *saturate_input())
 
