@@ -4,6 +4,7 @@ import os
 import random
 import tempfile
 import unittest
+from fractions import Fraction
 
 import fir
 import fp32
@@ -356,6 +357,120 @@ class EstimatorTest(unittest.TestCase):
         self.assertGreater(len(beyond), 0)
         before, after = image_before_after(pairs, direct, conjugate)
         self.assertLess(after, before - 20)
+
+
+def last_place(bits):
+    return Fraction(2) ** (((bits >> 23) & 0xFF) - 150)
+
+
+def corner_bank(index):
+    pairs = gen_cases.corners_stream()
+    return pairs[index * kalman.PAIRS_PER_BANK:(index + 1) * kalman.PAIRS_PER_BANK]
+
+
+def corner_operands(index):
+    return [fp32.int_to_float(total) for total in kalman.measurement_sums(corner_bank(index))]
+
+
+class CornerCaseTest(unittest.TestCase):
+    def test_first_bank_sets_exact_tap_parts(self):
+        results = gen_cases.run_banks(gen_cases.corners_stream(), gen_cases.CORNERS_SETTINGS, 6)
+        for result in results:
+            self.assertEqual(result.state, results[0].state)
+        self.assertTrue(all(value == fp32.POSITIVE_ZERO for value in results[0].state[3:]))
+        g, phi, tau = results[0].state[0:3]
+        parts = {"hg": fp32.fma(g, fp32.MINUS_HALF, fp32.ONE), "gr": fp32.mul(g, fp32.HALF),
+                 "ph": fp32.mul(phi, fp32.HALF), "tq": fp32.mul(tau, fp32.QUARTER)}
+        scaled = {name: fp32.value(bits) * 1024 for name, bits in parts.items()}
+        self.assertEqual(scaled, {"hg": Fraction(4095, 2), "gr": Fraction(-2047, 2), "ph": -2048,
+                                  "tq": Fraction(5, 2)})
+
+        # ties of both signs, the positive limit reached by rounding, and -2.0 at the largest exponent that fits
+        fixed = fp32.float_to_fixed
+        self.assertEqual(fixed(parts["hg"]), 2047)
+        self.assertEqual(fixed(parts["gr"]), -1024)
+        self.assertEqual((fixed(parts["tq"]), fixed(fp32.negate(parts["tq"]))), (2, -2))
+        self.assertEqual(parts["ph"], 0xC0000000)
+        self.assertEqual(fixed(parts["ph"]), -2048)
+        self.assertEqual(fixed(fp32.negate(parts["ph"])), 2047)
+        center = 2
+        self.assertEqual(results[0].direct[center - 1:center + 2], [(-2, 0), (2047, -2048), (2, 0)])
+        self.assertEqual(results[0].conjugate[center - 1:center + 2], [(2, 0), (-1024, -2048), (-2, 0)])
+
+    def test_conversion_corners(self):
+        self.assertEqual(kalman.measurement_sums(corner_bank(0)), [1 << 16, 1 << 20, 0, 1 << 16, 0])
+        sums = kalman.measurement_sums(corner_bank(1))
+        self.assertEqual(sums[0], kalman.PAIRS_PER_BANK * 2048 * 2048)
+        self.assertEqual(sums[3], kalman.PAIRS_PER_BANK * 2047 * -2048)
+        self.assertEqual(fp32.int_to_float(sums[0]), 0x4E800000)
+        self.assertEqual(fp32.int_to_float(sums[3]), 0xCE7FE000)
+
+        # remainder against the last place: ties both ways and both signs, above and below half
+        sii, sqq, _, syi, _ = kalman.measurement_sums(corner_bank(2))
+        cases = [(sii, 16, 8, 1), (syi, 16, 8, 0), (sqq, 16, 9, 1), (sums[1], 64, 3, 0)]
+        for total, place, remainder, up in cases:
+            self.assertEqual(abs(total) % place, remainder)
+            nearest = (abs(total) // place + up) * place
+            self.assertEqual(fp32.value(fp32.int_to_float(total)), nearest if total > 0 else -nearest)
+        self.assertEqual((sii // 16 + 1) % 2, 0)
+        self.assertEqual((abs(syi) // 16) % 2, 0)
+
+    def test_zero_determinant_with_finite_numerators(self):
+        result = gen_cases.run_banks(corner_bank(1), gen_cases.CORNERS_SETTINGS, 6)[0]
+        _, _, values = kalman.gain_estimate(kalman.measurement_sums(corner_bank(1)))
+        t1, det = values[0:2]
+        nr, ni = values[8], values[10]
+        self.assertEqual(det, fp32.POSITIVE_ZERO)
+        self.assertNotEqual(nr & 0x7FFFFFFF, 0)
+        self.assertNotEqual(ni & 0x7FFFFFFF, 0)
+        self.assertEqual((result.gain_re, result.gain_im), (fp32.NAN, fp32.NAN))
+        self.assertEqual((result.updates, result.nonfinite), (0, 254))
+
+    def check_sticky(self, a, b, c, below, outcome):
+        product = fp32.value(a) * fp32.value(b)
+        addend = fp32.value(c)
+        guard = last_place(a) * last_place(b) / 2
+        result = fp32.fma(a, b, c)
+        place = last_place(result)
+
+        # the addend's bits below the guard bit are not zero, and none or some lie above it
+        self.assertNotEqual(abs(addend) % guard, 0)
+        self.assertEqual(abs(addend) < guard, below == "wholly")
+        kept = product + (abs(addend) // guard) * guard * (1 if addend > 0 else -1)
+        self.assertEqual(abs(kept) % place, place / 2)
+        tie_up = (abs(kept) // place) % 2 == 1
+        rounded = abs(kept) + (place / 2 if outcome == "up" else -place / 2)
+        self.assertEqual(abs(fp32.value(result)), rounded)
+        self.assertEqual(tie_up, outcome == "down")
+        return result
+
+    def test_fma_sticky_corners(self):
+        fii, fqq, fiq, fyi, fyq = corner_operands(2)
+        t1 = fp32.mul(fiq, fiq)
+        t2 = fp32.mul(fiq, fyq)
+        det = self.check_sticky(fii, fqq, fp32.negate(t1), "partly", "down")
+        nr = self.check_sticky(fyi, fqq, fp32.negate(t2), "wholly", "up")
+        _, _, values = kalman.gain_estimate(kalman.measurement_sums(corner_bank(2)))
+        self.assertEqual((values[1], values[8]), (det, nr))
+
+        # the other rounding of either result reaches GAIN_RE
+        a_r, _, _ = kalman.gain_estimate(kalman.measurement_sums(corner_bank(2)))
+        self.assertNotEqual(fp32.mul(nr, fp32.recip(det + 1)), a_r)
+        self.assertNotEqual(fp32.mul(nr + 1, fp32.recip(det)), a_r)
+
+    def test_fma_tie_at_the_last_place(self):
+        fii, fqq, fiq, _, _ = corner_operands(3)
+        self.assertEqual(fiq, fp32.ONE)
+        product = fp32.value(fii) * fp32.value(fqq)
+        self.assertEqual(last_place(fii) * last_place(fqq), 1)
+        det = fp32.fma(fii, fqq, fp32.negate(fp32.ONE))
+        place = last_place(det)
+        self.assertEqual((product - 1) % place, place / 2)
+        self.assertEqual(((product - 1) // place) % 2, 1)
+        self.assertEqual(fp32.value(det), product - 1 + place / 2)
+        a_r, _, values = kalman.gain_estimate(kalman.measurement_sums(corner_bank(3)))
+        self.assertEqual(values[1], det)
+        self.assertNotEqual(fp32.mul(values[8], fp32.recip(det - 1)), a_r)
 
 
 class VectorTest(unittest.TestCase):
