@@ -88,3 +88,65 @@ reason = "a chain's last flop changes only on a capture pulse, and the tester st
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain"
+
+# FAULTS
+# A fault's build replaces or edits a file of the final design in the copy. Only part of the build
+# folder is copied, so each such file is named in needs.
+[[fault]]
+name = "floorplan_bad_case"
+build = "cp tests/cases/floorplan_bad/placed.def build/flow/results/asap7/orxeq/eco/6_final.def"
+command = "CHECK_STAGE=placed CHECK_DEF=build/flow/results/asap7/orxeq/eco/6_final.def CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL: 2 fakeram_256x64 macros expected, 0 found"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.def"]
+
+[[fault]]
+name = "floorplan_other_die"
+build = "sed -i 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 191520 136800 ) ;/' build/flow/results/asap7/orxeq/eco/6_final.def && grep -q '^DIEAREA ( 0 0 ) ( 191520 136800 ) ;' build/flow/results/asap7/orxeq/eco/6_final.def"
+command = "CHECK_STAGE=placed CHECK_DEF=build/flow/results/asap7/orxeq/eco/6_final.def CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL: die is 191.520 x 136.800 um, not the fixed 190.512 x 136.080 um"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.def"]
+
+[[fault]]
+name = "latency_extra_stage"
+build = "cp tests/cases/latency_extra_stage.v build/flow/results/asap7/orxeq/eco/6_final.v"
+command = "python3 scripts/latency_check.py build/flow/results/asap7/orxeq/eco/6_final.v"
+says = "FAIL the samples take 10 stages, the testbench measures 7"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.v"]
+
+[[fault]]
+name = "slvt_heavy"
+build = "sed -i -E '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_R /_ASAP7_75t_SL /' build/flow/results/asap7/orxeq/eco/6_final.def"
+command = "python3 scripts/slvt_share.py build/flow/results/asap7/orxeq/eco/6_final.def"
+says = "FAIL SLVT share"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.def"]
+
+[[fault]]
+name = "clock_skewed"
+build = "cp tests/cases/clock_skewed.def build/flow/results/asap7/orxeq/eco/6_final.def"
+command = "CLOCK_DEF=build/flow/results/asap7/orxeq/eco/6_final.def openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+says = "FAIL func SS clk_obs: skew"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.def"]
+
+# An open SI stops the chain trace ahead of the flush. A flop whose SE is tied low keeps the
+# chain whole for the trace and is left to the flush itself.
+[[fault]]
+name = "scan_open_input"
+build = "mkdir -p build/verify/scan_open && python3 tests/scan/scan_chains.py build/flow/results/asap7/orxeq/eco/6_final.v build/verify/scan_open/chains.txt --broken build/verify/scan_open/broken.v && mv build/verify/scan_open/broken.v build/flow/results/asap7/orxeq/eco/6_final.v"
+command = "python3 scripts/scan_flush.py --netlist build/flow/results/asap7/orxeq/eco/6_final.v --platform $FLOW_HOME/platforms/asap7"
+says = "Scan flush: FAIL, the chains could not be traced"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.v"]
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/tie_scan_enable.py build/flow/results/asap7/orxeq/eco/6_final.v 'u_kalman.u_taps.tap_direct[138]$_DFFE_PP_'"
+command = "python3 scripts/scan_flush.py --netlist build/flow/results/asap7/orxeq/eco/6_final.v --platform $FLOW_HOME/platforms/asap7"
+says = "Scan flush: FAIL, chains with errors:"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.v"]
+
+# Only the bench's lines for pulses under the half period are printed, without the ones for
+# pulses of some other full width.
+[[fault]]
+name = "occ_short_pulse"
+patch = "tests/faults/scan_gate_without_latch.patch"
+command = "make occ OCC_WORK=build/faults/occ || { grep -m 5 ' pulse of [0-9.]* ns$' build/faults/occ/occ.log; exit 1; }"
+says = "high pulse of"
