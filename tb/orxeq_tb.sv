@@ -2548,6 +2548,43 @@ module orxeq_tb;
     reg_read(ADDR_KAL_STATUS, data);
     if (data[0] != 1'b1)
       fail("engine does not take a full bank after KAL_CTRL is set");
+    capture_beside_engine();
+  endtask
+
+  // while the engine holds either bank, a capture fills the other one without waiting for it
+  task automatic capture_beside_engine();
+    bit [31:0] data;
+    bit [31:0] captured;
+    int        held;
+    int        previous;
+    reg_read(ADDR_CAPTURE_STATUS, data);
+    previous = (data[2:1] == 2'b10) ? 1 : (data[2:1] == 2'b01) ? 0 : -1;
+    for (int round = 0; round < 2; round++) begin
+      held = -1;
+      for (int i = 0; i < 150 && held < 0; i++) begin
+        reg_read(ADDR_CAPTURE_STATUS, data);
+        if (data[2:1] == 2'b01 && previous != 0)
+          held = 0;
+        else if (data[2:1] == 2'b10 && previous != 1)
+          held = 1;
+        else
+          wait_ns(400.0);
+      end
+      if (held < 0) begin
+        fail($sformatf("engine takes no new bank after bank %0d (CAPTURE_STATUS 0x%08h)", previous, data));
+        return;
+      end
+      reg_read(ADDR_CAPTURE_COUNT, captured);
+      reg_write(ADDR_CAPTURE_TRIGGER, 32'h1);
+      queue_pairs(0, 256);
+      wait (pair_queue.size() == 0);
+      wait_obs(40);
+      reg_expect(ADDR_CAPTURE_COUNT, captured + 1, 32'hFFFF_FFFF,
+                 $sformatf("capture while the engine holds bank %0d", held));
+      reg_expect(ADDR_CAPTURE_STATUS, 32'(2 << held), 32'h6,
+                 $sformatf("engine still on bank %0d after the capture beside it", held));
+      previous = held;
+    end
   endtask
 
   task automatic on_announce_wait();
