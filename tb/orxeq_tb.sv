@@ -2435,6 +2435,97 @@ module orxeq_tb;
     expect_tap_status("after writes to the pending context");
     for (int gain = 0; gain <= 7; gain++)
       expect_sram(gain, sram_direct[gain], sram_conj[gain], "after writes to the pending context");
+    engine_against_upload();
+  endtask
+
+  // ENGINE WORDS AGAINST UPLOADS
+  // Announcements changed in every cycle keep the prefetch reading, so an upload and an engine word that arrive
+  // meanwhile both wait and are offered in the same cycle once the announcements stop. The command is placed at
+  // a different point of the wait each time, so either may arrive first.
+  task automatic engine_against_upload();
+    bit [31:0]  settings [4];
+    bit [31:0]  counts [4];
+    bit [31:0]  data;
+    bit [143:0] word;
+    bit [143:0] seen;
+    int         context_index;
+    int         target;
+    int         kind;
+    bit         branch;
+    bit         whole;
+    int         first_gain;
+    int         second_gain;
+    longint     start;
+    longint     command_cycle;
+    longint     flag_cycle;
+    real        stop_time;
+    prepare_engine(settings, context_index);
+    kalman_setup(settings[0], settings[1], settings[2], settings[3], context_index);
+    reg_write(ADDR_KAL_CTRL, 32'h1);
+    model_bank(case_state(0), 0, settings[0], settings[1], settings[3]);
+    if (bank_updates == 0)
+      fail("the engine case stores no update, so no engine word meets an upload");
+    bank_on_context(context_index, 0, counts);
+
+    stop_time = $realtime + 12000.0;
+    for (int attempt = 0; attempt < 9 && $realtime < stop_time; attempt++) begin
+      // words refused and upload to their context, words taken and upload elsewhere, both to one context
+      kind = attempt % 3;
+      branch = 1'((attempt / 3) % 2);
+      target = (kind == 1) ? 16 + attempt % 8 : context_index;
+      reg_write(ADDR_OBS_CTRL, (kind == 0) ? 32'h0 : 32'h1);
+      word = random_word(1'b1);
+      stage_word(target, branch, word);
+
+      first_gain = (gain_now + 1 + $urandom_range(5)) % 8;
+      while (first_gain == context_index % 16 || first_gain == gain_now)
+        first_gain = (first_gain + 1) % 8;
+      second_gain = (first_gain + 1 + $urandom_range(5)) % 8;
+      while (second_gain == context_index % 16 || second_gain == first_gain)
+        second_gain = (second_gain + 1) % 8;
+      start = obs_cycle + 2;
+      for (int i = 0; i < 250; i++) begin
+        gain_at.push_back(start + i);
+        gain_value.push_back(4'((i % 2 == 1) ? second_gain : first_gain));
+      end
+      flag_cycle = start + 249 + 32 + $urandom_range(8);
+      flag_at.push_back(flag_cycle);
+
+      command_cycle = start + $urandom_range(150);
+      wait (obs_cycle >= command_cycle);
+      reg_write(ADDR_TAP_COMMAND, 32'h3);
+      reg_poll(ADDR_TAP_COMMAND_STATUS, 32'h1, 32'h0, 80, "upload against an engine word");
+      seen = '0;
+      for (int k = 0; k < taps; k++) begin
+        reg_read(ADDR_TAP_READBACK + 12'(4 * k), data);
+        seen[24 * k +: 24] = data[23:0];
+      end
+
+      // the upload lands whole; only with words taken for its own context may an engine word follow it
+      whole = (seen == word);
+      if (kind == 2)
+        for (int i = 0; i < step_direct.size(); i++)
+          if (seen == (branch ? step_conj[i] : step_direct[i]))
+            whole = 1'b1;
+      if (!whole)
+        fail($sformatf("upload to context %0d branch %0d against engine words %s: SRAM holds %h, uploaded %h",
+                       target, branch, (kind == 0) ? "refused" : "taken", seen, word));
+      if (kind == 1) begin
+        if (branch)
+          sram_conj[target] = word;
+        else
+          sram_direct[target] = word;
+      end
+      wait (obs_cycle > flag_cycle + 2);
+    end
+
+    // the last words of the bank land once the uploads have stopped
+    reg_write(ADDR_OBS_CTRL, 32'h1);
+    wait_bank_count(int'(counts[2]) + 1, 60000.0);
+    wait_ns(100.0);
+    check_bank(context_index, counts, 1'b1, "bank with uploads against its words");
+    expect_tap_status("after uploads against engine words");
+    reg_expect(ADDR_TAP_STATUS, 32'h0, 32'h1_0000, "no tap_late from the runs of announcements");
   endtask
 
   // CAPTURE
