@@ -665,8 +665,33 @@ Clock trees
 clk_obs runs from its west pin on a buffered trunk to its OCC near the die center. The clk_kal OCC stands at the
 south edge of the Kalman band, about 85 um up, so its trunk from the north pin is about 40 um. scan_clk enters at
 the middle of the south edge and reaches the three controllers on branches of about 85 um, balanced for the shift
-skew. Clock wires use M5 and M6 with double width and double spacing, and clock buffers and the controllers may
-be SLVT.
+skew. Clock buffers and the controllers may be SLVT.
+
+Trunk nets are those from a clock pin or a controller output down to the level above the leaves, and they are
+routed on M4 to M7. Leaf nets drive register and SRAM clock pins and are routed like signals. The clock nets
+carry these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - Width
+     - Spacing
+   * - trunks in the upper half of the levels of the clk_obs, clk_kal and pclk trees, from the pins on
+     - minimum
+     - double, on every layer
+   * - the other trunks, the scan_clk branches to the controllers among them
+     - minimum
+     - minimum
+   * - leaves
+     - minimum
+     - minimum
+
+Double width and double spacing on M5 and M6, as first planned for the clock wires, is open. The kit's width
+tables allow 0.024, 0.12, 0.216 um and wider steps on M5, and 0.032, 0.16, 0.288 um and wider steps on M6, so a
+double width cannot be drawn. On the trunks the router drew it at minimum width and without the extra spacing (run
+record Clock trunk rule). The narrowest wide widths of the tables, 0.12 um on M5 and 0.16 um on M6, were drawn on
+the trunks and met every clock limit, but they are five times the minimum, not the planned rule.
 
 .. list-table::
    :header-rows: 1
