@@ -2768,6 +2768,7 @@ module orxeq_tb;
 
     // huge initial covariance
     kalman_case("kalman_huge_p", 1'b0);
+    kalman_case("kalman_corners", 1'b0);
 
     // write clears, longest update
     reg_read(ADDR_UPDATE_MAX_CYCLES, data);
