@@ -62,7 +62,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -104,7 +104,8 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=reset_transfer",
-      "+test=state_store"
+      "+test=state_store",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

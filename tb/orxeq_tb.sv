@@ -1149,6 +1149,7 @@ module orxeq_tb;
   real         rate_start_time = 0.0;
   real         rate_last_time = 0.0;
   longint      quiet_from = FOREVER;
+  bit          pins_held = 1'b0;
 
   // TAP MANAGER STATE AS SEEN FROM THE PINS
   int     bin_now = 0;                     // TEMP_BIN
@@ -1320,7 +1321,9 @@ module orxeq_tb;
     obs_gain = pin_gain;
 
     // samples
-    if (line_queue.size() > 0) begin
+    if (pins_held) begin
+      // the test mode run drives the west pins itself
+    end else if (line_queue.size() > 0) begin
       line = line_queue.pop_front();
       if (line_count == 0)
         line_first_cycle = c;
@@ -3322,6 +3325,222 @@ module orxeq_tb;
     check_bank(context_index, counts, 1'b1, "known bank after resets in state stores");
   endtask
 
+  // TEST MODE
+  // The run pulses scan_clk itself and raises scan_en only while scan_clk is low, so nothing is shifted and each
+  // fall of scan_en gives one burst of the fast clock that test_occ_sel picks. In capture mode scan_clk also
+  // clocks the pclk domain, so the APB pins are driven around scan_clk edges there.
+  bit [24:0]  burst_stream [$];            // west pins at each clk_obs pulse of the bursts, {valid, q, i}
+  bit [143:0] burst_direct;
+  bit [143:0] burst_conj;
+
+  task automatic scan_pulse();
+    #(5.0) scan_clk = 1'b1;
+    #(5.0) scan_clk = 1'b0;
+  endtask
+
+  // the output register holds the sample of the seventh pulse back
+  task automatic burst_output_check(string what);
+    int               j = burst_stream.size() - latency;
+    bit               valid;
+    longint           acc_i;
+    longint           acc_q;
+    longint           sum;
+    bit signed [15:0] expect_i;
+    bit signed [15:0] expect_q;
+    valid = j >= 0 && burst_stream[j][24];
+    acc_i = 0;
+    acc_q = 0;
+    for (int k = 0; k < taps; k++) begin
+      longint xi;
+      longint xq;
+      longint hr;
+      longint hi;
+      longint gr;
+      longint gi;
+      if (j - k < 0 || !burst_stream[j - k][24])
+        continue;
+      xi = longint'($signed(burst_stream[j - k][11:0]));
+      xq = longint'($signed(burst_stream[j - k][23:12]));
+      hr = longint'($signed(burst_direct[24 * k +: 12]));
+      hi = longint'($signed(burst_direct[24 * k + 12 +: 12]));
+      gr = longint'($signed(burst_conj[24 * k +: 12]));
+      gi = longint'($signed(burst_conj[24 * k + 12 +: 12]));
+      acc_i += hr * xi - hi * xq + gr * xi + gi * xq;
+      acc_q += hr * xq + hi * xi + gi * xi - gr * xq;
+    end
+    sum = (acc_i + 64) >>> 7;
+    expect_i = (sum > 32767) ? 16'sd32767 : (sum < -32768) ? -16'sd32768 : 16'(sum);
+    sum = (acc_q + 64) >>> 7;
+    expect_q = (sum > 32767) ? 16'sd32767 : (sum < -32768) ? -16'sd32768 : 16'(sum);
+    if (eq_valid !== valid || (valid && (eq_i !== expect_i || eq_q !== expect_q)))
+      fail($sformatf("%s: after %0d clk_obs pulses in capture mode eq_valid %0d i %0d q %0d, expected valid %0d i %0d q %0d",
+                     what, burst_stream.size(), eq_valid, $signed(eq_i), $signed(eq_q), valid, expect_i, expect_q));
+  endtask
+
+  // one capture burst; two clk_obs pulses take the west pins as held, two clk_kal pulses leave the filter alone
+  task automatic test_burst();
+    #(10.0) scan_en = 1'b1;
+    #(20.0) scan_en = 1'b0;
+    #(30.0);
+    if (!test_occ_sel) begin
+      burst_stream.push_back({obs_valid, obs_q, obs_i});
+      burst_stream.push_back({obs_valid, obs_q, obs_i});
+    end
+    burst_output_check(test_occ_sel ? "clk_kal burst" : "clk_obs burst");
+  endtask
+
+  function automatic void hold_random_sample(bit valid);
+    obs_valid = valid;
+    obs_i = 12'($urandom);
+    obs_q = 12'($urandom);
+  endfunction
+
+  // One transfer on scan_clk. Held for hold_ns before its first edge, it must see no pclk. A fast register
+  // gets no answer in the first quiet cycles, which give its domain no clock, and then one burst per cycle.
+  task automatic scan_access(input bit write, input bit [11:0] address, input bit [31:0] data, input real hold_ns,
+                             input int quiet, input bit bursts, output bit [31:0] read_data, output bit error);
+    int cycles;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    for (int t = 0; t < int'(hold_ns); t++) begin
+      #(1.0);
+      if (apb_pready === 1'b1) begin
+        fail($sformatf("access to 0x%03h answered on pclk in capture mode", address));
+        break;
+      end
+    end
+    scan_pulse();
+    apb_penable = 1'b1;
+    cycles = 0;
+    while (apb_pready !== 1'b1 && cycles < 60) begin
+      if (bursts && cycles >= quiet)
+        test_burst();
+      scan_pulse();
+      cycles++;
+    end
+    if (cycles == 60)
+      fail($sformatf("access to 0x%03h never completed in capture mode", address));
+    if (bursts && cycles < quiet)
+      fail($sformatf("access to 0x%03h completed after %0d scan_clk cycles with its domain stopped", address,
+                     cycles));
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    scan_pulse();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic run_test_mode();
+    bit [31:0]  settings [4];
+    bit [31:0]  data;
+    bit         error;
+    bit [287:0] kept;
+    int         context_index;
+    int         second_latency;
+    valid_rate = 100;
+    pin_gain = 4'($urandom_range(7));
+    bring_up();
+    upload_contexts(0, 7, 0);
+
+    // every state from P_INIT, then a different P_INIT that an init in test mode would store
+    prepare_engine(settings, context_index);
+    kalman_setup(settings[0], settings[1], settings[2], settings[3], 32'h100);
+    kept = {settings[2], 32'h0, settings[2], 64'h0, settings[2], 96'h0};
+    expect_state(context_index, kept, "state after the init of every context");
+    reg_write(ADDR_P_INIT, 32'h4000_0000);
+    if (!sram_known[active_context])
+      fail("the active tap set is not known");
+    burst_direct = sram_direct[active_context];
+    burst_conj = sram_conj[active_context];
+
+    // quiet west pins, filter check stopped
+    valid_rate = 0;
+    tracker_drain();
+    tracker_on = 1'b0;
+    @(negedge clk_obs);
+    pins_held = 1'b1;
+    obs_valid = 1'b0;
+    ref_valid = 1'b0;
+
+    // CAPTURE MODE
+    test_occ_sel = 1'b0;
+    test_mode = 1'b1;
+    wait_ns(400.0);
+    burst_stream.delete();
+    burst_output_check("capture mode before any burst");
+
+    // pclk registers on scan_clk
+    scan_access(1'b0, ADDR_ID, 32'h0, 100.0, 0, 1'b0, data, error);
+    if (error || data != ID_VALUE)
+      fail($sformatf("ID read on scan_clk gives 0x%08h, pslverr %0d", data, error));
+    scan_access(1'b0, ADDR_DOMAIN_STATUS, 32'h0, 0.0, 0, 1'b0, data, error);
+    if (error || data != 32'h0)
+      fail($sformatf("DOMAIN_STATUS read on scan_clk gives 0x%08h, pslverr %0d", data, error));
+
+    // clk_obs pattern, each burst moves the filter on by two samples
+    for (int b = 0; b < 8; b++) begin
+      hold_random_sample(b != 2 && b != 5);
+      test_burst();
+    end
+
+    // clk_kal pattern: the filter holds, and an engine command waits for clk_kal bursts
+    test_occ_sel = 1'b1;
+    wait_ns(30.0);
+    hold_random_sample(1'b1);
+    repeat (2)
+      test_burst();
+    scan_access(1'b1, ADDR_INIT_COMMAND, 32'(context_index), 0.0, 6, 1'b1, data, error);
+    if (error)
+      fail("INIT_COMMAND in capture mode answered with pslverr");
+    repeat (8)
+      test_burst();
+    scan_access(1'b0, ADDR_KAL_STATUS, 32'h0, 0.0, 6, 1'b1, data, error);
+    if (error || data[1])
+      fail($sformatf("KAL_STATUS after an init in capture mode reads 0x%08h, pslverr %0d", data, error));
+    scan_access(1'b0, ADDR_P_INIT, 32'h0, 0.0, 6, 1'b1, data, error);
+    if (error || data != 32'h4000_0000)
+      fail($sformatf("P_INIT read in capture mode gives 0x%08h, pslverr %0d", data, error));
+
+    // clk_obs pattern again: a register of the domain waits for its bursts, the filter goes on where it stood
+    test_occ_sel = 1'b0;
+    wait_ns(30.0);
+    scan_access(1'b0, ADDR_TEMP_BIN, 32'h0, 0.0, 6, 1'b1, data, error);
+    if (error || data != 32'(bin_now))
+      fail($sformatf("TEMP_BIN read in capture mode gives 0x%08h, pslverr %0d", data, error));
+    for (int b = 0; b < 4; b++) begin
+      hold_random_sample(b != 1);
+      test_burst();
+    end
+
+    // FUNCTIONAL MODE
+    // The functional clocks come back some ten cycles after test_mode falls, so the first access waits for them.
+    test_mode = 1'b0;
+    pins_held = 1'b0;
+    repeat (10)
+      @(posedge pclk);
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after capture mode");
+    reg_expect(ADDR_DOMAIN_STATUS, 32'h0, 32'hFFFF_FFFF, "DOMAIN_STATUS after capture mode");
+    reg_expect(ADDR_P_INIT, 32'h4000_0000, 32'hFFFF_FFFF, "P_INIT after capture mode");
+    if (scan_out !== 8'h00)
+      fail($sformatf("scan_out is 0x%02h in functional mode", scan_out));
+
+    // the state SRAMs were disabled, so the init in capture mode stored nothing
+    expect_state(context_index, kept, "state after an init in capture mode");
+
+    // samples through the filter at the same latency
+    wait_obs(60);
+    tracker_start(obs_cycle - 20);
+    measure_latency(second_latency);
+    if (second_latency != latency)
+      fail($sformatf("latency after capture mode is %0d cycles, before it %0d", second_latency, latency));
+    valid_rate = 100;
+    wait_obs(400);
+  endtask
+
   // MAIN
   initial begin
     real started;
@@ -3365,6 +3584,7 @@ module orxeq_tb;
       "reset_min":      run_reset_min();
       "reset_transfer": run_reset_transfer();
       "state_store":    run_state_store();
+      "test_mode":      run_test_mode();
       default:          fail($sformatf("no run named %s", test_name));
     endcase
     if (tracker_on)
