@@ -197,25 +197,39 @@ views: $(STAMPS)/views-$(VIEWS_KEY)
 
 $(STAMPS)/views-$(VIEWS_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/sdc $(VIEWS)/lib $(VIEWS)/logs
+	mkdir -p $(VIEWS)/sdc $(VIEWS)/lib $(VIEWS)/logs $(VIEWS)/work
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/orxeq.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/orxeq.v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/orxeq.spef
-	cp $(addprefix $(MODE_DIR)/,$(addsuffix .sdc,$(MODES))) $(VIEWS)/sdc/
+	for lib in $(SEQ_LIBS); do \
+	    sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(VIEWS)/work/$$(basename $$lib) || exit 1; \
+	done
 	VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/orxeq.lef \
-	$(ROUTER) flow/abstract.tcl > $(VIEWS)/logs/lef.log 2>&1
-	@for mode in $(MODES); do \
-	    grep -v '^set_driving_cell' $(MODE_DIR)/$$mode.sdc > $(VIEWS)/logs/$$mode.sdc; \
+	$(VIEW_ROUTER) flow/abstract.tcl > $(VIEWS)/logs/lef.log 2>&1
+	@pids=; for mode in $(MODES); do \
+	    echo "views $$mode"; \
+	    ( set -e; \
 	    for corner in slow fast; do \
-	        libs='$(SLOW_LIBS) $(MACRO_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS) $(MACRO_LIBS)'; \
-	        echo "view $$mode $$corner"; \
-	        VIEW_LIBS="$$libs" VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/logs/$$mode.sdc \
+	        libs='$(VIEW_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(VIEW_FAST_LIBS)'; \
+	        HANDOFF_STEP=measure HANDOFF_LIBS="$$libs" HANDOFF_LEFS='$(VIEW_LEFS)' HANDOFF_DEF=$(ECO_RESULTS)/6_final.def \
+	        HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_SDC=$(MODE_DIR)/$$mode.sdc HANDOFF_CORNER=$$corner \
+	        HANDOFF_REFS=$(VIEWS)/work/$${mode}_$$corner.refs \
+	        openroad -no_init -no_splash -threads 1 -exit flow/handoff_sdc.tcl > $(VIEWS)/logs/$${mode}_$${corner}_refs.log 2>&1; \
+	    done; \
+	    HANDOFF_STEP=write HANDOFF_MODE=$$mode HANDOFF_SDC=$(MODE_DIR)/$$mode.sdc HANDOFF_OUT=$(VIEWS)/sdc/orxeq_$$mode.sdc \
+	    HANDOFF_REFS="$(VIEWS)/work/$${mode}_slow.refs $(VIEWS)/work/$${mode}_fast.refs" tclsh flow/handoff_sdc.tcl; \
+	    grep -v '^set_driving_cell' $(VIEWS)/sdc/orxeq_$$mode.sdc > $(VIEWS)/work/$$mode.sdc; \
+	    for corner in slow fast; do \
+	        libs='$(VIEW_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(VIEW_FAST_LIBS)'; \
+	        VIEW_LIBS="$$libs" VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/work/$$mode.sdc \
 	        VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 	        VIEW_LIB=$(VIEWS)/lib/orxeq_$${mode}_$$corner.lib \
-	        $(ROUTER) flow/views.tcl > $(VIEWS)/logs/$${mode}_$$corner.log 2>&1 || exit 1; \
-	    done; \
-	done
-	ls -l $(VIEWS) $(VIEWS)/lib
+	        $(VIEW_ROUTER) flow/views.tcl > $(VIEWS)/logs/$${mode}_$$corner.log 2>&1; \
+	    done ) > $(VIEWS)/logs/$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -5 $(VIEWS)/logs/*.log; exit 1; fi
+	ls -l $(VIEWS) $(VIEWS)/lib $(VIEWS)/sdc
 	touch $@
 
 # Insertion and skew per domain, in every mode at both corners.
@@ -455,3 +469,16 @@ occ-report: occ-bad
 	python3 tests/occ/waveform.py $(OCC_WHOLE)/occ.log kal doc/controller/kal_waveform.png --source "$(OCC_NETLIST)"
 	python3 tests/occ/report.py --work $(OCC_REPORT) --netlist $(OCC_NETLIST) --signoff $(OCC_SIGNOFF) \
 	    --run $(OCC_SIGNOFF_RUN) --seed $(OCC_SEED)
+
+# HAND-OFF VIEWS
+# Each view session runs on one thread, with the three modes side by side. Sign-off reads the kit's
+# clock gates without the condition on their test enable, so that a clock passes a gate that scan_en
+# holds open; the views read copies of the sequential libraries made the same way.
+VIEW_ROUTER = $(ROUTER_EXE) -no_init -threads 1 -exit
+SEQ_LIBS = $(foreach lib,$(SLOW_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
+kit_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(2)/$(notdir $(lib)),$(lib))) $(MACRO_LIBS)
+VIEW_SLOW_LIBS = $(call kit_libs,$(SLOW_LIBS),$(VIEWS)/work)
+VIEW_FAST_LIBS = $(call kit_libs,$(FAST_LIBS),$(VIEWS)/work)
+VIEW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(patsubst %.lib,%.lef,$(subst /lib/NLDM/,/lef/,$(MACRO_LIBS)))
