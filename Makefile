@@ -482,3 +482,79 @@ VIEW_FAST_LIBS = $(call kit_libs,$(FAST_LIBS),$(VIEWS)/work)
 VIEW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(patsubst %.lib,%.lef,$(subst /lib/NLDM/,/lef/,$(MACRO_LIBS)))
+
+# HAND-OFF CHECK
+# The committed hand-off views as a chip team uses them, on the final netlist and the flow's
+# extracted wires, from which the views were written. The hand-off constraints must time the
+# block as its own constraints do (worst slack and every port group, within 2 ps). A top made
+# only for this check holds orxeq by its LEF and timing model behind the specification's
+# drivers, and the slack of each port group there must agree with the block's flat timing
+# within HANDOFF_TOLERANCE ps. Setup under a bound that ignores clock latency is printed but not
+# judged, since a model cannot drop the latency inside it. The bad case times the fast corner
+# with the slow model and must fail. handoff_signoff sets the hand-off constraints against the last sign-off's worst setup
+# (SS) and hold (FF), on sign-off's own extracted wires, within 2 ps.
+.PHONY: handoff_kit handoff_check handoff_check_bad handoff_signoff
+
+HANDOFF := handoff
+HANDOFF_WORK := build/handoff/check
+HANDOFF_SIGNOFF := build/signoff/full
+HANDOFF_TOLERANCE := 8
+HANDOFF_CASES := $(foreach mode,$(MODES),$(mode)_slow $(mode)_fast)
+
+# These take mode and corner from the shell, and their libraries from kit and libs.
+handoff_libs = libs='$(SLOW_LIBS)'; kit='$(call kit_libs,$(SLOW_LIBS),$(HANDOFF_WORK)/kit)'; rc=SS; \
+	if [ $$corner = fast ]; then libs='$(FAST_LIBS)'; kit='$(call kit_libs,$(FAST_LIBS),$(HANDOFF_WORK)/kit)'; rc=FF; fi
+handoff_block = TIMING_LIBS="$$kit" TIMING_LEFS='$(VIEW_LEFS)' TIMING_NETLIST=$(ECO_RESULTS)/6_final.v \
+	TIMING_CORNER=$$corner openroad -no_init -no_splash -threads 1 -exit tests/top/block_timing.tcl
+handoff_top = TOP_LIBS="$$libs" TOP_LEFS='$(filter-out $(PLATFORM_DIR)/lef/fakeram%,$(VIEW_LEFS)) $(HANDOFF)/orxeq.lef' \
+	TOP_VERILOG=tests/top/orxeq_top.v TOP_SDC=$(HANDOFF)/sdc/orxeq_$$mode.sdc TOP_CORNER=$$corner \
+	openroad -no_init -no_splash -threads 1 -exit tests/top/top_timing.tcl
+
+handoff_kit:
+	rm -rf $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK)/kit $(HANDOFF_WORK)/signoff $(HANDOFF_WORK)/block $(HANDOFF_WORK)/mode $(HANDOFF_WORK)/top
+	for lib in $(SEQ_LIBS); do \
+	    sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(HANDOFF_WORK)/kit/$$(basename $$lib) || exit 1; \
+	done
+
+handoff_check: handoff_kit
+	@pids=; for mode in $(MODES); do \
+	    echo "hand-off check $$mode"; \
+	    ( for corner in slow fast; do \
+	        case=$${mode}_$$corner; $(handoff_libs); \
+	        TIMING_SPEF=$(ECO_RESULTS)/6_final.spef TIMING_SDC=$(HANDOFF)/sdc/orxeq_$$mode.sdc TIMING_HELPER=0 \
+	            TIMING_OUT=$(HANDOFF_WORK)/block/$$case.txt $(handoff_block) > $(HANDOFF_WORK)/block/$$case.log 2>&1; \
+	        TIMING_SPEF=$(ECO_RESULTS)/6_final.spef TIMING_SDC=$(MODE_DIR)/$$mode.sdc TIMING_HELPER=1 \
+	            TIMING_OUT=$(HANDOFF_WORK)/mode/$$case.txt $(handoff_block) > $(HANDOFF_WORK)/mode/$$case.log 2>&1; \
+	        TOP_MODEL=$(HANDOFF)/lib/orxeq_$$case.lib TOP_OUT=$(HANDOFF_WORK)/top/$$case.txt \
+	            $(handoff_top) > $(HANDOFF_WORK)/top/$$case.log 2>&1; \
+	    done ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done
+	@tclsh tests/top/compare.tcl constraints $(HANDOFF_WORK) 2 $(HANDOFF_CASES) > $(HANDOFF_WORK)/constraints.txt; \
+	constraints=$$?; cat $(HANDOFF_WORK)/constraints.txt; \
+	tclsh tests/top/compare.tcl top $(HANDOFF_WORK) $(HANDOFF_TOLERANCE) $(HANDOFF_CASES) > $(HANDOFF_WORK)/top.txt; \
+	top=$$?; cat $(HANDOFF_WORK)/top.txt; \
+	[ $$constraints = 0 ] && [ $$top = 0 ]
+
+handoff_check_bad: handoff_kit
+	@mode=func; corner=fast; $(handoff_libs); \
+	TIMING_SPEF=$(ECO_RESULTS)/6_final.spef TIMING_SDC=$(HANDOFF)/sdc/orxeq_func.sdc TIMING_HELPER=0 \
+	    TIMING_OUT=$(HANDOFF_WORK)/block/func_fast.txt $(handoff_block) > $(HANDOFF_WORK)/block/func_fast.log 2>&1; \
+	TOP_MODEL=$(HANDOFF)/lib/orxeq_func_slow.lib TOP_OUT=$(HANDOFF_WORK)/top/func_fast.txt \
+	    $(handoff_top) > $(HANDOFF_WORK)/top/func_fast.log 2>&1; \
+	if tclsh tests/top/compare.tcl top $(HANDOFF_WORK) $(HANDOFF_TOLERANCE) func_fast; then \
+	    echo "FAIL the slow model passed at the fast corner"; exit 1; \
+	else echo "The slow model at the fast corner fails, as it must"; fi
+
+handoff_signoff: handoff_kit
+	cp $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_WORK)/signoff/report.json
+	@pids=; for mode in $(MODES); do \
+	    ( for corner in slow fast; do \
+	        case=$${mode}_$$corner; $(handoff_libs); \
+	        TIMING_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$$rc.spef TIMING_SDC=$(HANDOFF)/sdc/orxeq_$$mode.sdc TIMING_HELPER=0 \
+	            TIMING_OUT=$(HANDOFF_WORK)/signoff/$$case.txt $(handoff_block) > $(HANDOFF_WORK)/signoff/$$case.log 2>&1; \
+	    done ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done
+	tclsh tests/top/compare.tcl signoff $(HANDOFF_WORK) 2 $(HANDOFF_CASES)
