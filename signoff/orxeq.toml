@@ -150,3 +150,18 @@ name = "occ_short_pulse"
 patch = "tests/faults/scan_gate_without_latch.patch"
 command = "make occ OCC_WORK=build/faults/occ || { grep -m 5 ' pulse of [0-9.]* ns$' build/faults/occ/occ.log; exit 1; }"
 says = "high pulse of"
+
+# HAND-OFF VIEWS
+# The committed abstract, timing models and hand-off constraints equal the ones that make views writes from
+# the final design.
+[[rebuilt]]
+committed = "handoff/orxeq.lef"
+built = "build/flow/views/orxeq.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/*.lib"
+built = "build/flow/views/lib/*.lib"
+
+[[rebuilt]]
+committed = "handoff/sdc/*.sdc"
+built = "build/flow/views/sdc/*.sdc"
