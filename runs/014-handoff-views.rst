@@ -62,8 +62,12 @@ for byte (3.4 minutes each, three sessions side by side).
 The check top (tests/top) holds orxeq by its LEF and the model of the mode and
 corner. Its ports carry the block's clocks, case analysis, BUFx4_ASAP7_75t_L
 drivers, loads, derates, budgets and port exceptions, taken from the hand-off
-constraints. Its port groups are compared with the block's flat timing on the
-flow's wires, from which the models were written. The tolerance is 8 ps. The
+constraints. The drivers are driving cells, as in the block's constraints, and
+not cell instances: a first top with BUFx4 instances added each buffer's whole
+delay of about 20 ps to the clock, where the block counts only the part that
+the load adds, and read eq hold 38 ps better than the block. Its port groups
+are compared with the block's flat timing on the flow's wires, from which the
+models were written. The tolerance is 8 ps. The
 largest difference outside bounded rows is 6.6 ps, the worst west input hold
 at SS, where the model gives the input one pin capacitance in place of the
 extracted port net and the top's driver is 10 ps faster. The other rows lie
@@ -104,6 +108,25 @@ Rebuilt views
 ``signoff run signoff/orxeq.toml --only rebuilt`` passed 10 of 10 items: the
 committed LEF, six models and three constraint files equal those in
 build/flow/views.
+
+Regenerating the views
+----------------------
+
+Once the closure's final design is built, the committed views are written
+again and checked with:
+
+::
+
+    make views
+    cp build/flow/views/orxeq.lef handoff/
+    cp build/flow/views/lib/*.lib handoff/lib/
+    cp build/flow/views/sdc/*.sdc handoff/sdc/
+    tclsh tests/top/make_top.tcl handoff/orxeq.lef tests/top/orxeq_top.v
+    make handoff_check handoff_check_bad
+    signoff run signoff/orxeq.toml --only rebuilt --out build/signoff/handoff-rebuilt
+
+``make handoff_signoff`` follows the full sign-off of that design. The check
+top changes only if the ports do.
 
 Open
 ----
