@@ -63,11 +63,16 @@ The check top (tests/top) holds orxeq by its LEF and the model of the mode and
 corner. Its ports carry the block's clocks, case analysis, BUFx4_ASAP7_75t_L
 drivers, loads, derates, budgets and port exceptions, taken from the hand-off
 constraints. The drivers are driving cells, as in the block's constraints, and
-not cell instances: a first top with BUFx4 instances added each buffer's whole
-delay of about 20 ps to the clock, where the block counts only the part that
-the load adds, and read eq hold 38 ps better than the block. Its port groups
-are compared with the block's flat timing on the flow's wires, from which the
-models were written. The tolerance is 8 ps. The
+not cell instances: a BUFx4 instance adds its whole delay of about 20 ps to the
+clock, where the block counts only the part that the load adds. Its port
+groups are compared with the block's flat timing on the flow's wires, from
+which the models were written.
+
+The models' clock-to-output arcs carry no derate, while their setup and hold
+arcs do. The chip must therefore derate the orxeq instance as it derates its
+own cells (early 0.95, late 1.05), as the check top does through the hand-off
+constraints. Without the derates the top read eq setup 24 ps and hold 19 ps
+better than the block at SS, and the inputs within 2 ps of the derated top. The tolerance is 8 ps. The
 largest difference outside bounded rows is 6.6 ps, the worst west input hold
 at SS, where the model gives the input one pin capacitance in place of the
 extracted port net and the top's driver is 10 ps faster. The other rows lie
