@@ -623,7 +623,12 @@ RTL change needs a reason from a report, a review or a failing test. The macros 
 Every macro has its signal pins on M4 along one long edge, the west edge at R0. The regions follow the data flow:
 
 - The FIR is a horizontal band through the middle, from the input registers at the west pins to the output
-  registers at the east pins, with the taps in order from oldest (west) to newest (east).
+  registers at the east pins, with the taps in order from oldest (west) to newest (east). As placed, the FIR
+  fills the west half of the core instead, beside its input pins and the tap SRAMs, and the placer orders its
+  taps by their wiring rather than by age. The output registers stand at the FIR's east edge, about 100 um from
+  the east pins, and the output paths cross the Kalman engine on M4 to M7 with the slack given in the integration
+  notes, section Timing at the top. Fences for a band in tap order were not tried, because timing is met
+  without them.
 - The four capture SRAMs are in the north-west corner, between the west inputs and the Kalman engine. The Kalman
   engine takes the north band and its two state SRAMs the north-east corner.
 - The two tap SRAMs are in the south band under the middle of the FIR, with their pins facing each other across
