@@ -65,13 +65,61 @@ section Ports, gives each port.
 Power
 -----
 
-The block's supply pins are its M7 straps. M8 and M9 are left free over the block for the chip's grid, which
-connects down to the M7 straps. Signals inside use M1 to M7, so the top routes nothing across the block below M8.
+The block's supply pins are its M7 straps, which run north to south over the whole height of the block. M8 and
+M9 are left free over the block for the chip's grid, which connects down to the M7 straps. Signals inside use
+M1 to M7, so the top routes nothing across the block below M8.
 
-The block's static drop is at most 2% per rail, measured from its M7 pins at the typical corner with 3 mW on
-each single-port SRAM and 2 mW on each capture SRAM. The drop of the top's grid down to those pins comes on top
-of it, because the drops of the two levels add. The top's budget for its own grid must leave room for the
-block's 2%.
+The specification's static drop of 2% per rail is shared between the levels, because their drops add. The
+chip's grid may drop 1.2% (8.4 mV) from the bumps to the block's M7 pins, and the block 0.8% (5.6 mV) from its
+M7 pins to its cells, at the typical corner with 3 mW on each single-port SRAM and 2 mW on each capture SRAM.
+The block draws 55.8 mW there, 2.15 W/mm² (run 013). With 1.6 um straps on M8 and M9, the chip keeps its 1.2%
+over the block with each rail's bumps about 41 um apart. The ORXEQ specification, section Power grid, derives
+the split.
+
+The block's drop holds for these chip straps on M8, or for denser or wider ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed
+   * - direction
+     - east to west, across the M7 pins
+   * - width
+     - 1.6 um
+   * - pitch
+     - 21.6 um for each net, VDD and VSS alternating 10.8 um apart
+   * - VDD centres
+     - y = 8.64, 30.24, 51.84, 73.44, 95.04 and 116.64 um
+   * - VSS centres
+     - y = 19.44, 41.04, 62.64, 84.24, 105.84 and 127.44 um
+   * - edges
+     - a strap of each net within 19.44 um of the north and of the south edge
+   * - landings
+     - vias at every crossing with an M7 pin of the strap's net
+
+Coordinates are from the south-west corner of the die at R0. The M7 pins are 0.544 um wide and run from y = 0
+to 136.08 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Centre x (um)
+     - Pins
+     - Landings
+   * - VDD
+     - 4.832 + 10.8·i (i = 0 to 16)
+     - 17
+     - 102
+   * - VSS
+     - 4.16 + 10.8·i (i = 0 to 17)
+     - 18
+     - 108
+
+Fed at these landings alone, the block drops 1.06% on VDD and 0.83% on VSS (run 013), over its 0.8%. A grid
+with M5 pairs every 2.7 um and M7 pairs every 5.4 um drops 0.72% and 0.59% at the same straps (run 013), and
+doubles the M7 pins.
 
 Clocks
 ------

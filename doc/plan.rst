@@ -659,10 +659,72 @@ Every macro has its signal pins on M4 along one long edge, the west edge at R0. 
 rst_kal_n enters on the south edge because the north edge carries clk_kal only. The south edge gives about
 1.7 um per pin, so pin pitch sets no limit.
 
+Power grid
+----------
+
 Signals use M1 to M7. The block's grid is M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's
 supply pins. M8 and M9 are left to the chip's grid. Each macro gets M5 straps across its M4 supply pins. The
 static drop limit of 2% per rail is taken at the typical corner with 3 mW added to each single-port SRAM
 (64x256 and 256x64) and 2 mW to each capture SRAM, 20 mW of macro power in all.
+
+The chip's grid feeds the block's M7 pins, so the two drops add and the 2% is shared between the levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - To
+     - Share of the supply
+   * - chip grid
+     - bumps
+     - the block's M7 pins
+     - 1.2% (8.4 mV)
+   * - block grid
+     - M7 pins
+     - cell and macro supply pins
+     - 0.8% (5.6 mV)
+
+We derive the split from the chip's mesh. The block draws 55.8 mW at the typical corner, 2.15 W/mm² over its
+25,925 um² (run 013). A mesh of 1.6 um straps on M8 and M9 with each rail's bumps 50 um apart, fed on the straps
+under each pad, drops about 1.3% at 1.6 W/mm². Such a mesh drops in proportion to the current density and to
+the square of the bump pitch, so over this block it would drop 1.75% and leave the block 0.25%, less than the
+block's grid drops even when fed over the whole length of its pins (0.58%, run 010). The chip therefore gets
+1.2%, which it keeps over the block with each rail's bumps about 41 um apart (50 um · √(1.2/1.3 · 1.6/2.15)),
+and the block keeps 0.8%.
+
+The block is measured with the chip's M8 straps below, fed only where they land on its M7 pins. Coordinates
+are from the south-west corner of the die at R0.
+
+- M8 runs east to west, across the M7 pins, which run north to south over the whole height of the block.
+- The straps are 1.6 um wide. VDD and VSS alternate 10.8 um apart, so each net has a strap every 21.6 um.
+- VDD straps are centred at y = 8.64 + 21.6·k um and VSS straps at y = 19.44 + 21.6·k um (k = 0 to 5). No row
+  is then more than 19.44 um from a strap of either net.
+- Each strap has vias to every M7 pin of its net that it crosses, and these crossings are the only feeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M7 pins, centre x (um)
+     - M8 straps, centre y (um)
+     - Landings
+   * - VDD
+     - 4.832 + 10.8·i (i = 0 to 16)
+     - 8.64, 30.24, 51.84, 73.44, 95.04, 116.64
+     - 102
+   * - VSS
+     - 4.16 + 10.8·i (i = 0 to 17)
+     - 19.44, 41.04, 62.64, 84.24, 105.84, 127.44
+     - 108
+
+Fed at these landings alone, the grid with M5 and M7 pairs every 5.4 and 10.8 um drops 1.06% on VDD and 0.83%
+on VSS (run 013), over the block's share. The worst drops are in the north corners, at the capture SRAMs and
+beside the state SRAMs, whose current runs up to 19.44 um along single M7 straps to the last M8 strap of its
+net. Pairs on M7 every 5.4 um bring VDD to 0.94% (run 013), and the worst point moves to the rows between the
+tap SRAMs, where a VDD strap on M5 stops at the direct SRAM's halo and the rails run 4.6 um to the next. The
+grid needs M5 pairs every 2.7 um as well, and with both pitches it drops 0.72% on VDD and 0.59% on VSS (run
+013), within the share.
 
 Clock trees
 -----------

@@ -11,4 +11,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 010-full-signoff,2026-12-23,078bc68,signoff,0.055,0.000,0.013,0,0,13842
 011-recorded-signoff,2026-12-23,b723c7e,signoff,0.055,0.000,0.013,0,0,13718
 012-clock-trunk-rule,2026-12-23,916d969,cts,0.043,0.000,-0.015,0,0,13594
+013-ir-drop-at-straps,2026-12-23,203ef5e,ir,0.020,0.000,0.010,,0,
 014-handoff-views,2026-12-23,0e9b6de,views,0.055,0.000,0.012,,,
