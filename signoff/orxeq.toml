@@ -37,6 +37,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained in the layout database after synthesis"
 
+# POWER
+# The feeds are where the chip's M8 straps cross the M7 supply pins: straps 1.6 um wide, each net every 21.6 um,
+# VDD at y = 8.64 + 21.6 k and VSS 10.8 um above, one row of points per strap.
+[power]
+sources.VDD = [
+    ["M7", 4.832, 8.64], ["M7", 15.632, 8.64], ["M7", 26.432, 8.64], ["M7", 37.232, 8.64], ["M7", 48.032, 8.64], ["M7", 58.832, 8.64],
+    ["M7", 69.632, 8.64], ["M7", 80.432, 8.64], ["M7", 91.232, 8.64], ["M7", 102.032, 8.64], ["M7", 112.832, 8.64], ["M7", 123.632, 8.64],
+    ["M7", 134.432, 8.64], ["M7", 145.232, 8.64], ["M7", 156.032, 8.64], ["M7", 166.832, 8.64], ["M7", 177.632, 8.64],
+    ["M7", 4.832, 30.24], ["M7", 15.632, 30.24], ["M7", 26.432, 30.24], ["M7", 37.232, 30.24], ["M7", 48.032, 30.24], ["M7", 58.832, 30.24],
+    ["M7", 69.632, 30.24], ["M7", 80.432, 30.24], ["M7", 91.232, 30.24], ["M7", 102.032, 30.24], ["M7", 112.832, 30.24], ["M7", 123.632, 30.24],
+    ["M7", 134.432, 30.24], ["M7", 145.232, 30.24], ["M7", 156.032, 30.24], ["M7", 166.832, 30.24], ["M7", 177.632, 30.24],
+    ["M7", 4.832, 51.84], ["M7", 15.632, 51.84], ["M7", 26.432, 51.84], ["M7", 37.232, 51.84], ["M7", 48.032, 51.84], ["M7", 58.832, 51.84],
+    ["M7", 69.632, 51.84], ["M7", 80.432, 51.84], ["M7", 91.232, 51.84], ["M7", 102.032, 51.84], ["M7", 112.832, 51.84], ["M7", 123.632, 51.84],
+    ["M7", 134.432, 51.84], ["M7", 145.232, 51.84], ["M7", 156.032, 51.84], ["M7", 166.832, 51.84], ["M7", 177.632, 51.84],
+    ["M7", 4.832, 73.44], ["M7", 15.632, 73.44], ["M7", 26.432, 73.44], ["M7", 37.232, 73.44], ["M7", 48.032, 73.44], ["M7", 58.832, 73.44],
+    ["M7", 69.632, 73.44], ["M7", 80.432, 73.44], ["M7", 91.232, 73.44], ["M7", 102.032, 73.44], ["M7", 112.832, 73.44], ["M7", 123.632, 73.44],
+    ["M7", 134.432, 73.44], ["M7", 145.232, 73.44], ["M7", 156.032, 73.44], ["M7", 166.832, 73.44], ["M7", 177.632, 73.44],
+    ["M7", 4.832, 95.04], ["M7", 15.632, 95.04], ["M7", 26.432, 95.04], ["M7", 37.232, 95.04], ["M7", 48.032, 95.04], ["M7", 58.832, 95.04],
+    ["M7", 69.632, 95.04], ["M7", 80.432, 95.04], ["M7", 91.232, 95.04], ["M7", 102.032, 95.04], ["M7", 112.832, 95.04], ["M7", 123.632, 95.04],
+    ["M7", 134.432, 95.04], ["M7", 145.232, 95.04], ["M7", 156.032, 95.04], ["M7", 166.832, 95.04], ["M7", 177.632, 95.04],
+    ["M7", 4.832, 116.64], ["M7", 15.632, 116.64], ["M7", 26.432, 116.64], ["M7", 37.232, 116.64], ["M7", 48.032, 116.64], ["M7", 58.832, 116.64],
+    ["M7", 69.632, 116.64], ["M7", 80.432, 116.64], ["M7", 91.232, 116.64], ["M7", 102.032, 116.64], ["M7", 112.832, 116.64], ["M7", 123.632, 116.64],
+    ["M7", 134.432, 116.64], ["M7", 145.232, 116.64], ["M7", 156.032, 116.64], ["M7", 166.832, 116.64], ["M7", 177.632, 116.64],
+]
+sources.VSS = [
+    ["M7", 4.16, 19.44], ["M7", 14.96, 19.44], ["M7", 25.76, 19.44], ["M7", 36.56, 19.44], ["M7", 47.36, 19.44], ["M7", 58.16, 19.44],
+    ["M7", 68.96, 19.44], ["M7", 79.76, 19.44], ["M7", 90.56, 19.44], ["M7", 101.36, 19.44], ["M7", 112.16, 19.44], ["M7", 122.96, 19.44],
+    ["M7", 133.76, 19.44], ["M7", 144.56, 19.44], ["M7", 155.36, 19.44], ["M7", 166.16, 19.44], ["M7", 176.96, 19.44], ["M7", 187.76, 19.44],
+    ["M7", 4.16, 41.04], ["M7", 14.96, 41.04], ["M7", 25.76, 41.04], ["M7", 36.56, 41.04], ["M7", 47.36, 41.04], ["M7", 58.16, 41.04],
+    ["M7", 68.96, 41.04], ["M7", 79.76, 41.04], ["M7", 90.56, 41.04], ["M7", 101.36, 41.04], ["M7", 112.16, 41.04], ["M7", 122.96, 41.04],
+    ["M7", 133.76, 41.04], ["M7", 144.56, 41.04], ["M7", 155.36, 41.04], ["M7", 166.16, 41.04], ["M7", 176.96, 41.04], ["M7", 187.76, 41.04],
+    ["M7", 4.16, 62.64], ["M7", 14.96, 62.64], ["M7", 25.76, 62.64], ["M7", 36.56, 62.64], ["M7", 47.36, 62.64], ["M7", 58.16, 62.64],
+    ["M7", 68.96, 62.64], ["M7", 79.76, 62.64], ["M7", 90.56, 62.64], ["M7", 101.36, 62.64], ["M7", 112.16, 62.64], ["M7", 122.96, 62.64],
+    ["M7", 133.76, 62.64], ["M7", 144.56, 62.64], ["M7", 155.36, 62.64], ["M7", 166.16, 62.64], ["M7", 176.96, 62.64], ["M7", 187.76, 62.64],
+    ["M7", 4.16, 84.24], ["M7", 14.96, 84.24], ["M7", 25.76, 84.24], ["M7", 36.56, 84.24], ["M7", 47.36, 84.24], ["M7", 58.16, 84.24],
+    ["M7", 68.96, 84.24], ["M7", 79.76, 84.24], ["M7", 90.56, 84.24], ["M7", 101.36, 84.24], ["M7", 112.16, 84.24], ["M7", 122.96, 84.24],
+    ["M7", 133.76, 84.24], ["M7", 144.56, 84.24], ["M7", 155.36, 84.24], ["M7", 166.16, 84.24], ["M7", 176.96, 84.24], ["M7", 187.76, 84.24],
+    ["M7", 4.16, 105.84], ["M7", 14.96, 105.84], ["M7", 25.76, 105.84], ["M7", 36.56, 105.84], ["M7", 47.36, 105.84], ["M7", 58.16, 105.84],
+    ["M7", 68.96, 105.84], ["M7", 79.76, 105.84], ["M7", 90.56, 105.84], ["M7", 101.36, 105.84], ["M7", 112.16, 105.84], ["M7", 122.96, 105.84],
+    ["M7", 133.76, 105.84], ["M7", 144.56, 105.84], ["M7", 155.36, 105.84], ["M7", 166.16, 105.84], ["M7", 176.96, 105.84], ["M7", 187.76, 105.84],
+    ["M7", 4.16, 127.44], ["M7", 14.96, 127.44], ["M7", 25.76, 127.44], ["M7", 36.56, 127.44], ["M7", 47.36, 127.44], ["M7", 58.16, 127.44],
+    ["M7", 68.96, 127.44], ["M7", 79.76, 127.44], ["M7", 90.56, 127.44], ["M7", 101.36, 127.44], ["M7", 112.16, 127.44], ["M7", 122.96, 127.44],
+    ["M7", 133.76, 127.44], ["M7", 144.56, 127.44], ["M7", 155.36, 127.44], ["M7", 166.16, 127.44], ["M7", 176.96, 127.44], ["M7", 187.76, 127.44],
+]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -88,3 +133,80 @@ reason = "a chain's last flop changes only on a capture pulse, and the tester st
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain"
+
+# FAULTS
+# A fault's build replaces or edits a file of the final design in the copy. Only part of the build
+# folder is copied, so each such file is named in needs.
+[[fault]]
+name = "floorplan_bad_case"
+build = "cp tests/cases/floorplan_bad/placed.def build/flow/results/asap7/orxeq/eco/6_final.def"
+command = "CHECK_STAGE=placed CHECK_DEF=build/flow/results/asap7/orxeq/eco/6_final.def CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL: 2 fakeram_256x64 macros expected, 0 found"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.def"]
+
+[[fault]]
+name = "floorplan_other_die"
+build = "sed -i 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 191520 136800 ) ;/' build/flow/results/asap7/orxeq/eco/6_final.def && grep -q '^DIEAREA ( 0 0 ) ( 191520 136800 ) ;' build/flow/results/asap7/orxeq/eco/6_final.def"
+command = "CHECK_STAGE=placed CHECK_DEF=build/flow/results/asap7/orxeq/eco/6_final.def CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL: die is 191.520 x 136.800 um, not the fixed 190.512 x 136.080 um"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.def"]
+
+[[fault]]
+name = "latency_extra_stage"
+build = "cp tests/cases/latency_extra_stage.v build/flow/results/asap7/orxeq/eco/6_final.v"
+command = "python3 scripts/latency_check.py build/flow/results/asap7/orxeq/eco/6_final.v"
+says = "FAIL the samples take 10 stages, the testbench measures 7"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.v"]
+
+[[fault]]
+name = "slvt_heavy"
+build = "sed -i -E '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_R /_ASAP7_75t_SL /' build/flow/results/asap7/orxeq/eco/6_final.def"
+command = "python3 scripts/slvt_share.py build/flow/results/asap7/orxeq/eco/6_final.def"
+says = "FAIL SLVT share"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.def"]
+
+[[fault]]
+name = "clock_skewed"
+build = "cp tests/cases/clock_skewed.def build/flow/results/asap7/orxeq/eco/6_final.def"
+command = "CLOCK_DEF=build/flow/results/asap7/orxeq/eco/6_final.def openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+says = "FAIL func SS clk_obs: skew"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.def"]
+
+# An open SI stops the chain trace ahead of the flush. A flop whose SE is tied low keeps the
+# chain whole for the trace and is left to the flush itself.
+[[fault]]
+name = "scan_open_input"
+build = "mkdir -p build/verify/scan_open && python3 tests/scan/scan_chains.py build/flow/results/asap7/orxeq/eco/6_final.v build/verify/scan_open/chains.txt --broken build/verify/scan_open/broken.v && mv build/verify/scan_open/broken.v build/flow/results/asap7/orxeq/eco/6_final.v"
+command = "python3 scripts/scan_flush.py --netlist build/flow/results/asap7/orxeq/eco/6_final.v --platform $FLOW_HOME/platforms/asap7"
+says = "Scan flush: FAIL, the chains could not be traced"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.v"]
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/tie_scan_enable.py build/flow/results/asap7/orxeq/eco/6_final.v 'u_kalman.u_taps.tap_direct[138]$_DFFE_PP_'"
+command = "python3 scripts/scan_flush.py --netlist build/flow/results/asap7/orxeq/eco/6_final.v --platform $FLOW_HOME/platforms/asap7"
+says = "Scan flush: FAIL, chains with errors:"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.v"]
+
+# Only the bench's lines for pulses under the half period are printed, without the ones for
+# pulses of some other full width.
+[[fault]]
+name = "occ_short_pulse"
+patch = "tests/faults/scan_gate_without_latch.patch"
+command = "make occ OCC_WORK=build/faults/occ || { grep -m 5 ' pulse of [0-9.]* ns$' build/faults/occ/occ.log; exit 1; }"
+says = "high pulse of"
+
+# HAND-OFF VIEWS
+# The committed abstract, timing models and hand-off constraints equal the ones that make views writes from
+# the final design.
+[[rebuilt]]
+committed = "handoff/orxeq.lef"
+built = "build/flow/views/orxeq.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/*.lib"
+built = "build/flow/views/lib/*.lib"
+
+[[rebuilt]]
+committed = "handoff/sdc/*.sdc"
+built = "build/flow/views/sdc/*.sdc"
