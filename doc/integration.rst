@@ -109,17 +109,16 @@ to 136.08 um:
      - Pins
      - Landings
    * - VDD
-     - 4.832 + 10.8·i (i = 0 to 16)
-     - 17
-     - 102
+     - 4.832 + 5.4·i (i = 0 to 33)
+     - 34
+     - 204
    * - VSS
-     - 4.16 + 10.8·i (i = 0 to 17)
-     - 18
-     - 108
+     - 4.16 + 5.4·i (i = 0 to 34)
+     - 35
+     - 210
 
-Fed at these landings alone, the block drops 1.06% on VDD and 0.83% on VSS (run 013), over its 0.8%. A grid
-with M5 pairs every 2.7 um and M7 pairs every 5.4 um drops 0.72% and 0.59% at the same straps (run 013), and
-doubles the M7 pins.
+Fed at these landings alone, the block drops 0.72% (5.03 mV) on VDD and 0.59% (4.12 mV) on VSS (run 013),
+within its 0.8%.
 
 Clocks
 ------

@@ -662,10 +662,11 @@ rst_kal_n enters on the south edge because the north edge carries clk_kal only. 
 Power grid
 ----------
 
-Signals use M1 to M7. The block's grid is M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's
-supply pins. M8 and M9 are left to the chip's grid. Each macro gets M5 straps across its M4 supply pins. The
-static drop limit of 2% per rail is taken at the typical corner with 3 mW added to each single-port SRAM
-(64x256 and 256x64) and 2 mW to each capture SRAM, 20 mW of macro power in all.
+Signals use M1 to M7. The block's grid is M1 and M2 rails, pairs of M5 straps every 2.7 um, pairs of M6 straps
+every 5.4 um, and pairs of M7 straps every 5.4 um that are the block's supply pins. M8 and M9 are left to the
+chip's grid. Each macro gets M5 straps across its M4 supply pins. The static drop limit of 2% per rail is taken at
+the typical corner with 3 mW added to each single-port SRAM (64x256 and 256x64) and 2 mW to each capture SRAM, 20
+mW of macro power in all.
 
 The chip's grid feeds the block's M7 pins, so the two drops add and the 2% is shared between the levels:
 
@@ -710,21 +711,21 @@ are from the south-west corner of the die at R0.
      - M8 straps, centre y (um)
      - Landings
    * - VDD
-     - 4.832 + 10.8·i (i = 0 to 16)
+     - 4.832 + 5.4·i (i = 0 to 33)
      - 8.64, 30.24, 51.84, 73.44, 95.04, 116.64
-     - 102
+     - 204
    * - VSS
-     - 4.16 + 10.8·i (i = 0 to 17)
+     - 4.16 + 5.4·i (i = 0 to 34)
      - 19.44, 41.04, 62.64, 84.24, 105.84, 127.44
-     - 108
+     - 210
 
-Fed at these landings alone, the grid with M5 and M7 pairs every 5.4 and 10.8 um drops 1.06% on VDD and 0.83%
-on VSS (run 013), over the block's share. The worst drops are in the north corners, at the capture SRAMs and
-beside the state SRAMs, whose current runs up to 19.44 um along single M7 straps to the last M8 strap of its
-net. Pairs on M7 every 5.4 um bring VDD to 0.94% (run 013), and the worst point moves to the rows between the
-tap SRAMs, where a VDD strap on M5 stops at the direct SRAM's halo and the rails run 4.6 um to the next. The
-grid needs M5 pairs every 2.7 um as well, and with both pitches it drops 0.72% on VDD and 0.59% on VSS (run
-013), within the share.
+Fed at these landings alone, the grid drops 0.72% on VDD and 0.59% on VSS (run 013), within the block's share. Its
+first form, with M5 and M7 pairs every 5.4 and 10.8 um, dropped 1.06% and 0.83% (run 013). Its worst drops were in
+the north corners, at the capture SRAMs and beside the state SRAMs, whose current ran up to 19.44 um along single
+M7 straps to the last M8 strap of its net. Pairs on M7 every 5.4 um brought VDD to 0.94% (run 013), and the worst
+point moved to the rows between the tap SRAMs, where a VDD strap on M5 stops at the direct SRAM's halo and the
+rails ran 4.6 um to the next. M5 pairs every 2.7 um mend that, and the worst point is then the pin of the north
+capture SRAM (5.03 mV).
 
 Clock trees
 -----------
