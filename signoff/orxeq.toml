@@ -118,6 +118,12 @@ sources.VSS = [
     ["M7", 166.16, 127.44], ["M7", 171.56, 127.44], ["M7", 176.96, 127.44], ["M7", 182.36, 127.44], ["M7", 187.76, 127.44],
 ]
 
+# GOALS
+# The block's share of the 2% drop per rail; the chip grid takes the other 1.2%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.8
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
