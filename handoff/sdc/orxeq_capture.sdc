@@ -73,35 +73,35 @@ set_load 10 [get_ports eq_*]
 # The clk_obs budgets count from the mean clk_obs arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_wl_fir.g_tap[3].u_tap.active[47]$_DFF_P_/CLK, early 189.815, late 223.240 (mean of the registers 206.529)
-#   fast: u_obs_regs.readback[1][20]$_DFFE_PP_/CLK, early 123.938, late 143.135 (mean of the registers 133.537)
+#   slow: u_wl_fir.g_tap[3].u_tap.m2_q[0]$_DFF_P_/CLK, early 192.832, late 226.252 (mean of the registers 209.542)
+#   fast: u_wl_fir.g_tap[3].u_tap.m1_q_from_i_sum[14]$_DFF_P_/CLK, early 126.397, late 146.623 (mean of the registers 136.512)
 set west_inputs [get_ports {obs_* ref_*}]
-set_input_delay -clock clk_obs -max [dict get {slow 598.240 fast 518.135} $::orxeq_corner] $west_inputs
-set_input_delay -clock clk_obs -min [dict get {slow 189.815 fast 123.938} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -max [dict get {slow 601.252 fast 521.623} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -min [dict get {slow 192.832 fast 126.397} $::orxeq_corner] $west_inputs
 
 # EAST, EQUALIZED SAMPLES
-set_output_delay -clock clk_obs -max [dict get {slow 246.760 fast 326.865} $::orxeq_corner] [get_ports eq_*]
-set_output_delay -clock clk_obs -min [dict get {slow -189.815 fast -123.938} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -max [dict get {slow 243.748 fast 323.377} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -min [dict get {slow -192.832 fast -126.397} $::orxeq_corner] [get_ports eq_*]
 
 # SOUTH, APB ON SCAN_CLK
 # The scan_clk budgets count from the mean scan_clk arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_apb_regs.u_kal_link.held_request[26]$_DFFE_PP_/CLK, early 218.647, late 251.101 (mean of the registers 234.872)
-#   fast: u_apb_regs.u_obs_link.held_request[4]$_DFFE_PP_/CLK, early 133.241, late 151.794 (mean of the registers 142.568)
+#   slow: u_apb_regs.prdata[29]$_DFFE_PP_/CLK, early 211.342, late 244.048 (mean of the registers 227.732)
+#   fast: u_apb_regs.prdata[29]$_DFFE_PP_/CLK, early 129.426, late 147.974 (mean of the registers 138.767)
 set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock scan_clk -max [dict get {slow 4251.101 fast 4151.794} $::orxeq_corner] $apb_inputs
-set_input_delay -clock scan_clk -min [dict get {slow 218.647 fast 133.241} $::orxeq_corner] $apb_inputs
-set_output_delay -clock scan_clk -max [dict get {slow 4248.899 fast 4348.206} $::orxeq_corner] $apb_outputs
-set_output_delay -clock scan_clk -min [dict get {slow -218.647 fast -133.241} $::orxeq_corner] $apb_outputs
+set_input_delay -clock scan_clk -max [dict get {slow 4244.048 fast 4147.974} $::orxeq_corner] $apb_inputs
+set_input_delay -clock scan_clk -min [dict get {slow 211.342 fast 129.426} $::orxeq_corner] $apb_inputs
+set_output_delay -clock scan_clk -max [dict get {slow 4255.952 fast 4352.026} $::orxeq_corner] $apb_outputs
+set_output_delay -clock scan_clk -min [dict get {slow -211.342 fast -129.426} $::orxeq_corner] $apb_outputs
 
 # SOUTH, TEST
 set test_inputs [get_ports {scan_en test_mode test_occ_sel scan_in*}]
-set_input_delay -clock scan_clk -max [dict get {slow 4251.101 fast 4151.794} $::orxeq_corner] $test_inputs
-set_input_delay -clock scan_clk -min [dict get {slow 218.647 fast 133.241} $::orxeq_corner] $test_inputs
-set_output_delay -clock scan_clk -max [dict get {slow 3748.899 fast 3848.206} $::orxeq_corner] [get_ports scan_out*]
-set_output_delay -clock scan_clk -min [dict get {slow -218.647 fast -133.241} $::orxeq_corner] [get_ports scan_out*]
+set_input_delay -clock scan_clk -max [dict get {slow 4244.048 fast 4147.974} $::orxeq_corner] $test_inputs
+set_input_delay -clock scan_clk -min [dict get {slow 211.342 fast 129.426} $::orxeq_corner] $test_inputs
+set_output_delay -clock scan_clk -max [dict get {slow 3755.952 fast 3852.026} $::orxeq_corner] [get_ports scan_out*]
+set_output_delay -clock scan_clk -min [dict get {slow -211.342 fast -129.426} $::orxeq_corner] [get_ports scan_out*]
 
 # CROSSINGS
 set sync_inputs [get_pins -hierarchical *sync_stage1*/D]
@@ -210,7 +210,7 @@ if {[llength $scan_flops]} {
 
     # The tester strobes scan_out a full scan_clk period after the burst, bounded as scan_in is.
     # 4941 ps less the late scan_clk arrival at the reference, as the output delay of [get_ports scan_out*] holds it.
-    set_max_delay [dict get {slow 4689.899 fast 4789.206} $::orxeq_corner] -ignore_clock_latency -from [get_clocks {clk_obs clk_kal}] -to [get_ports scan_out*]
+    set_max_delay [dict get {slow 4696.952 fast 4793.026} $::orxeq_corner] -ignore_clock_latency -from [get_clocks {clk_obs clk_kal}] -to [get_ports scan_out*]
     # The last flop of a chain changes only on a capture pulse, long before the strobe, so no hold relation.
     set_false_path -hold -from [get_clocks {clk_obs clk_kal}] -to [get_ports scan_out*]
 }

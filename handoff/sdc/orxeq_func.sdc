@@ -73,28 +73,28 @@ set_load 10 [get_ports eq_*]
 # The clk_obs budgets count from the mean clk_obs arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_wl_fir.g_tap[3].u_tap.active[47]$_DFF_P_/CLK, early 189.815, late 223.240 (mean of the registers 206.529)
-#   fast: u_obs_regs.readback[1][20]$_DFFE_PP_/CLK, early 123.938, late 143.135 (mean of the registers 133.537)
+#   slow: u_wl_fir.g_tap[3].u_tap.m2_q[0]$_DFF_P_/CLK, early 192.832, late 226.252 (mean of the registers 209.542)
+#   fast: u_wl_fir.g_tap[3].u_tap.m1_q_from_i_sum[14]$_DFF_P_/CLK, early 126.397, late 146.623 (mean of the registers 136.512)
 set west_inputs [get_ports {obs_* ref_*}]
-set_input_delay -clock clk_obs -max [dict get {slow 598.240 fast 518.135} $::orxeq_corner] $west_inputs
-set_input_delay -clock clk_obs -min [dict get {slow 189.815 fast 123.938} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -max [dict get {slow 601.252 fast 521.623} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -min [dict get {slow 192.832 fast 126.397} $::orxeq_corner] $west_inputs
 
 # EAST, EQUALIZED SAMPLES
-set_output_delay -clock clk_obs -max [dict get {slow 246.760 fast 326.865} $::orxeq_corner] [get_ports eq_*]
-set_output_delay -clock clk_obs -min [dict get {slow -189.815 fast -123.938} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -max [dict get {slow 243.748 fast 323.377} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -min [dict get {slow -192.832 fast -126.397} $::orxeq_corner] [get_ports eq_*]
 
 # SOUTH, APB
 # The pclk budgets count from the mean pclk arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_apb_regs.u_obs_link.held_request[2]$_DFFE_PP_/CLK, early 75.972, late 91.843 (mean of the registers 83.902)
-#   fast: u_apb_regs.u_kal_link.held_request[39]$_DFFE_PP_/CLK, early 47.867, late 56.912 (mean of the registers 52.391)
+#   slow: u_apb_regs.prdata[22]$_DFFE_PP_/CLK, early 75.523, late 91.350 (mean of the registers 83.441)
+#   fast: u_apb_regs.prdata[14]$_DFFE_PP_/CLK, early 47.666, late 56.662 (mean of the registers 52.160)
 set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max [dict get {slow 4091.843 fast 4056.912} $::orxeq_corner] $apb_inputs
-set_input_delay -clock pclk -min [dict get {slow 75.972 fast 47.867} $::orxeq_corner] $apb_inputs
-set_output_delay -clock pclk -max [dict get {slow 4408.157 fast 4443.088} $::orxeq_corner] $apb_outputs
-set_output_delay -clock pclk -min [dict get {slow -75.972 fast -47.867} $::orxeq_corner] $apb_outputs
+set_input_delay -clock pclk -max [dict get {slow 4091.350 fast 4056.662} $::orxeq_corner] $apb_inputs
+set_input_delay -clock pclk -min [dict get {slow 75.523 fast 47.666} $::orxeq_corner] $apb_inputs
+set_output_delay -clock pclk -max [dict get {slow 4408.650 fast 4443.338} $::orxeq_corner] $apb_outputs
+set_output_delay -clock pclk -min [dict get {slow -75.523 fast -47.666} $::orxeq_corner] $apb_outputs
 
 # RESETS
 set_input_delay 0 -clock clk_obs [get_ports rst_obs_n]

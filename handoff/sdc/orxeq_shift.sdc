@@ -66,13 +66,13 @@ set_load 10 [get_ports eq_*]
 # The scan_clk budgets count from the mean scan_clk arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_kalman.u_state.state_read[195]$_DFFE_PP_/CLK, early 207.097, late 242.302 (mean of the registers 226.259)
-#   fast: u_wl_fir.g_tap[4].u_tap.operand_q[6]$_DFF_P_/CLK, early 127.165, late 146.375 (mean of the registers 137.167)
+#   slow: u_kalman.u_sequencer.slot_current[6]$_DFFE_PP_/CLK, early 189.584, late 222.419 (mean of the registers 206.001)
+#   fast: u_kalman.u_former.totals[11]$_DFFE_PP_/CLK, early 116.559, late 137.026 (mean of the registers 126.793)
 set data_inputs [all_inputs -no_clocks]
-set_input_delay -clock scan_clk -max [dict get {slow 4242.302 fast 4146.375} $::orxeq_corner] $data_inputs
-set_input_delay -clock scan_clk -min [dict get {slow 207.097 fast 127.165} $::orxeq_corner] $data_inputs
-set_output_delay -clock scan_clk -max [dict get {slow 3757.698 fast 3853.625} $::orxeq_corner] [all_outputs]
-set_output_delay -clock scan_clk -min [dict get {slow -207.097 fast -127.165} $::orxeq_corner] [all_outputs]
+set_input_delay -clock scan_clk -max [dict get {slow 4222.419 fast 4137.026} $::orxeq_corner] $data_inputs
+set_input_delay -clock scan_clk -min [dict get {slow 189.584 fast 116.559} $::orxeq_corner] $data_inputs
+set_output_delay -clock scan_clk -max [dict get {slow 3777.581 fast 3862.974} $::orxeq_corner] [all_outputs]
+set_output_delay -clock scan_clk -min [dict get {slow -189.584 fast -116.559} $::orxeq_corner] [all_outputs]
 
 # CROSSINGS
 # test_occ_sel is static for a whole pattern and each controller synchronizes it into its fast clock, so
