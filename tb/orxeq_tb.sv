@@ -3395,10 +3395,21 @@ module orxeq_tb;
     obs_q = 12'($urandom);
   endfunction
 
-  // One transfer on scan_clk. Held for hold_ns before its first edge, it must see no pclk. A fast register
-  // gets no answer in the first quiet cycles, which give its domain no clock, and then one burst per cycle.
+  // One burst of either controller, with time for its selection to settle when it changes
+  task automatic select_burst(bit select_kal);
+    if (test_occ_sel != select_kal) begin
+      test_occ_sel = select_kal;
+      wait_ns(30.0);
+    end
+    test_burst();
+  endtask
+
+  // One transfer on scan_clk. Held for hold_ns before its first edge, it must see no pclk. A fast register is
+  // not answered in the first quiet cycles, which burst only the other controller, if any, and then gets one
+  // burst of its own per cycle.
   task automatic scan_access(input bit write, input bit [11:0] address, input bit [31:0] data, input real hold_ns,
-                             input int quiet, input bit bursts, output bit [31:0] read_data, output bit error);
+                             input int quiet, input int quiet_select, input int select, output bit [31:0] read_data,
+                             output bit error);
     int cycles;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -3416,14 +3427,16 @@ module orxeq_tb;
     apb_penable = 1'b1;
     cycles = 0;
     while (apb_pready !== 1'b1 && cycles < 60) begin
-      if (bursts && cycles >= quiet)
-        test_burst();
+      if (cycles < quiet && quiet_select >= 0)
+        select_burst(1'(quiet_select));
+      else if (cycles >= quiet && select >= 0)
+        select_burst(1'(select));
       scan_pulse();
       cycles++;
     end
     if (cycles == 60)
       fail($sformatf("access to 0x%03h never completed in capture mode", address));
-    if (bursts && cycles < quiet)
+    if (cycles < quiet)
       fail($sformatf("access to 0x%03h completed after %0d scan_clk cycles with its domain stopped", address,
                      cycles));
     read_data = apb_prdata;
@@ -3474,10 +3487,10 @@ module orxeq_tb;
     burst_output_check("capture mode before any burst");
 
     // pclk registers on scan_clk
-    scan_access(1'b0, ADDR_ID, 32'h0, 100.0, 0, 1'b0, data, error);
+    scan_access(1'b0, ADDR_ID, 32'h0, 100.0, 0, -1, -1, data, error);
     if (error || data != ID_VALUE)
       fail($sformatf("ID read on scan_clk gives 0x%08h, pslverr %0d", data, error));
-    scan_access(1'b0, ADDR_DOMAIN_STATUS, 32'h0, 0.0, 0, 1'b0, data, error);
+    scan_access(1'b0, ADDR_DOMAIN_STATUS, 32'h0, 0.0, 0, -1, -1, data, error);
     if (error || data != 32'h0)
       fail($sformatf("DOMAIN_STATUS read on scan_clk gives 0x%08h, pslverr %0d", data, error));
 
@@ -3487,33 +3500,28 @@ module orxeq_tb;
       test_burst();
     end
 
-    // clk_kal pattern: the filter holds, and an engine command waits for clk_kal bursts
-    test_occ_sel = 1'b1;
-    wait_ns(30.0);
+    // clk_kal pattern: the filter holds, and an engine command waits through clk_obs bursts for clk_kal ones
     hold_random_sample(1'b1);
-    repeat (2)
-      test_burst();
-    scan_access(1'b1, ADDR_INIT_COMMAND, 32'(context_index), 0.0, 6, 1'b1, data, error);
+    scan_access(1'b1, ADDR_INIT_COMMAND, 32'(context_index), 0.0, 6, 0, 1, data, error);
     if (error)
       fail("INIT_COMMAND in capture mode answered with pslverr");
     repeat (8)
       test_burst();
-    scan_access(1'b0, ADDR_KAL_STATUS, 32'h0, 0.0, 6, 1'b1, data, error);
+    scan_access(1'b0, ADDR_KAL_STATUS, 32'h0, 0.0, 6, -1, 1, data, error);
     if (error || data[1])
       fail($sformatf("KAL_STATUS after an init in capture mode reads 0x%08h, pslverr %0d", data, error));
-    scan_access(1'b0, ADDR_P_INIT, 32'h0, 0.0, 6, 1'b1, data, error);
+    scan_access(1'b0, ADDR_P_INIT, 32'h0, 0.0, 6, -1, 1, data, error);
     if (error || data != 32'h4000_0000)
       fail($sformatf("P_INIT read in capture mode gives 0x%08h, pslverr %0d", data, error));
 
-    // clk_obs pattern again: a register of the domain waits for its bursts, the filter goes on where it stood
-    test_occ_sel = 1'b0;
-    wait_ns(30.0);
-    scan_access(1'b0, ADDR_TEMP_BIN, 32'h0, 0.0, 6, 1'b1, data, error);
+    // clk_obs pattern again: a register of the domain waits through clk_kal bursts for its own, and the filter
+    // goes on where it stood
+    scan_access(1'b0, ADDR_TEMP_BIN, 32'h0, 0.0, 6, 1, 0, data, error);
     if (error || data != 32'(bin_now))
       fail($sformatf("TEMP_BIN read in capture mode gives 0x%08h, pslverr %0d", data, error));
     for (int b = 0; b < 4; b++) begin
       hold_random_sample(b != 1);
-      test_burst();
+      select_burst(1'b0);
     end
 
     // FUNCTIONAL MODE
