@@ -193,7 +193,9 @@ APB
 ---
 
 The slave is APB3 on pclk with 12 address bits, pready and pslverr. Every access completes within 12 pclk cycles
-of its setup phase. An access to 0x100 to 0x1FF or 0x200 to 0x2FF crosses to the clk_obs or clk_kal domain and
+of its setup phase. In test mode the registers run on scan_clk. When test_mode falls, their clock moves back to
+pclk within 10 pclk cycles, and an access must not start before then. One that starts within the first 5 pclk
+cycles after the fall is never answered. An access to 0x100 to 0x1FF or 0x200 to 0x2FF crosses to the clk_obs or clk_kal domain and
 waits for the answer there.
 
 .. list-table::
