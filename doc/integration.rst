@@ -14,53 +14,129 @@ Views
    :header-rows: 1
 
    * - View
+     - Where
      - Content
-   * - GDS
-     - the routed block with fill, cells and macros merged
    * - LEF
+     - handoff/orxeq.lef
      - outline, pins, obstructions on M1 to M7 and the M7 supply pins
    * - Liberty
-     - one model for each mode (func, shift, capture) at each corner (SS, FF), six in all
-   * - netlist
-     - the routed netlist with scan chains stitched
-   * - SPEF
-     - parasitics of the routed block
+     - handoff/lib/orxeq_MODE_CORNER.lib
+     - one model for each mode (func, shift, capture) at each corner (slow is SS, fast is FF), six in all
    * - SDC
-     - one file for each of the three modes, with the clocks created on the ports of the same name
+     - handoff/sdc/orxeq_MODE.sdc
+     - stand-alone constraints of each mode, with the port budgets written out as delays
+   * - GDS, netlist, SPEF
+     - make views, in the build folder
+     - the routed block with fill, cells and macros merged; the routed netlist with scan chains stitched; the
+       extracted parasitics. Their checksums are in the release record.
    * - controller simulations
-     - for each OCC, the results showing exactly two full-width pulses per trigger at the functional frequency and
-       no pulse shorter than the fast half period at any change of mode
+     - ORXEQ controller report
+     - for each OCC, two full-width pulses per trigger at the functional frequency and no short pulse at any
+       change of mode
 
-make builds every view from a clean checkout of the repository.
+The committed views are written by make views from the final design, and every sign-off run compares them with
+the ones it rebuilds. Release 1.0 and the run that made its views are named in the README.
 
 Pins and loads
 --------------
 
+Pins are on M4 on the west and east edges and on M5 on the north and south edges. Positions are from the
+south-west corner of the die at R0, along the edge, as scripts/pin_table.py prints them from the final DEF.
+
 .. list-table::
    :header-rows: 1
 
-   * - Side
+   * - Edge
      - Pins
-     - Budget
+     - Layer
+     - Position (um)
    * - west
-     - clk_obs, rst_obs_n, obs_*, ref_*
-     - input delay 0 to 375 ps to clk_obs
+     - rst_obs_n
+     - M4
+     - y 4.04
+   * - west
+     - clk_obs
+     - M4
+     - y 49.45
+   * - west
+     - obs_gain_change, obs_gain[3:0], ref_valid, obs_valid
+     - M4
+     - y 51.56 to 59.24
+   * - west
+     - obs_i, obs_q, ref_i, ref_q (12 bits each)
+     - M4
+     - y 82.00 to 86.51
    * - east
-     - eq_*
-     - output delay 0 to 470 ps to clk_obs, 10 fF
+     - eq_i[15:0]
+     - M4
+     - y 55.21 to 58.48
+   * - east
+     - eq_q[15:0]
+     - M4
+     - y 71.63 to 75.76
+   * - east
+     - eq_valid
+     - M4
+     - y 85.93
    * - north
      - clk_kal
-     -
+     - M5
+     - x 95.34
    * - south
-     - pclk, rst_apb_n, rst_kal_n, apb_*, irq
-     - input delay 0 to 4.0 ns, output delay 0 to 4.5 ns, to pclk
+     - scan_en, test_mode, test_occ_sel, scan_in[7:0], scan_out[7:0]
+     - M5
+     - x 11.44 to 47.92
    * - south
-     - scan_clk, scan_en, test_mode, test_occ_sel, scan_in[7:0], scan_out[7:0]
-     - 0 to 4.0 ns to scan_clk
+     - scan_clk
+     - M5
+     - x 97.16
+   * - south
+     - apb_pwdata, rst_kal_n, pclk, apb_paddr, rst_apb_n, apb_pwrite, apb_pready, apb_psel, apb_pslverr,
+       apb_penable, apb_prdata, irq
+     - M5
+     - x 145.45 to 188.27
 
-The block is timed with every input driven by BUFx4_ASAP7_75t_L and every other output loaded with 5 fF. The
-top must drive the inputs at least as strongly and keep the loads at or below these. ORXEQ ports and registers,
-section Ports, gives each port.
+The block is timed with every input driven by BUFx4_ASAP7_75t_L and every output loaded with 5 fF, eq_* with
+10 fF. The top must drive the inputs at least as strongly and keep the loads at or below these. ORXEQ ports and
+registers, section Ports, gives each port.
+
+The budgets count from the mean clock arrival at the block's port registers, which the hand-off SDCs write out as
+delays for each corner. The slack left inside the block at each budget, from the block's timing on the delivered
+SPEF (run 015), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Setup at SS, func
+     - Hold at FF, func
+     - Hold at FF, shift
+   * - obs_*, ref_* in
+     - 375 ps to clk_obs
+     - 144 ps
+     - 17.6 ps
+     - 17.5 ps
+   * - eq_* out
+     - 470 ps to clk_obs
+     - 159 ps
+     - 73 ps
+     - 74 ps
+   * - apb_* in
+     - 4.0 ns to pclk
+     - 4.91 ns
+     - 39.5 ps
+     - 16.9 ps
+   * - apb_* out
+     - 4.5 ns to pclk
+     - 4.97 ns
+     - 65 ps
+     - 79 ps
+   * - scan_in, scan_out
+     - 4.0 ns to scan_clk
+     - 5.5 ns (shift)
+     -
+     - 11.0 ps, 74.6 ps
 
 Power
 -----
@@ -155,30 +231,96 @@ Clocks
 The three functional clocks are asynchronous to each other, and every crossing between them is inside the
 block. The controllers are part of the block, so the top delivers the raw clocks. The insertion delay from each
 clock pin to the flops, controller included, is at most 350 ps, and the skew within each domain is at most
-80 ps. The top balances its own trees against the block's insertion as the Liberty models give it.
+80 ps. The top balances its own trees against the block's insertion as the Liberty models give it. Measured
+from the pins on the delivered SPEF (own clock report, run 015), latest and earliest arrival at the flops are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS, latest / earliest (ps)
+     - FF, latest / earliest (ps)
+   * - clk_obs
+     - func, capture
+     - 261.0 / 221.5
+     - 174.9 / 141.8
+   * - clk_kal
+     - func, capture
+     - 230.0 / 185.2
+     - 151.8 / 112.1
+   * - pclk
+     - func
+     - 92.2 / 89.0
+     - 57.5 / 54.7
+   * - scan_clk
+     - shift (every flop)
+     - 261.4 / 216.6
+     - 169.4 / 129.7
+   * - scan_clk
+     - capture (pclk domain)
+     - 245.2 / 242.0
+     - 149.0 / 146.3
+
+Timing at the top
+-----------------
+
+- Each hand-off SDC holds the port delays of both corners. Set orxeq_corner to slow or fast before reading it,
+  or it stops with an error.
+- The models' clock-to-output arcs carry no derate. Derate the orxeq instance as the top's own cells (5% OCV),
+  or the eq_* outputs read about 20 ps better than the block's own timing.
+- Models are written from constraints without driving cells, so a port's delay does not contain the block's
+  assumed driver. At every port group the check top agrees with the block's flat timing within the tolerance
+  that the hand-off run record states.
+- The reset inputs, test_occ_sel and the scan ports in capture mode are bounded in the block without clock
+  latency. A timing model cannot remove the latency from those arcs, so the top times them against the block's
+  own figures in the table above.
+- Hold inside the block is met with +10.0 ps at FF in shift mode and +14.8 ps in func mode (sign-off, run
+  015). Flat timing of a top with the block has read hold 4 to 6 ps worse than the block alone, which this
+  margin covers.
 
 Test
 ----
 
 The block has eight scan chains from scan_in[7:0] to scan_out[7:0], of equal length within one flop, with lockup
-latches wherever a chain changes domain. The test pins behave as follows:
+latches wherever a chain changes domain. A pattern runs in this order:
 
-- Shift mode is test_mode = 1 and scan_en = 1. Every flop then runs on scan_clk at 100 MHz with the clock gates
-  forced on.
-- Capture mode is test_mode = 1 and scan_en = 0. After scan_en falls, the OCC picked by test_occ_sel (0 for
-  clk_obs, 1 for clk_kal) gives exactly two pulses of its functional clock, and the pclk domain captures on
-  scan_clk. The burst ends within about 6 ns of scan_en falling (up to 3 fast cycles to synchronize scan_en, then
-  two pulses), so one scan_clk period with scan_en low covers it (estimate, shown by the controller
-  simulations).
-- In func mode test_mode and scan_en are 0 and scan_out is held at 0. The functional constraints also take
-  scan_clk, test_occ_sel and scan_in as 0, so the top must hold them low outside test.
-- The chains hold 7,854 flops (982 x 6 and 981 x 2) with two lockup latches at TAPS = 6. The first shift pulse must
-  come at least 50 ns after test_mode rises, and the functional clocks must run for a few hundred ns after
-  test_mode and scan_en are set, because the controllers switch to scan_clk in their own clocks. The functional
-  clocks resume about 10 cycles after test_mode falls.
+#. Set test_mode = 1 and test_occ_sel for the pattern (0 for clk_obs, 1 for clk_kal), with the functional clocks
+   running. The controllers switch to scan_clk in their own clocks, so the first shift pulse must come at least
+   50 ns after test_mode rises.
+#. Shift with scan_en = 1. Every flop then runs on scan_clk at 100 MHz with the clock gates forced on.
+#. Capture with scan_en = 0. After scan_en falls, the OCC picked by test_occ_sel gives exactly two pulses of its
+   functional clock, and the pclk domain captures on scan_clk. The burst ends up to 10.8 ns (clk_obs) and
+   14.4 ns (clk_kal) after scan_en falls, so scan_en must stay low for at least 15 ns, two scan_clk periods
+   (ORXEQ controller report).
+#. Shift out with scan_en = 1, which loads the next pattern.
+#. Leave test with test_mode = 0. The functional clocks resume about 10 cycles after test_mode falls, and the
+   APB registers take no access in the first 10 pclk cycles.
 
-The OCC flops and the asynchronous flops of the reset synchronizers are not in a chain. The SRAMs are disabled
-while test_mode is high, so the patterns do not test them.
+A trigger within about one fast cycle of a change of mode can go unseen and then gives no pulse, never one. If
+scan_en rises before the controller has seen the capture, one scan_clk pulse can pass ahead of the burst. In
+func mode test_mode and scan_en are 0 and scan_out is held at 0. The functional constraints also take scan_clk,
+test_occ_sel and scan_in as 0, so the top must hold them low outside test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Flops
+     - Lockup latches
+   * - 0 to 6
+     - scan_in[0:6] to scan_out[0:6]
+     - 982 each
+     - one in chain 3
+   * - 7
+     - scan_in[7] to scan_out[7]
+     - 981
+     - one
+
+Chain 7 ends inverted against its scan input, the others are not (scan flush on the final netlist, 7,855 flops,
+run 015). The OCC flops and the asynchronous flops of the reset synchronizers are not in a chain. The SRAMs are
+disabled while test_mode is high, so the patterns do not test them.
 
 Resets
 ------
