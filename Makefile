@@ -393,6 +393,9 @@ fourstate: synth
 # the fast one, on the final design with its extracted wires. Each session loads one corner,
 # because with both loaded the generated clocks' latencies mix the corners.
 WORST_PATHS := $(BUILD)/worst_paths
+# With WORST_SIGNOFF set to a sign-off output folder, the paths are timed on that run's own extraction
+# for each corner, so that they match its slack.
+WORST_SIGNOFF ?=
 
 .PHONY: worst_paths
 worst_paths: eco
@@ -401,13 +404,14 @@ worst_paths: eco
 	@for mode in $(MODES); do for check in setup hold; do \
 	    libs='$(SLOW_LIBS) $(MACRO_LIBS)'; corner=SS; \
 	    [ $$check = hold ] && libs='$(FAST_LIBS) $(MACRO_LIBS)' && corner=FF; \
-	    WORST_LIBS="$$libs" WORST_ODB=$(ECO_RESULTS)/6_final.odb WORST_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    spef=$(ECO_RESULTS)/6_final.spef; [ -n "$(WORST_SIGNOFF)" ] && spef=$(WORST_SIGNOFF)/parasitics/$$corner.spef; \
+	    WORST_LIBS="$$libs" WORST_ODB=$(ECO_RESULTS)/6_final.odb WORST_SPEF=$$spef \
 	    WORST_SDC=$(MODE_DIR)/$$mode.sdc WORST_MODE=$$mode WORST_CORNER=$$corner WORST_CHECK=$$check \
 	    WORST_REPORT=$(WORST_PATHS)/$${mode}_$$check.txt \
 	    $(ROUTER_EXE) -no_init -threads 3 -exit scripts/worst_paths.tcl > $(WORST_PATHS)/$${mode}_$$check.log 2>&1 \
 	        || { tail -20 $(WORST_PATHS)/$${mode}_$$check.log; exit 1; }; \
 	done; done
-	@echo "Written by scripts/worst_paths.tcl (make worst_paths) from $(ECO_RESULTS)/6_final.odb and 6_final.spef" > $(BUILD)/worst_paths.txt
+	@echo "Written by scripts/worst_paths.tcl (make worst_paths) from $(ECO_RESULTS)/6_final.odb and $(if $(WORST_SIGNOFF),$(WORST_SIGNOFF)/parasitics,6_final.spef)" > $(BUILD)/worst_paths.txt
 	@for mode in $(MODES); do for check in setup hold; do \
 	    echo >> $(BUILD)/worst_paths.txt; cat $(WORST_PATHS)/$${mode}_$$check.txt >> $(BUILD)/worst_paths.txt; \
 	done; done
