@@ -1,6 +1,9 @@
 # DESIGN
 # One mode at one corner in a session of its own, so that the view holds that corner's delays alone. The
-# hand-off constraints come without their driving cells, whose delay would count into every arc.
+# hand-off constraints come without their driving cells, whose delay would count into every arc. The router's
+# own settings for the views stand with the tools, so that the models time as sign-off does.
+source [file join [file dirname [info script]] .. tools views.tcl]
+
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
