@@ -41,7 +41,7 @@ GRT_KEY := $(call key,flow/config.mk,grt-$(CTS_KEY))
 ROUTE_KEY := $(call key,flow/config.mk,route-$(GRT_KEY))
 FINAL_KEY := $(call key,flow/export.tcl,final-$(ROUTE_KEY))
 ECO_KEY := $(call key,flow/eco.tcl,$(FINAL_KEY))
-VIEWS_KEY := $(call key,flow/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(wildcard $(MODE_DIR)/*.sdc),$(ECO_KEY))
+VIEWS_KEY := $(call key,flow/views.tcl tools/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(wildcard $(MODE_DIR)/*.sdc),$(ECO_KEY))
 
 # FLOW
 # The stock flow runs one stage at a time, from the netlist that synthesis left in its results.
