@@ -342,11 +342,13 @@ occ:
 # The sign-off command on the final design, then the project's own checks on the same design.
 # Every check runs, and any that fails or cannot run fails the target.
 SIGNOFF_OUT := build/signoff/full
+# --record renews runs/signoff.csv, and --release applies the release bars.
+SIGNOFF_ARGS ?=
 
 signoff: eco views
 	@status=0; \
 	echo "== sign-off"; \
-	signoff run signoff/orxeq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run signoff/orxeq.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	echo "== clock report"; \
 	CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_SPEF_SS=$(ECO_RESULTS)/6_final.spef CLOCK_SPEF_FF=$(ECO_RESULTS)/6_final.spef \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(BUILD)/clock_report.txt 2>&1 || status=1; \
