@@ -2,16 +2,16 @@ name,figure,value
 orxeq,bench_eq_msps,1062.7
 orxeq,bench_kalman_update_cycles,81
 orxeq,bench_latency_cycles,7
-orxeq,cell_area_um2,7756.78
+orxeq,cell_area_um2,7832.84
 orxeq,core_area_um2,24532.7
 orxeq,die_area_um2,25924.9
 orxeq,excepted_endpoints,4438
 orxeq,exceptions,83
-orxeq,hold_slack_ns,0.012772
+orxeq,hold_slack_ns,0.010004
 orxeq,max_delays_ns,17.132
 orxeq,period_ns,0.941
-orxeq,power_mw,55.7809
-orxeq,setup_slack_ns,0.055325
+orxeq,power_mw,55.6655
+orxeq,setup_slack_ns,0.01992
 orxeq,synth_cells,46533
 orxeq,timed_endpoints,49141
-orxeq,wire_length_um,346266
+orxeq,wire_length_um,351448

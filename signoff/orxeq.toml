@@ -207,12 +207,14 @@ command = "python3 scripts/slvt_share.py build/flow/results/asap7/orxeq/eco/6_fi
 says = "FAIL SLVT share"
 needs = ["build/flow/results/asap7/orxeq/eco/6_final.def"]
 
+# The final design is reported on its extracted wires, as make signoff does. The skewed case has
+# none, so its SPEF goes with the planted DEF and the report falls back to placement estimates.
 [[fault]]
 name = "clock_skewed"
-build = "cp tests/cases/clock_skewed.def build/flow/results/asap7/orxeq/eco/6_final.def"
-command = "CLOCK_DEF=build/flow/results/asap7/orxeq/eco/6_final.def openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+build = "cp tests/cases/clock_skewed.def build/flow/results/asap7/orxeq/eco/6_final.def && rm build/flow/results/asap7/orxeq/eco/6_final.spef"
+command = "spef=build/flow/results/asap7/orxeq/eco/6_final.spef; if [ -f $spef ]; then export CLOCK_SPEF_SS=$spef CLOCK_SPEF_FF=$spef; fi; CLOCK_DEF=build/flow/results/asap7/orxeq/eco/6_final.def openroad -no_init -no_splash -exit scripts/clock_report.tcl"
 says = "FAIL func SS clk_obs: skew"
-needs = ["build/flow/results/asap7/orxeq/eco/6_final.def"]
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.def", "build/flow/results/asap7/orxeq/eco/6_final.spef"]
 
 # An open SI stops the chain trace ahead of the flush. A flop whose SE is tied low keeps the
 # chain whole for the trace and is left to the flush itself.
