@@ -93,8 +93,8 @@ Results
 .. results begin
 
 Every run used seed 1 and the bench of commit dc33e47. The netlist runs simulate the final netlist (sha256
-c93f6e0371f6) of run record Full sign-off of the routed design, whose design is that of commit 078bc68. The
-cut holds 259 cells, and scan data into its 6 reset retiming flops is tied low, since the chains lie outside
+43efa0fce0fe) of run record Closure sign-off from an empty build, whose design is that of commit fbaf176. The
+cut holds 252 cells, and scan data into its 6 reset retiming flops is tied low, since the chains lie outside
 it.
 
 clk_obs controller
@@ -195,8 +195,8 @@ and widths as the RTL run in every case.
 Each run ended on ``Cases: 22 passed, 0 failed`` and ``BENCH PASS``. The second pulse of a burst ended at most
 10.8 ns after scan_en fell.
 
-The sign-off timed the clk_obs controller's cells in the three modes at SS, TT and FF, from run record Full
-sign-off of the routed design. The worst slack of each check:
+The sign-off timed the clk_obs controller's cells in the three modes at SS, TT and FF, from run record Closure
+sign-off from an empty build. The worst slack of each check:
 
 .. list-table::
    :header-rows: 1
@@ -216,15 +216,15 @@ sign-off of the routed design. The worst slack of each check:
      - func, FF
    * - enable bound
      - u_occ_obs.u_scan_gate.u_icg/ENA
-     - 765 ps
+     - 759 ps
      - shift, SS
    * - enable hold
      - u_occ_obs.u_scan_gate.u_icg/ENA
      - not timed
      - every mode
    * - pulse width
-     - u_occ_obs.burst_delay[3]/CLK
-     - 399 ps
+     - u_occ_obs.func_history[4]/CLK
+     - 400 ps
      - func, SS
 
 .. figure:: controller/obs_waveform.png
@@ -331,8 +331,8 @@ widths as the RTL run in every case.
 Each run ended on ``Cases: 22 passed, 0 failed`` and ``BENCH PASS``. The second pulse of a burst ended at most
 14.4 ns after scan_en fell.
 
-The sign-off timed the clk_kal controller's cells in the three modes at SS, TT and FF, from run record Full
-sign-off of the routed design. The worst slack of each check:
+The sign-off timed the clk_kal controller's cells in the three modes at SS, TT and FF, from run record Closure
+sign-off from an empty build. The worst slack of each check:
 
 .. list-table::
    :header-rows: 1
@@ -344,23 +344,23 @@ sign-off of the routed design. The worst slack of each check:
      - Mode, corner
    * - gating setup
      - u_occ_kal.u_fast_gate.u_icg/ENA
-     - 881 ps
+     - 875 ps
      - func, SS
    * - gating hold
      - u_occ_kal.u_fast_gate.u_icg/ENA
-     - 147 ps
+     - 150 ps
      - func, FF
    * - enable bound
      - u_occ_kal.u_scan_gate.u_icg/ENA
-     - 1069 ps
+     - 1066 ps
      - shift, SS
    * - enable hold
      - u_occ_kal.u_scan_gate.u_icg/ENA
      - not timed
      - every mode
    * - pulse width
-     - u_occ_kal.burst_delay[0]/CLK
-     - 561 ps
+     - u_occ_kal.func_history[4]/CLK
+     - 558 ps
      - func, SS
 
 .. figure:: controller/kal_waveform.png
@@ -371,11 +371,11 @@ sign-off of the routed design. The worst slack of each check:
 
 Where the sign-off's worst pulse width of a mode and corner lay in a controller, its report read:
 
-- pulse_width/func/SS: ``0.39947 ns (at least 0), u_clock_ctrl.u_occ_obs.burst_delay[3]$_DFF_P_/CLK``
-- pulse_width/shift/SS: ``0.39947 ns (at least 0), u_clock_ctrl.u_occ_obs.burst_delay[3]$_DFF_P_/CLK``
-- pulse_width/shift/TT: ``0.43228 ns (at least 0), u_clock_ctrl.u_occ_obs.burst_delay[2]$_DFF_P_/CLK``
-- pulse_width/shift/FF: ``0.44606 ns (at least 0), u_clock_ctrl.u_occ_obs.burst_delay[3]$_DFF_P_/CLK``
-- pulse_width/capture/SS: ``0.39947 ns (at least 0), u_clock_ctrl.u_occ_obs.burst_delay[3]$_DFF_P_/CLK``
+- pulse_width/func/SS: ``0.39954 ns (at least 0), u_clock_ctrl.u_occ_obs.func_history[4]$_DFF_P_/CLK``
+- pulse_width/shift/SS: ``0.39954 ns (at least 0), u_clock_ctrl.u_occ_obs.func_history[4]$_DFF_P_/CLK``
+- pulse_width/shift/TT: ``0.43221 ns (at least 0), u_clock_ctrl.u_occ_obs.func_history[1]$_DFF_P_/CLK``
+- pulse_width/shift/FF: ``0.44586 ns (at least 0), u_clock_ctrl.u_occ_obs.func_history[4]$_DFF_P_/CLK``
+- pulse_width/capture/SS: ``0.39954 ns (at least 0), u_clock_ctrl.u_occ_obs.func_history[4]$_DFF_P_/CLK``
 
 Bad inputs
 ~~~~~~~~~~

@@ -13,3 +13,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 012-clock-trunk-rule,2026-12-23,916d969,cts,0.043,0.000,-0.015,0,0,13594
 013-ir-drop-at-straps,2026-12-23,203ef5e,ir,0.020,0.000,0.010,,0,
 014-handoff-views,2026-12-23,0e9b6de,views,0.055,0.000,0.012,,,
+015-closure-signoff,2026-12-23,fbaf176,signoff,0.020,0.000,0.010,0,0,13794
