@@ -355,3 +355,20 @@ main tap elsewhere.
 
 The AGC must change obs_gain at least 32 clk_obs cycles before it raises obs_gain_change with the first sample of
 the new gain state.
+
+Where the views come from
+-------------------------
+
+The views are those of release 1.0, commit 9608bec, built from an empty build folder and signed off with the
+release bars (run 016, SIGNOFF PASS). The figures in these notes come from the full sign-off of run 015, whose
+design run 016 rebuilt with the same netlist. The release record gives the checksums of every view.
+
+Open for the chip team
+----------------------
+
+- The SRAM views are typical only, so slack through the SRAMs, their power and the drop are estimates.
+- The chip grid's 1.2% share of the drop is scaled from a reference mesh, not simulated at the top.
+- The hand-off SDCs read sign-off's worst slack within 2 ps in every mode and corner but shift setup at SS
+  (2.2 ps), because the delivered SPEF and sign-off's extraction differ.
+- Clock trunks use minimum width, since the kit cannot draw double width on M5 and M6. The upper tree levels
+  carry double spacing.
