@@ -69,7 +69,9 @@ sdc/orxeq_shift.sdc             a7c9d2e2d151157140fe7bb6df2b74ca36f205427c156362
 sdc/orxeq_capture.sdc           47791da5c8bc3d3cb2d5216f20c75b3fb2f5c6a576103e390f78f35571239367
 =============================== ====================================================================
 
-The controller report was written from run 015, whose netlist has the same checksum.
+The controller report was written from run 015, whose netlist has the same checksum. For the same reason the
+worst paths in the run record Closure sign-off from an empty build, and the unit picture doc/layout.png (make
+unit_image on that design), hold for this release.
 
 Open
 ----

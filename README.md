@@ -61,7 +61,8 @@ Closed:
 - Hand-off views are committed in handoff/ and equal the rebuilt ones in every sign-off run. The stand-alone
   SDCs time the netlist as the mode's own constraints do.
 
-Open:
+Open: signoff/pending holds no row, since every sign-off check passes, so nothing below is a sign-off item. These
+are the limits and findings outside its checks:
 
 - The clock plan's double-width rule on M5 and M6 cannot be drawn, because the kit's width tables hold no
   double width there (runs 009 and 012). Trunks in the upper levels carry double spacing at minimum width.
