@@ -18,14 +18,34 @@ proc environment {name default} {
 # Each mode and corner is timed in a session of its own, so that no other corner's latency leaks in.
 if {![info exists ::env(CLOCK_MODE)]} {
     if {![info exists ::env(CLOCK_DEF)] || ![file exists $::env(CLOCK_DEF)]} {
-        puts "FAIL no design: set CLOCK_DEF to a placed DEF with its clock tree, and optionally CLOCK_MODES,\
-            CLOCK_CORNERS and CLOCK_SPEF_SS or CLOCK_SPEF_FF"
+        puts "FAIL no design: set CLOCK_DEF to a routed DEF with its clock tree and CLOCK_SPEF_SS and CLOCK_SPEF_FF\
+            to its extraction, and optionally CLOCK_MODES and CLOCK_CORNERS"
         exit 1
     }
+
+    # The tree is judged on extracted wires alone, because placement estimates read the final design's
+    # shift skew at SS as 82 ps against 45 ps extracted. A missing SPEF therefore fails the report.
+    set corners [environment CLOCK_CORNERS "SS FF"]
+    set missing 0
+    foreach corner $corners {
+        set name CLOCK_SPEF_$corner
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            puts "FAIL $corner: extraction missing, $name is not set"
+            set missing 1
+        } elseif {![file exists $::env($name)]} {
+            puts "FAIL $corner: extraction missing, $name names $::env($name), which does not exist"
+            set missing 1
+        }
+    }
+    if {$missing} {
+        puts "FAIL clock report"
+        exit 1
+    }
+
     set failed 0
     set rows {}
     foreach mode [environment CLOCK_MODES "func shift capture"] {
-        foreach corner [environment CLOCK_CORNERS "SS FF"] {
+        foreach corner $corners {
             set ::env(CLOCK_MODE) $mode
             set ::env(CLOCK_CORNER) $corner
             if {[catch {exec openroad -no_init -no_splash -exit [info script] 2>@1} output]} {
@@ -97,14 +117,7 @@ if {$mode eq "shift"} {
 }
 
 # PARASITICS
-if {[info exists ::env(CLOCK_SPEF_$corner)]} {
-    read_spef $::env(CLOCK_SPEF_$corner)
-} else {
-    source $platform/setRC.tcl
-    # The tree is routed on M5 and M6 with a wide rule, not on the thin layers the platform assumes.
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-}
+read_spef $::env(CLOCK_SPEF_$corner)
 
 # SINKS
 # The clock network is traced without constants, so a register can be listed under a clock whose

@@ -207,13 +207,22 @@ command = "python3 scripts/slvt_share.py build/flow/results/asap7/orxeq/eco/6_fi
 says = "FAIL SLVT share"
 needs = ["build/flow/results/asap7/orxeq/eco/6_final.def"]
 
-# The final design is reported on its extracted wires, as make signoff does. The skewed case has
-# none, so its SPEF goes with the planted DEF and the report falls back to placement estimates.
+# The clock report times the final design on its own extraction, as make signoff does. The skewed
+# design is the final one with the clock path from the root of the gated clk_obs tree to the tap
+# manager's SRAMs swapped from SLVT to RVT buffers. Every pin shape stays where it was, so the routing
+# still reaches the pins and is extracted again for the planted design.
 [[fault]]
 name = "clock_skewed"
-build = "cp tests/cases/clock_skewed.def build/flow/results/asap7/orxeq/eco/6_final.def && rm build/flow/results/asap7/orxeq/eco/6_final.spef"
-command = "spef=build/flow/results/asap7/orxeq/eco/6_final.spef; if [ -f $spef ]; then export CLOCK_SPEF_SS=$spef CLOCK_SPEF_FF=$spef; fi; CLOCK_DEF=build/flow/results/asap7/orxeq/eco/6_final.def openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+build = '''f=build/flow/results/asap7/orxeq/eco/6_final; awk '/^COMPONENTS/ {c = 1} /^END COMPONENTS/ {c = 0} c && $2 ~ /^(clkbuf_(2_0_0|4_0__f|5_0__f)__008810_|clkbuf_sram_u_tap_manager_u_(direct|conj)_sram_u_macro)$/ {n += sub(/_ASAP7_75t_SL /, "_ASAP7_75t_R ")} {print} END {exit n != 5}' $f.def > $f.skewed.def && mv $f.skewed.def $f.def && EXTRACT_DEF=$f.def EXTRACT_SPEF=$f.spef openroad -no_init -no_splash -exit scripts/extract_spef.tcl'''
+command = "CLOCK_DEF=build/flow/results/asap7/orxeq/eco/6_final.def CLOCK_SPEF_SS=build/flow/results/asap7/orxeq/eco/6_final.spef CLOCK_SPEF_FF=build/flow/results/asap7/orxeq/eco/6_final.spef openroad -no_init -no_splash -exit scripts/clock_report.tcl"
 says = "FAIL func SS clk_obs: skew"
+needs = ["build/flow/results/asap7/orxeq/eco/6_final.def", "build/flow/results/asap7/orxeq/eco/6_final.spef"]
+
+[[fault]]
+name = "clock_spef_missing"
+build = "rm build/flow/results/asap7/orxeq/eco/6_final.spef"
+command = "CLOCK_DEF=build/flow/results/asap7/orxeq/eco/6_final.def CLOCK_SPEF_SS=build/flow/results/asap7/orxeq/eco/6_final.spef CLOCK_SPEF_FF=build/flow/results/asap7/orxeq/eco/6_final.spef openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+says = "extraction missing"
 needs = ["build/flow/results/asap7/orxeq/eco/6_final.def", "build/flow/results/asap7/orxeq/eco/6_final.spef"]
 
 # An open SI stops the chain trace ahead of the flush. A flop whose SE is tied low keeps the
