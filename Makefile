@@ -195,41 +195,46 @@ $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 # the netlist, the extracted wires and the constraints of the three modes.
 views: $(STAMPS)/views-$(VIEWS_KEY)
 
-$(STAMPS)/views-$(VIEWS_KEY): | $(STAMPS)/eco-$(ECO_KEY)
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/sdc $(VIEWS)/lib $(VIEWS)/logs $(VIEWS)/work
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/orxeq.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/orxeq.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/orxeq.spef
+# write_views RESULTS VIEWS writes the hand-off views of the final design in RESULTS into VIEWS.
+define write_views
+	rm -rf $(2)
+	mkdir -p $(2)/sdc $(2)/lib $(2)/logs $(2)/work
+	cp $(1)/6_final.gds $(2)/orxeq.gds
+	cp $(1)/6_final.v $(2)/orxeq.v
+	cp $(1)/6_final.spef $(2)/orxeq.spef
 	for lib in $(SEQ_LIBS); do \
-	    sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(VIEWS)/work/$$(basename $$lib) || exit 1; \
+	    sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(2)/work/$$(basename $$lib) || exit 1; \
 	done
-	VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_LEF=$(VIEWS)/orxeq.lef \
-	$(VIEW_ROUTER) flow/abstract.tcl > $(VIEWS)/logs/lef.log 2>&1
+	VIEW_ODB=$(1)/6_final.odb VIEW_LEF=$(2)/orxeq.lef \
+	$(VIEW_ROUTER) flow/abstract.tcl > $(2)/logs/lef.log 2>&1
 	@pids=; for mode in $(MODES); do \
 	    echo "views $$mode"; \
 	    ( set -e; \
 	    for corner in slow fast; do \
-	        libs='$(VIEW_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(VIEW_FAST_LIBS)'; \
-	        HANDOFF_STEP=measure HANDOFF_LIBS="$$libs" HANDOFF_LEFS='$(VIEW_LEFS)' HANDOFF_DEF=$(ECO_RESULTS)/6_final.def \
-	        HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_SDC=$(MODE_DIR)/$$mode.sdc HANDOFF_CORNER=$$corner \
-	        HANDOFF_REFS=$(VIEWS)/work/$${mode}_$$corner.refs \
-	        openroad -no_init -no_splash -threads 1 -exit flow/handoff_sdc.tcl > $(VIEWS)/logs/$${mode}_$${corner}_refs.log 2>&1; \
+	        libs='$(call kit_libs,$(SLOW_LIBS),$(2)/work)'; [ $$corner = fast ] && libs='$(call kit_libs,$(FAST_LIBS),$(2)/work)'; \
+	        HANDOFF_STEP=measure HANDOFF_LIBS="$$libs" HANDOFF_LEFS='$(VIEW_LEFS)' HANDOFF_DEF=$(1)/6_final.def \
+	        HANDOFF_SPEF=$(1)/6_final.spef HANDOFF_SDC=$(MODE_DIR)/$$mode.sdc HANDOFF_CORNER=$$corner \
+	        HANDOFF_REFS=$(2)/work/$${mode}_$$corner.refs \
+	        openroad -no_init -no_splash -threads 1 -exit flow/handoff_sdc.tcl > $(2)/logs/$${mode}_$${corner}_refs.log 2>&1; \
 	    done; \
-	    HANDOFF_STEP=write HANDOFF_MODE=$$mode HANDOFF_SDC=$(MODE_DIR)/$$mode.sdc HANDOFF_OUT=$(VIEWS)/sdc/orxeq_$$mode.sdc \
-	    HANDOFF_REFS="$(VIEWS)/work/$${mode}_slow.refs $(VIEWS)/work/$${mode}_fast.refs" tclsh flow/handoff_sdc.tcl; \
-	    grep -v '^set_driving_cell' $(VIEWS)/sdc/orxeq_$$mode.sdc > $(VIEWS)/work/$$mode.sdc; \
+	    HANDOFF_STEP=write HANDOFF_MODE=$$mode HANDOFF_SDC=$(MODE_DIR)/$$mode.sdc HANDOFF_OUT=$(2)/sdc/orxeq_$$mode.sdc \
+	    HANDOFF_REFS="$(2)/work/$${mode}_slow.refs $(2)/work/$${mode}_fast.refs" tclsh flow/handoff_sdc.tcl; \
+	    grep -v '^set_driving_cell' $(2)/sdc/orxeq_$$mode.sdc > $(2)/work/$$mode.sdc; \
 	    for corner in slow fast; do \
-	        libs='$(VIEW_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(VIEW_FAST_LIBS)'; \
-	        VIEW_LIBS="$$libs" VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/work/$$mode.sdc \
-	        VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_MODE=$$mode VIEW_CORNER=$$corner \
-	        VIEW_LIB=$(VIEWS)/lib/orxeq_$${mode}_$$corner.lib \
-	        $(VIEW_ROUTER) flow/views.tcl > $(VIEWS)/logs/$${mode}_$$corner.log 2>&1; \
-	    done ) > $(VIEWS)/logs/$$mode.log 2>&1 & pids="$$pids $$!"; \
+	        libs='$(call kit_libs,$(SLOW_LIBS),$(2)/work)'; [ $$corner = fast ] && libs='$(call kit_libs,$(FAST_LIBS),$(2)/work)'; \
+	        VIEW_LIBS="$$libs" VIEW_ODB=$(1)/6_final.odb VIEW_SDC=$(2)/work/$$mode.sdc \
+	        VIEW_SPEF=$(1)/6_final.spef VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	        VIEW_LIB=$(2)/lib/orxeq_$${mode}_$$corner.lib \
+	        $(VIEW_ROUTER) flow/views.tcl > $(2)/logs/$${mode}_$$corner.log 2>&1; \
+	    done ) > $(2)/logs/$$mode.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	if [ $$status != 0 ]; then tail -5 $(VIEWS)/logs/*.log; exit 1; fi
-	ls -l $(VIEWS) $(VIEWS)/lib $(VIEWS)/sdc
+	if [ $$status != 0 ]; then tail -5 $(2)/logs/*.log; exit 1; fi
+	ls -l $(2) $(2)/lib $(2)/sdc
+endef
+
+$(STAMPS)/views-$(VIEWS_KEY): | $(STAMPS)/eco-$(ECO_KEY)
+	$(call write_views,$(ECO_RESULTS),$(VIEWS))
 	touch $@
 
 # Insertion and skew per domain, in every mode at both corners.
@@ -345,33 +350,48 @@ SIGNOFF_OUT := build/signoff/full
 # --record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: eco views
-	@status=0; \
-	echo "== sign-off"; \
-	signoff run signoff/orxeq.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+# own_checks RESULTS NAME runs the project's own checks on the final design in RESULTS, with
+# logs named after NAME, and sets status to 1 if any fails or cannot run.
+define own_checks
 	echo "== clock report"; \
-	CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_SPEF_SS=$(ECO_RESULTS)/6_final.spef CLOCK_SPEF_FF=$(ECO_RESULTS)/6_final.spef \
-	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(BUILD)/clock_report.txt 2>&1 || status=1; \
-	grep -v "^SRAM\|^LEFT" $(BUILD)/clock_report.txt; \
+	CLOCK_DEF=$(1)/6_final.def CLOCK_SPEF_SS=$(1)/6_final.spef CLOCK_SPEF_FF=$(1)/6_final.spef \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(BUILD)/$(2)_clock_report.txt 2>&1 || status=1; \
+	grep -v "^SRAM\|^LEFT" $(BUILD)/$(2)_clock_report.txt; \
 	echo "== SLVT share"; \
-	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.def || status=1; \
+	python3 scripts/slvt_share.py $(1)/6_final.def || status=1; \
 	echo "== latency"; \
-	python3 scripts/latency_check.py $(ECO_RESULTS)/6_final.v || status=1; \
+	python3 scripts/latency_check.py $(1)/6_final.v || status=1; \
 	echo "== floorplan"; \
-	CHECK_STAGE=placed CHECK_DEF=$(ECO_RESULTS)/6_final.def $(CHECK) > $(BUILD)/check_floorplan_final.log 2>&1 || status=1; \
-	grep "FAIL\|check_floorplan" $(BUILD)/check_floorplan_final.log; \
+	CHECK_STAGE=placed CHECK_DEF=$(1)/6_final.def $(CHECK) > $(BUILD)/$(2)_check_floorplan.log 2>&1 || status=1; \
+	grep "FAIL\|check_floorplan" $(BUILD)/$(2)_check_floorplan.log; \
 	echo "== scan flush"; \
 	if [ -f scripts/scan_flush.py ]; then \
-	    python3 scripts/scan_flush.py --netlist $(ECO_RESULTS)/6_final.v --platform $(PLATFORM_DIR) || status=1; \
+	    python3 scripts/scan_flush.py --netlist $(1)/6_final.v --platform $(PLATFORM_DIR) || status=1; \
 	else echo "FAIL scan flush: scripts/scan_flush.py is missing"; status=1; fi; \
 	echo "== four-state"; \
 	if [ -f tools/fourstate.sh ]; then \
-	    FLOW_HOME=$(FLOW_HOME) bash tools/fourstate.sh build/verify/fourstate final=$(ECO_RESULTS)/6_final.v || status=1; \
-	else echo "FAIL four-state: tools/fourstate.sh is missing"; status=1; fi; \
+	    FOURSTATE_RTL=$(3) FLOW_HOME=$(FLOW_HOME) bash tools/fourstate.sh build/verify/$(2)_fourstate final=$(1)/6_final.v || status=1; \
+	else echo "FAIL four-state: tools/fourstate.sh is missing"; status=1; fi
+endef
+
+# make signoff signs off release 1.0, then release 1.1, each followed by the own checks on its
+# design. The controller checks run on the RTL for 1.0 and on the ECO's netlist for 1.1.
+APB_ECO_SIGNOFF_OUT := build/signoff/apb_eco
+
+signoff: eco views apb_eco apb_eco_views
+	@status=0; \
+	echo "== release 1.0 sign-off"; \
+	signoff run signoff/orxeq.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(call own_checks,$(ECO_RESULTS),release_1.0,rtl); \
 	echo "== OCC"; \
 	if [ -f tb/occ_tb.sv ]; then \
 	    $(MAKE) --no-print-directory occ || status=1; \
 	else echo "FAIL OCC simulation: tb/occ_tb.sv is missing"; status=1; fi; \
+	echo "== release 1.1 sign-off"; \
+	signoff run signoff/orxeq_eco.toml --out $(APB_ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(call own_checks,$(APB_ECO_RESULTS),release_1.1,build/eco/src/rtl); \
+	echo "== OCC on the netlist"; \
+	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(APB_ECO_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.1 || status=1; \
 	exit $$status
 
 clean:
@@ -483,8 +503,6 @@ occ-report: occ-bad
 VIEW_ROUTER = $(ROUTER_EXE) -no_init -threads 1 -exit
 SEQ_LIBS = $(foreach lib,$(SLOW_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
 kit_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(2)/$(notdir $(lib)),$(lib))) $(MACRO_LIBS)
-VIEW_SLOW_LIBS = $(call kit_libs,$(SLOW_LIBS),$(VIEWS)/work)
-VIEW_FAST_LIBS = $(call kit_libs,$(FAST_LIBS),$(VIEWS)/work)
 VIEW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(patsubst %.lib,%.lef,$(subst /lib/NLDM/,/lef/,$(MACRO_LIBS)))
@@ -564,3 +582,97 @@ handoff_signoff: handoff_kit
 	done; \
 	for pid in $$pids; do wait $$pid; done
 	tclsh tests/top/compare.tcl signoff $(HANDOFF_WORK) 2 $(HANDOFF_CASES)
+
+# RELEASE 1.1 SOURCES
+# Release 1.1 is a functional ECO on release 1.0. rtl/ and tb/ stay as released in 1.0; the
+# patches in eco/ are applied to a copy of both, with a design description that names the copy.
+# ECO_SRC may name another folder, for a bench that works beside the flow.
+ECO_SRC ?= build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SRC_KEY := $(call key,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO_PATCHES),$(ECO_SRC))
+
+.PHONY: eco_src
+eco_src: $(ECO_SRC)/stamp-$(ECO_SRC_KEY)
+
+$(ECO_SRC)/stamp-$(ECO_SRC_KEY):
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); s = sys.argv[1]; \
+	    d["files"] = [s + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	    d["bench"]["files"] = [s + "/" + f if f.startswith("tb/") else f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(s + "/design.json", "w"), indent=2)' $(ECO_SRC)
+	touch $@
+
+# RELEASE 1.1 SYNTHESIS
+# The patched RTL is synthesized as release 1.0's was. Its netlist is the reference of the ECO's
+# equivalence proof, and its registers and ports against release 1.0's show what the ECO must change.
+APB_ECO_SYNTH := $(BUILD)/apb_eco_synth
+APB_ECO_RTL = $(patsubst rtl/%,build/eco/src/rtl/%,$(RTL_FILES))
+APB_ECO_SYNTH_KEY := $(call key,$(RTL_FILES) eco/rtl.patch $(FLOW_SDC) tools/synth.tcl tools/tools.mk,TAPS=$(TAPS))
+
+.PHONY: apb_eco_synth
+apb_eco_synth: $(STAMPS)/apb_eco_synth-$(APB_ECO_SYNTH_KEY)
+
+$(STAMPS)/apb_eco_synth-$(APB_ECO_SYNTH_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
+	$(MAKE) --no-print-directory eco_src ECO_SRC=build/eco/src
+	rm -rf $(APB_ECO_SYNTH)
+	mkdir -p $(APB_ECO_SYNTH) $(STAMPS)
+	SYNTH_UNITS= SYNTH_OUT=$(APB_ECO_SYNTH) SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' SYNTH_PARAMETERS='TAPS=$(TAPS)' \
+	SYNTH_TOP=orxeq SYNTH_FILES='$(APB_ECO_RTL)' SYNTH_SDC=$(FLOW_SDC) $(synthesize) > $(APB_ECO_SYNTH)/synth.log 2>&1 \
+	    || (tail -30 $(APB_ECO_SYNTH)/synth.log; exit 1)
+	touch $@
+
+# RELEASE 1.1 ECO
+# A functional ECO on release 1.0's routed database, apart from the timing ECO above. The change
+# list compares the registers and read inputs of the two synthesized netlists. The edit stage
+# makes that change in place, routes the touched nets again and fills the freed sites, then the
+# timing ECO's passes repair whatever the change broke in every mode and corner. The result is
+# finished and extracted as a variant of its own.
+APB_ECO_RESULTS := $(BUILD)/results/asap7/orxeq/apb_eco
+APB_ECO_KEY := $(call key,flow/apb_eco.tcl flow/eco.tcl scripts/eco_changes.py,$(APB_ECO_SYNTH_KEY)-$(ECO_KEY))
+
+.PHONY: apb_eco
+apb_eco: $(STAMPS)/apb_eco-$(APB_ECO_KEY)
+
+$(STAMPS)/apb_eco-$(APB_ECO_KEY): | $(STAMPS)/eco-$(ECO_KEY) $(STAMPS)/apb_eco_synth-$(APB_ECO_SYNTH_KEY)
+	rm -rf $(APB_ECO_RESULTS) $(BUILD)/logs/asap7/orxeq/apb_eco $(BUILD)/reports/asap7/orxeq/apb_eco
+	mkdir -p $(APB_ECO_RESULTS)
+	python3 scripts/eco_changes.py $(BUILD)/synth/orxeq.v $(APB_ECO_SYNTH)/orxeq.v > $(APB_ECO_RESULTS)/changes.txt
+	cat $(APB_ECO_RESULTS)/changes.txt
+	cp $(APB_ECO_SYNTH)/orxeq.v $(APB_ECO_RESULTS)/1_synth.v
+	cp $(ECO_RESULTS)/6_final.odb $(APB_ECO_RESULTS)/6_apb_eco_0.odb
+	$(ORFS) FLOW_VARIANT=apb_eco run RUN_SCRIPT=$(abspath flow/apb_eco.tcl) RUN_LOG_NAME_STEM=6_apb_eco_1 \
+	    APB_ECO_INPUT=$(abspath $(APB_ECO_RESULTS))/6_apb_eco_0 APB_ECO_OUTPUT=$(abspath $(APB_ECO_RESULTS))/6_apb_eco_1 \
+	    APB_ECO_REGISTERS="$$(sed -n 's/^REMOVED_REGISTERS //p' $(APB_ECO_RESULTS)/changes.txt)" \
+	    APB_ECO_PORTS="$$(sed -n 's/^UNREAD_PORTS //p' $(APB_ECO_RESULTS)/changes.txt)" \
+	    > $(APB_ECO_RESULTS)/6_apb_eco_1.log 2>&1 || { tail -20 $(APB_ECO_RESULTS)/6_apb_eco_1.log; exit 1; }
+	grep "^APB ECO" $(APB_ECO_RESULTS)/6_apb_eco_1.log
+	@pass=1; for step in $(ECO_PASSES); do \
+	    next=$$((pass + 1)); sdc=$${step%%:*}; repair=$${step#*:}; \
+	    $(ORFS) FLOW_VARIANT=apb_eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_apb_eco_$$next \
+	        ECO_SDC=$(abspath .)/$$sdc ECO_REPAIR="$$(echo $$repair | tr , " ")" \
+	        ECO_INPUT=$(abspath $(APB_ECO_RESULTS))/6_apb_eco_$$pass ECO_OUTPUT=$(abspath $(APB_ECO_RESULTS))/6_apb_eco_$$next \
+	        > $(APB_ECO_RESULTS)/6_apb_eco_$$next.log 2>&1 || { tail -20 $(APB_ECO_RESULTS)/6_apb_eco_$$next.log; exit 1; }; \
+	    grep "^ECO" $(APB_ECO_RESULTS)/6_apb_eco_$$next.log; \
+	    pass=$$next; \
+	done; \
+	cp $(APB_ECO_RESULTS)/6_apb_eco_$$pass.odb $(APB_ECO_RESULTS)/6_1_fill.odb; \
+	cp $(APB_ECO_RESULTS)/6_apb_eco_2.sdc $(APB_ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=apb_eco do-6_report do-gds
+	touch $@
+
+# RELEASE 1.1 VIEWS
+# The same hand-off views as release 1.0's, written from the ECO's final design.
+APB_ECO_VIEWS := $(BUILD)/views_apb_eco
+APB_ECO_VIEWS_KEY := $(call key,flow/views.tcl tools/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(wildcard $(MODE_DIR)/*.sdc),$(APB_ECO_KEY))
+
+.PHONY: apb_eco_views
+apb_eco_views: $(STAMPS)/apb_eco_views-$(APB_ECO_VIEWS_KEY)
+
+$(STAMPS)/apb_eco_views-$(APB_ECO_VIEWS_KEY): | $(STAMPS)/apb_eco-$(APB_ECO_KEY)
+	$(call write_views,$(APB_ECO_RESULTS),$(APB_ECO_VIEWS))
+	touch $@

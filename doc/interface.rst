@@ -192,11 +192,38 @@ pending) swap within 32 clk_obs cycles of their cause, unless a change is pendin
 APB
 ---
 
-The slave is APB3 on pclk with 12 address bits, pready and pslverr. Every access completes within 12 pclk cycles
-of its setup phase. In test mode the registers run on scan_clk. When test_mode falls, their clock moves back to
-pclk within 10 pclk cycles, and an access must not start before then. One that starts within the first 5 pclk
-cycles after the fall is never answered. An access to 0x100 to 0x1FF or 0x200 to 0x2FF crosses to the clk_obs or clk_kal domain and
-waits for the answer there.
+The slave is APB3 on pclk with 12 address bits, pready and pslverr. It takes an access at the first register
+clock edge that sees psel high while pready is low and no access is outstanding. Normally that is the edge that
+ends the setup phase, and penable is not decoded. A pclk register access completes in the cycle after it is taken,
+and every access completes within 12 pclk cycles of the edge that takes it. An access to 0x100 to 0x1FF or 0x200
+to 0x2FF crosses to the clk_obs or clk_kal domain and waits for the answer there. prdata is 0 in every cycle except
+the one that completes a read without pslverr, so a completed write shows prdata 0.
+
+In test mode the registers run on scan_clk. When test_mode falls, their clock stops and returns on pclk at the
+sixth rising pclk edge after the fall, or at the seventh when the fall comes too close to the first edge for the
+synchronizer to take it there. An access whose setup phase begins before that edge is taken there, in its access
+phase. Every access is therefore answered. The table gives the outcome for an access to a pclk register whose
+setup phase is cycle k, where cycle 0 ends at the first rising pclk edge after the fall and edge n ends cycle n-1.
+With the fall taken at the seventh edge, each edge number up to the seventh is one higher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup phase in cycle k
+     - Taken at edge
+     - pready high in cycle
+     - Access completes at edge
+   * - 0 to 5
+     - 6
+     - 6
+     - 7
+   * - 6 to 12
+     - k + 1
+     - k + 1
+     - k + 2
+
+A domain access is taken at the same edge and then takes as long as at any other time. In release 1.0 the slave
+decoded penable, and an access whose setup phase fell in cycles 0 to 4 was never answered.
 
 .. list-table::
    :header-rows: 1
