@@ -12,13 +12,13 @@ mkdir -p "$work"
 python3 tests/scan/kit_cells.py "$work/kit_wrappers.v" $models
 
 # RUNS
-# The RTL, then each NAME=NETLIST given, at every seed. The seed moves the reset edges
+# The RTL (FOURSTATE_RTL, rtl/ by default), then each NAME=NETLIST given, at every seed. The seed moves the reset edges
 # against the clocks.
 status=0
 for design in rtl "$@"; do
     if [ "$design" = rtl ]; then
         name=rtl
-        sources=$(ls "$root"/rtl/*.v)
+        sources=$(ls "${FOURSTATE_RTL:-$root/rtl}"/*.v)
     else
         name=${design%%=*}
         sources="$(realpath "${design#*=}") $work/kit_wrappers.v"
