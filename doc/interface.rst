@@ -485,6 +485,11 @@ each reset pin is given. At the ports this shows as follows.
   values, so software sets Q, R, P_INIT and S_MIN again and then sets KAL_CTRL.enable.
 - During the APB reset pready is low. An access held in its access phase then completes normally once pready
   rises, 4 to 5 pclk cycles after rst_apb_n rises. IRQ_STATUS and IRQ_ENABLE are 0 afterwards and irq is low.
+- An APB reset held into test mode ends on the returned register clock. With rst_apb_n rising before the
+  test_mode fall or within 1 ns after it, an access set up in cycles 0 to 6 after the fall completes at edge 8
+  (section APB gives the edges), with its data. A reset pin that rises after test_mode falls has been low for
+  less than the minimum length with the clocks running, so it can still clear IRQ_STATUS and IRQ_ENABLE after
+  that access has completed. A write then holds only if rst_apb_n rose before the fall.
 
 An access in the first pclk cycle after a fast domain's reset pin rises completes with pslverr, because
 DOMAIN_STATUS still shows the domain in reset. Software reads DOMAIN_STATUS before it accesses a domain after a
