@@ -374,21 +374,30 @@ define own_checks
 	else echo "FAIL four-state: tools/fourstate.sh is missing"; status=1; fi
 endef
 
-# make signoff signs off release 1.0, then release 1.1, each followed by the own checks on its
-# design. The controller checks run on the RTL for 1.0 and on the ECO's netlist for 1.1.
+# make signoff signs off release 1.0 and release 1.1, each followed by the own checks on its design.
+# With make -j 2 the two run side by side, each sign-off on SIGNOFF_THREADS. The controller checks run
+# on the RTL for 1.0 and on the ECO's netlist for 1.1.
 APB_ECO_SIGNOFF_OUT := build/signoff/apb_eco
+SIGNOFF_THREADS ?= $(THREADS)
 
-signoff: eco views apb_eco apb_eco_views
+.PHONY: signoff-1.0 signoff-1.1
+signoff: signoff-1.0 signoff-1.1
+
+signoff-1.0: eco views
 	@status=0; \
 	echo "== release 1.0 sign-off"; \
-	signoff run signoff/orxeq.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/orxeq.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(call own_checks,$(ECO_RESULTS),release_1.0,rtl); \
 	echo "== OCC"; \
 	if [ -f tb/occ_tb.sv ]; then \
 	    $(MAKE) --no-print-directory occ || status=1; \
 	else echo "FAIL OCC simulation: tb/occ_tb.sv is missing"; status=1; fi; \
+	exit $$status
+
+signoff-1.1: eco_src apb_eco apb_eco_views
+	@status=0; \
 	echo "== release 1.1 sign-off"; \
-	signoff run signoff/orxeq_eco.toml --out $(APB_ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/orxeq_eco.toml --out $(APB_ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(call own_checks,$(APB_ECO_RESULTS),release_1.1,build/eco/src/rtl); \
 	echo "== OCC on the netlist"; \
 	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(APB_ECO_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.1 || status=1; \
