@@ -1,6 +1,11 @@
 # DESIGN
 # One mode at one corner. The extracted wires are read before the constraints, so that the port
 # budgets take their reference pin from the routed clock tree.
+# The router's timer takes its settings from the tools folder, so that it times the inputs of a gate one at a
+# time, as sign-off does. By default it reads two inputs on one net as switching together, which put hold into
+# the direct tap SRAM 8.4 ps under sign-off's figure.
+source [file join [file dirname [info script]] .. tools views.tcl]
+
 foreach library $::env(WORST_LIBS) {
     read_liberty $library
 }
