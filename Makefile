@@ -44,10 +44,11 @@ ECO_KEY := $(call key,flow/eco.tcl,$(FINAL_KEY))
 VIEWS_KEY := $(call key,flow/views.tcl tools/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(wildcard $(MODE_DIR)/*.sdc),$(ECO_KEY))
 
 # FLOW
-# The stock flow runs one stage at a time, from the netlist that synthesis left in its results.
+# The stock flow runs one stage at a time, from the netlist that synthesis left in its results, and
+# its steps in order under make -j too.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 SHIFT_HOLD_MARGIN := $(shell sed -n 's/^export SHIFT_HOLD_MARGIN = //p' flow/config.mk)
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
 	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) TREE_SDC=$(abspath $(FLOW_SDC)) \
 	DONT_USE_CELLS='$(DONT_USE)'
@@ -350,8 +351,9 @@ SIGNOFF_OUT := build/signoff/full
 # --record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
 
-# own_checks RESULTS NAME runs the project's own checks on the final design in RESULTS, with
-# logs named after NAME, and sets status to 1 if any fails or cannot run.
+# own_checks RESULTS NAME RTL SCAN runs the project's own checks on the final design in RESULTS, with
+# logs named after NAME, the four-state run on the RTL in RTL and the scan flush with the options in
+# SCAN, and sets status to 1 if any fails or cannot run.
 define own_checks
 	echo "== clock report"; \
 	CLOCK_DEF=$(1)/6_final.def CLOCK_SPEF_SS=$(1)/6_final.spef CLOCK_SPEF_FF=$(1)/6_final.spef \
@@ -366,7 +368,7 @@ define own_checks
 	grep "FAIL\|check_floorplan" $(BUILD)/$(2)_check_floorplan.log; \
 	echo "== scan flush"; \
 	if [ -f scripts/scan_flush.py ]; then \
-	    python3 scripts/scan_flush.py --netlist $(1)/6_final.v --platform $(PLATFORM_DIR) || status=1; \
+	    python3 scripts/scan_flush.py --netlist $(1)/6_final.v --platform $(PLATFORM_DIR) $(4) || status=1; \
 	else echo "FAIL scan flush: scripts/scan_flush.py is missing"; status=1; fi; \
 	echo "== four-state"; \
 	if [ -f tools/fourstate.sh ]; then \
@@ -398,7 +400,7 @@ signoff-1.1: eco_src apb_eco apb_eco_views
 	@status=0; \
 	echo "== release 1.1 sign-off"; \
 	signoff run signoff/orxeq_eco.toml --out $(APB_ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(call own_checks,$(APB_ECO_RESULTS),release_1.1,build/eco/src/rtl); \
+	$(call own_checks,$(APB_ECO_RESULTS),release_1.1,build/eco/src/rtl,--longest 982); \
 	echo "== OCC on the netlist"; \
 	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(APB_ECO_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.1 || status=1; \
 	exit $$status

@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--netlist", help="stitched netlist, else the newest stage in --results")
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--work", default="build/verify/scan")
+    parser.add_argument("--longest", type=int, help="pattern length, for chains left unequal by an ECO")
     parser.add_argument("--broken", action="store_true",
                         help="flush a copy with one SI left open, which must fail")
     options = parser.parse_args()
@@ -53,6 +54,8 @@ def main():
     # CHAINS
     chains = os.path.join(work, "chains.txt")
     trace = [sys.executable, os.path.join(root, "tests/scan/scan_chains.py"), design, chains]
+    if options.longest is not None:
+        trace += ["--longest", str(options.longest)]
     if options.broken:
         simulated = os.path.join(work, "broken.v")
         trace += ["--broken", simulated]

@@ -93,6 +93,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("chains")
     parser.add_argument("--broken", help="netlist copy with one SI left open")
+    parser.add_argument("--longest", type=int,
+                        help="the pattern length: chains may be shorter than one another, none longer than this")
     arguments = parser.parse_args()
 
     instances, driver = read_netlist(arguments.netlist)
@@ -117,7 +119,10 @@ def main():
     if missing:
         errors.append(f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[0]}")
     lengths = [len(flops) for flops, _, _ in chains]
-    if max(lengths) - min(lengths) > 1:
+    if arguments.longest is not None:
+        if max(lengths) > arguments.longest:
+            errors.append(f"a chain is longer than the pattern length {arguments.longest}: {lengths}")
+    elif max(lengths) - min(lengths) > 1:
         errors.append(f"chain lengths differ by more than one: {lengths}")
 
     # REPORT
