@@ -687,3 +687,30 @@ apb_eco_views: $(STAMPS)/apb_eco_views-$(APB_ECO_VIEWS_KEY)
 $(STAMPS)/apb_eco_views-$(APB_ECO_VIEWS_KEY): | $(STAMPS)/apb_eco-$(APB_ECO_KEY)
 	$(call write_views,$(APB_ECO_RESULTS),$(APB_ECO_VIEWS))
 	touch $@
+
+# HAND-OFF CONSTRAINTS ON SIGN-OFF'S WIRES
+# The measure and write steps of the views with the references taken on the extraction of the sign-off run
+# HANDOFF_SIGNOFF (SS for slow, FF for fast). make handoff_signoff HANDOFF=$(HANDOFF_SIGNOFF_SDC) times them on
+# the same wires, so that any difference left is the constraints' own.
+HANDOFF_SIGNOFF_SDC := build/handoff/signoff_sdc
+
+.PHONY: handoff_sdc_signoff
+handoff_sdc_signoff: handoff_kit
+	rm -rf $(HANDOFF_SIGNOFF_SDC)
+	mkdir -p $(HANDOFF_SIGNOFF_SDC)/sdc $(HANDOFF_SIGNOFF_SDC)/work $(HANDOFF_SIGNOFF_SDC)/logs
+	@pids=; for mode in $(MODES); do \
+	    ( set -e; \
+	    for corner in slow fast; do \
+	        $(handoff_libs); \
+	        HANDOFF_STEP=measure HANDOFF_LIBS="$$kit" HANDOFF_LEFS='$(VIEW_LEFS)' HANDOFF_DEF=$(ECO_RESULTS)/6_final.def \
+	        HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$$rc.spef HANDOFF_SDC=$(MODE_DIR)/$$mode.sdc HANDOFF_CORNER=$$corner \
+	        HANDOFF_REFS=$(HANDOFF_SIGNOFF_SDC)/work/$${mode}_$$corner.refs \
+	        openroad -no_init -no_splash -threads 1 -exit flow/handoff_sdc.tcl > $(HANDOFF_SIGNOFF_SDC)/logs/$${mode}_$${corner}_refs.log 2>&1; \
+	    done; \
+	    HANDOFF_STEP=write HANDOFF_MODE=$$mode HANDOFF_SDC=$(MODE_DIR)/$$mode.sdc HANDOFF_OUT=$(HANDOFF_SIGNOFF_SDC)/sdc/orxeq_$$mode.sdc \
+	    HANDOFF_REFS="$(HANDOFF_SIGNOFF_SDC)/work/$${mode}_slow.refs $(HANDOFF_SIGNOFF_SDC)/work/$${mode}_fast.refs" tclsh flow/handoff_sdc.tcl \
+	    ) > $(HANDOFF_SIGNOFF_SDC)/logs/$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -5 $(HANDOFF_SIGNOFF_SDC)/logs/*.log; exit 1; fi
+	ls -l $(HANDOFF_SIGNOFF_SDC)/sdc
