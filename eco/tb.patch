@@ -2,10 +2,12 @@ Release 1.1, bench: accesses around the fall of test_mode.
 
 The test_mode run now leaves capture mode once for every access, a read and a write set up in each pclk
 cycle 0 to 12 after the fall. Each must complete at the edge that ORXEQ ports and registers, section APB,
-gives for its cycle, with the right data and pslverr low. The run also releases rst_apb_n just before, at
-and just after the fall with an access in the first cycle after the release, and lets test_mode fall while
-a clk_obs or clk_kal access still waits for its domain. Every write now checks that prdata is 0 when it
-completes. Applied by make to a copy of tb/ in build/eco/src (make eco_src), and tb/ stays as released in 1.0.
+gives for its cycle, with the right data and pslverr low. The run also holds rst_apb_n low into test mode
+and releases it 1 ns before, at and 1 ns after the fall. A read and a write set up in cycle 0 must then
+complete at edge 8 with their data, as section Resets gives it, and the write must hold where the release
+came before the fall. Last, test_mode falls while a clk_obs or clk_kal access still waits for its domain.
+Every write now checks that prdata is 0 when it completes. Applied by make to a copy of tb/ in
+build/eco/src (make eco_src), and tb/ stays as released in 1.0.
 
 --- a/tb/orxeq_tb.sv
 +++ b/tb/orxeq_tb.sv
@@ -18,7 +20,7 @@ completes. Applied by make to a copy of tb/ in build/eco/src (make eco_src), and
      endtask
  
      static task write_register(bit [11:0] address, bit [31:0] data);
-@@ -3447,6 +3449,168 @@
+@@ -3447,6 +3449,176 @@
      apb_pwrite = 1'b0;
    endtask
  
@@ -124,9 +126,15 @@ completes. Applied by make to a copy of tb/ in build/eco/src (make eco_src), and
 +  endtask
 +
 +  // rst_apb_n held through capture mode, one access in the first pclk cycle after its release
++  // A release up to 1 ns after the fall still lets the access complete at edge 8, or at edge 9 when the fall is
++  // taken at the seventh edge.
 +  task automatic reset_exit_check(bit write, real release_ns);
 +    string     what = $sformatf("%s with rst_apb_n released %0.1f ns from the fall of test_mode",
 +                                write ? "write of IRQ_ENABLE" : "read of ID", release_ns);
++    real       phase_ns = 2.0;
++    bit        close = phase_ns > apb_period - EXIT_CLOSE_NS;
++    int        due_edge = 8;
++    bit [31:0] expected = write ? 32'h0 : ID_VALUE;
 +    bit [31:0] read_data;
 +    bit        error;
 +    int        done_edge;
@@ -134,18 +142,20 @@ completes. Applied by make to a copy of tb/ in build/eco/src (make eco_src), and
 +    wait_ns(RESET_MIN_NS);
 +    test_mode = 1'b1;
 +    wait_ns(100.0);
-+    leave_test_mode(2.0, release_ns);
-+    exit_access(write, write ? ADDR_IRQ_ENABLE : ADDR_ID, 32'h6, 0, 7 + APB_CYCLES_MAX, read_data, error,
++    leave_test_mode(phase_ns, release_ns);
++    exit_access(write, write ? ADDR_IRQ_ENABLE : ADDR_ID, 32'h6, 0, due_edge + APB_CYCLES_MAX, read_data, error,
 +                done_edge);
 +    if (done_edge == 0) begin
-+      fail($sformatf("%s: never answered, pready low up to edge %0d", what, 7 + APB_CYCLES_MAX));
++      fail($sformatf("%s: never answered, pready low up to edge %0d", what, due_edge + APB_CYCLES_MAX));
 +      return;
 +    end
 +    note($sformatf("%s completed at edge %0d", what, done_edge));
++    if (done_edge != due_edge && !(close && done_edge == due_edge + 1))
++      fail($sformatf("%s: completed at edge %0d, due at edge %0d", what, done_edge, due_edge));
 +    if (error)
 +      fail($sformatf("%s: answered with pslverr", what));
-+    if (read_data != (write ? 32'h0 : ID_VALUE))
-+      fail($sformatf("%s: prdata 0x%08h", what, read_data));
++    if (read_data != expected)
++      fail($sformatf("%s: prdata 0x%08h, expected 0x%08h", what, read_data, expected));
 +  endtask
 +
 +  // domain access taken on scan_clk and left waiting for its stopped domain at the fall
@@ -187,7 +197,7 @@ completes. Applied by make to a copy of tb/ in build/eco/src (make eco_src), and
    task automatic run_test_mode();
      bit [31:0]  settings [4];
      bit [31:0]  data;
-@@ -3454,6 +3618,11 @@
+@@ -3454,6 +3626,11 @@
      bit [287:0] kept;
      int         context_index;
      int         second_latency;
@@ -199,7 +209,7 @@ completes. Applied by make to a copy of tb/ in build/eco/src (make eco_src), and
      valid_rate = 100;
      pin_gain = 4'($urandom_range(7));
      bring_up();
-@@ -3547,6 +3716,49 @@
+@@ -3547,6 +3724,49 @@
        fail($sformatf("latency after capture mode is %0d cycles, before it %0d", second_latency, latency));
      valid_rate = 100;
      wait_obs(400);
@@ -226,12 +236,12 @@ completes. Applied by make to a copy of tb/ in build/eco/src (make eco_src), and
 +      reset_exit_check(1'b0, release_ns[i]);
 +      reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after rst_apb_n held through capture mode");
 +      reset_exit_check(1'b1, release_ns[i]);
-+      reg_read(ADDR_IRQ_ENABLE, data);
-+      note($sformatf("IRQ_ENABLE reads 0x%08h after the write with rst_apb_n released %0.1f ns from the fall",
-+                     data, release_ns[i]));
-+      if (release_ns[i] <= 0.0 && data != 32'h6)
-+        fail($sformatf("IRQ_ENABLE reads 0x%08h after a write with rst_apb_n released %0.1f ns from the fall",
-+                       data, release_ns[i]));
++
++      // A release at or after the fall can still clear IRQ_ENABLE once the write has completed, so the write
++      // must hold only where rst_apb_n rose before the fall.
++      if (release_ns[i] < 0.0)
++        reg_expect(ADDR_IRQ_ENABLE, 32'h6, 32'hFFFF_FFFF,
++                   $sformatf("IRQ_ENABLE written with rst_apb_n released %0.1f ns from the fall", release_ns[i]));
 +    end
 +    reg_write(ADDR_IRQ_ENABLE, enable_kept);
 +
