@@ -351,9 +351,10 @@ SIGNOFF_OUT := build/signoff/full
 # --record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
 
-# own_checks RESULTS NAME RTL SCAN runs the project's own checks on the final design in RESULTS, with
-# logs named after NAME, the four-state run on the RTL in RTL and the scan flush with the options in
-# SCAN, and sets status to 1 if any fails or cannot run.
+# own_checks RESULTS NAME RTL SCAN LONGEST runs the project's own checks on the final design in RESULTS,
+# with logs named after NAME, the four-state run on the RTL in RTL, the scan flush with the options in
+# SCAN and the floorplan check with the pattern length LONGEST (empty: chains equal within one), and sets
+# status to 1 if any fails or cannot run.
 define own_checks
 	echo "== clock report"; \
 	CLOCK_DEF=$(1)/6_final.def CLOCK_SPEF_SS=$(1)/6_final.spef CLOCK_SPEF_FF=$(1)/6_final.spef \
@@ -364,11 +365,11 @@ define own_checks
 	echo "== latency"; \
 	python3 scripts/latency_check.py $(1)/6_final.v || status=1; \
 	echo "== floorplan"; \
-	CHECK_STAGE=placed CHECK_DEF=$(1)/6_final.def $(CHECK) > $(BUILD)/$(2)_check_floorplan.log 2>&1 || status=1; \
+	CHECK_SCAN_LONGEST=$(5) CHECK_STAGE=placed CHECK_DEF=$(1)/6_final.def $(CHECK) > $(BUILD)/$(2)_check_floorplan.log 2>&1 || status=1; \
 	grep "FAIL\|check_floorplan" $(BUILD)/$(2)_check_floorplan.log; \
 	echo "== scan flush"; \
 	if [ -f scripts/scan_flush.py ]; then \
-	    python3 scripts/scan_flush.py --netlist $(1)/6_final.v --platform $(PLATFORM_DIR) $(4) || status=1; \
+	    python3 scripts/scan_flush.py --netlist $(1)/6_final.v --platform $(PLATFORM_DIR) --work build/verify/$(2)_scan $(4) || status=1; \
 	else echo "FAIL scan flush: scripts/scan_flush.py is missing"; status=1; fi; \
 	echo "== four-state"; \
 	if [ -f tools/fourstate.sh ]; then \
@@ -400,7 +401,7 @@ signoff-1.1: eco_src apb_eco apb_eco_views
 	@status=0; \
 	echo "== release 1.1 sign-off"; \
 	signoff run signoff/orxeq_eco.toml --out $(APB_ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(call own_checks,$(APB_ECO_RESULTS),release_1.1,build/eco/src/rtl,--longest 982); \
+	$(call own_checks,$(APB_ECO_RESULTS),release_1.1,build/eco/src/rtl,--longest 982,982); \
 	echo "== OCC on the netlist"; \
 	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(APB_ECO_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.1 || status=1; \
 	exit $$status

@@ -4,7 +4,8 @@ ORXEQ design review
 The plan was reviewed before design work by readers who had no part in it and worked only from the requirements
 and the plan. Each finding was shown with a concrete failing case, and the plan was fixed. Findings 1 to 16 come
 from that review, grouped by ordinary operation, limits and errors, and budgets. Findings 17 to 21 come from a
-second reading of the plan against the same documents. The ORXEQ specification and ORXEQ ports and registers
+second reading of the plan against the same documents. Finding 22 comes from the test_mode bench run of release
+1.0 and is fixed in release 1.1. The ORXEQ specification and ORXEQ ports and registers
 carry every fix.
 
 A finding stays open until the test or run that covers it has landed and passes. The model tests, the eleven bench
@@ -165,3 +166,14 @@ P_INIT exceeds about 1e8 times R.
      - A store that has started finishes before the reset clears the store logic, and its 3 cycles count in the
        minimum length of rst_kal_n.
      - bench run test=state_store, rst_kal_n in each cycle of a store, and the Kalman unit bench (pass)
+   * - 22
+     - After in-field test, an APB access whose setup phase falls while the register clock moves from scan_clk
+       back to pclk (cycles 0 to 4 after test_mode falls) is never answered, and the bus master stalls.
+       Release 1.0 barred these cycles in the interface document only.
+     - high
+     - Release 1.1: the slave takes an access at the first edge that sees psel with pready low and none
+       outstanding, in its access phase where the setup phase was missed. Made as a functional ECO on release
+       1.0's routed database.
+     - release 1.1 bench run test=test_mode, a read and a write set up in each cycle 0 to 12 after the fall, an
+       APB reset held into test mode, and domain accesses outstanding at the fall (passes on 1.1, fails on 1.0's
+       slave as a planted fault)

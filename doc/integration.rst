@@ -17,16 +17,16 @@ Views
      - Where
      - Content
    * - LEF
-     - handoff/orxeq.lef
+     - handoff/1.1/orxeq.lef (release 1.0: handoff/orxeq.lef)
      - outline, pins, obstructions on M1 to M7 and the M7 supply pins
    * - Liberty
-     - handoff/lib/orxeq_MODE_CORNER.lib
+     - handoff/1.1/lib/orxeq_MODE_CORNER.lib (release 1.0: handoff/lib)
      - one model for each mode (func, shift, capture) at each corner (slow is SS, fast is FF), six in all
    * - SDC
-     - handoff/sdc/orxeq_MODE.sdc
+     - handoff/1.1/sdc/orxeq_MODE.sdc (release 1.0: handoff/sdc)
      - stand-alone constraints of each mode, with the port budgets written out as delays
    * - GDS, netlist, SPEF
-     - make views, in the build folder
+     - make apb_eco_views for release 1.1 and make views for release 1.0, in the build folder
      - the routed block with fill, cells and macros merged; the routed netlist with scan chains stitched; the
        extracted parasitics. Their checksums are in the release record.
    * - controller simulations
@@ -34,8 +34,24 @@ Views
      - for each OCC, two full-width pulses per trigger at the functional frequency and no short pulse at any
        change of mode
 
-The committed views are written by make views from the final design, and every sign-off run compares them with
-the ones it rebuilds. Release 1.0 and the run that made its views are named in the README.
+The committed views are written from the final design of each release, and every sign-off run of that release
+compares them with the ones it rebuilds. The releases and the runs that made their views are named in the README.
+
+Release 1.1 against 1.0
+-----------------------
+
+Release 1.1 changes only the APB slave's access decode, as a functional ECO on release 1.0's routed database.
+For the chip this means:
+
+- apb_penable is no longer read. Its pin stays where it was, and its timing arcs have gone from the models. Its
+  load is now the pin and its wire alone (0.012 fF in the models, against 2.97 fF with the input buffer), and
+  the top drives it as an APB3 master does.
+- Every APB access is answered, also one set up while the register clock returns after test mode (ORXEQ ports
+  and registers, section APB). The bar on the first 10 pclk cycles after test_mode falls has gone.
+- The LEF is unchanged. Every cell and wire outside the APB block is release 1.0's, and the port budgets and
+  clock arrivals of the tables below hold for both releases within the slack figures of the release record.
+- Chain 7 lost the removed register and holds 980 flops, no longer inverted. The pattern length stays 982, so
+  the chip's patterns must be generated again from the release 1.1 netlist.
 
 Pins and loads
 --------------
@@ -294,8 +310,9 @@ latches wherever a chain changes domain. A pattern runs in this order:
    14.4 ns (clk_kal) after scan_en falls, so scan_en must stay low for at least 15 ns, two scan_clk periods
    (ORXEQ controller report).
 #. Shift out with scan_en = 1, which loads the next pattern.
-#. Leave test with test_mode = 0. The functional clocks resume about 10 cycles after test_mode falls, and the
-   APB registers take no access in the first 10 pclk cycles.
+#. Leave test with test_mode = 0. The functional clocks resume about 10 cycles after test_mode falls. In release
+   1.1 an APB access set up in that time waits for the register clock and is answered (in release 1.0 none may
+   start in the first 10 pclk cycles).
 
 A trigger within about one fast cycle of a change of mode can go unseen and then gives no pulse, never one. If
 scan_en rises before the controller has seen the capture, one scan_clk pulse can pass ahead of the burst. In
@@ -315,11 +332,12 @@ test_occ_sel and scan_in as 0, so the top must hold them low outside test.
      - one in chain 3
    * - 7
      - scan_in[7] to scan_out[7]
-     - 981
+     - 980 in release 1.1, 981 in release 1.0
      - one
 
-Chain 7 ends inverted against its scan input, the others are not (scan flush on the final netlist, 7,855 flops,
-run 015). The OCC flops and the asynchronous flops of the reset synchronizers are not in a chain. The SRAMs are
+Chain 7 ends inverted against its scan input in release 1.0, the others are not (scan flush on the final netlist,
+7,855 flops, run 015). In release 1.1 it holds 980 flops, 7,854 in all. The removed register inverted, so no
+chain of release 1.1 ends inverted, and the scan flush on the ECO's netlist passes through all eight chains. The OCC flops and the asynchronous flops of the reset synchronizers are not in a chain. The SRAMs are
 disabled while test_mode is high, so the patterns do not test them.
 
 Resets

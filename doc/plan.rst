@@ -755,11 +755,12 @@ carry these rules:
      - minimum
      - minimum
 
-Double width and double spacing on M5 and M6, as first planned for the clock wires, is open. The kit's width
-tables allow 0.024, 0.12, 0.216 um and wider steps on M5, and 0.032, 0.16, 0.288 um and wider steps on M6, so a
-double width cannot be drawn. On the trunks the router drew it at minimum width and without the extra spacing (run
-record Clock trunk rule). The narrowest wide widths of the tables, 0.12 um on M5 and 0.16 um on M6, were drawn on
-the trunks and met every clock limit, but they are five times the minimum, not the planned rule.
+The trunk rule is minimum width with double spacing. The clock plan first asked for double width too on M5 and M6,
+but the kit's width tables allow 0.024, 0.12, 0.216 um and wider steps on M5, and 0.032, 0.16, 0.288 um and wider
+steps on M6, so a double width of 0.048 or 0.064 um cannot be drawn. A rule of double width was drawn by the router
+at minimum width and without the extra spacing (run record Clock trunk rule). The narrowest wide widths, 0.12 um on
+M5 and 0.16 um on M6, met every clock limit on the trunks but cost 9 ps of setup and are five times the minimum, so
+the trunks keep minimum width.
 
 .. list-table::
    :header-rows: 1
@@ -799,6 +800,29 @@ keeps to one domain where it can, and a lockup latch (DLLx1) is placed wherever 
 inserted by our own database script. Flops are swapped after the floorplan and the chains are stitched by location
 after global placement. Clock gates are ICGx cells whose SE pin is driven by scan_en. The OCC flops and the
 asynchronous synchronizer flops are not in a chain.
+
+In release 1.1 the ECO took one flop out of chain 7, which now has 980 flops against 982 in the others. The
+pattern length stays 982, so the chains are no longer equal within one flop but no pattern is longer.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the APB slave so that it answers every access (ORXEQ ports and registers, section APB). It
+is made as a functional ECO on release 1.0's routed database, and release 1.0's RTL, constraints and flow
+scripts are kept. The patched RTL drops the register that marked the first cycle after the APB reset and the
+decode of penable. In release 1.0's netlist both fed one NAND2, whose output was one input of the AND4 that forms
+the access strobe. The ECO therefore:
+
+- ties that AND4 input to the net of one of its other inputs, which needs no new cell,
+- connects the scan input of the flop after the removed register to the flop before it,
+- removes the NAND2, the register and penable's input buffer, and fills their sites,
+- routes again the nets that lost or gained a pin: the AND4 input's new net, the chain net, penable's port net,
+  and the removed register's data, clock and scan enable nets.
+
+This gives the ECO's bounds: no cell added, resized or moved, three removed, and nine nets changed (six routed
+again, three removed). The timing passes after the edit found nothing to repair, in func and capture at both
+corners and in shift for hold, so these bounds hold. Setup and hold slack may not fall more than 2 ps below
+release 1.0's in any mode.
 
 Sizes and margins
 -----------------

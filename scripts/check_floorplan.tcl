@@ -303,7 +303,12 @@ if {$stage eq "placed"} {
     }
     set total [tcl::mathop::+ {*}$lengths]
     puts "chains: [join $lengths { }], $total of $scan_flops scan flops"
-    if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    # An ECO can leave the chains unequal. CHECK_SCAN_LONGEST then gives the pattern length, which no chain may pass.
+    if {[info exists ::env(CHECK_SCAN_LONGEST)] && $::env(CHECK_SCAN_LONGEST) ne ""} {
+        if {[tcl::mathfunc::max {*}$lengths] > $::env(CHECK_SCAN_LONGEST)} {
+            fail "chain lengths [join $lengths { }] pass the pattern length $::env(CHECK_SCAN_LONGEST)"
+        }
+    } elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
         fail "chain lengths [join $lengths { }] differ by more than one"
     }
     if {$total != $scan_flops || $total == 0} {

@@ -194,14 +194,14 @@ reason = "lockup latches where a scan chain changes clock domain"
 [[fault]]
 name = "floorplan_bad_case"
 build = "cp tests/cases/floorplan_bad/placed.def build/flow/results/asap7/orxeq/apb_eco/6_final.def"
-command = "CHECK_STAGE=placed CHECK_DEF=build/flow/results/asap7/orxeq/apb_eco/6_final.def CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+command = "CHECK_SCAN_LONGEST=982 CHECK_STAGE=placed CHECK_DEF=build/flow/results/asap7/orxeq/apb_eco/6_final.def CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
 says = "FAIL: 2 fakeram_256x64 macros expected, 0 found"
 needs = ["build/flow/results/asap7/orxeq/apb_eco/6_final.def"]
 
 [[fault]]
 name = "floorplan_other_die"
 build = "sed -i 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 191520 136800 ) ;/' build/flow/results/asap7/orxeq/apb_eco/6_final.def && grep -q '^DIEAREA ( 0 0 ) ( 191520 136800 ) ;' build/flow/results/asap7/orxeq/apb_eco/6_final.def"
-command = "CHECK_STAGE=placed CHECK_DEF=build/flow/results/asap7/orxeq/apb_eco/6_final.def CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+command = "CHECK_SCAN_LONGEST=982 CHECK_STAGE=placed CHECK_DEF=build/flow/results/asap7/orxeq/apb_eco/6_final.def CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
 says = "FAIL: die is 191.520 x 136.800 um, not the fixed 190.512 x 136.080 um"
 needs = ["build/flow/results/asap7/orxeq/apb_eco/6_final.def"]
 
