@@ -15,3 +15,19 @@ orxeq,setup_slack_ns,0.01992
 orxeq,synth_cells,46533
 orxeq,timed_endpoints,49141
 orxeq,wire_length_um,351448
+orxeq_eco,bench_eq_msps,1062.7
+orxeq_eco,bench_kalman_update_cycles,81
+orxeq_eco,bench_latency_cycles,7
+orxeq_eco,cell_area_um2,7832.32
+orxeq_eco,core_area_um2,24532.7
+orxeq_eco,die_area_um2,25924.9
+orxeq_eco,excepted_endpoints,4438
+orxeq_eco,exceptions,83
+orxeq_eco,hold_slack_ns,0.010234
+orxeq_eco,max_delays_ns,17.132
+orxeq_eco,period_ns,0.941
+orxeq_eco,power_mw,55.6655
+orxeq_eco,setup_slack_ns,0.01992
+orxeq_eco,synth_cells,46692
+orxeq_eco,timed_endpoints,49135
+orxeq_eco,wire_length_um,351405
