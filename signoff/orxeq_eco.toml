@@ -241,7 +241,7 @@ needs = ["build/flow/results/asap7/orxeq/apb_eco/6_final.def", "build/flow/resul
 # chain whole for the trace and is left to the flush itself.
 [[fault]]
 name = "scan_open_input"
-build = "mkdir -p build/verify/scan_open && python3 tests/scan/scan_chains.py build/flow/results/asap7/orxeq/apb_eco/6_final.v build/verify/scan_open/chains.txt --broken build/verify/scan_open/broken.v && mv build/verify/scan_open/broken.v build/flow/results/asap7/orxeq/apb_eco/6_final.v"
+build = "mkdir -p build/verify/scan_open && python3 tests/scan/scan_chains.py build/flow/results/asap7/orxeq/apb_eco/6_final.v build/verify/scan_open/chains.txt --longest 982 --broken build/verify/scan_open/broken.v && mv build/verify/scan_open/broken.v build/flow/results/asap7/orxeq/apb_eco/6_final.v"
 command = "python3 scripts/scan_flush.py --netlist build/flow/results/asap7/orxeq/apb_eco/6_final.v --platform $FLOW_HOME/platforms/asap7 --longest 982"
 says = "Scan flush: FAIL, the chains could not be traced"
 needs = ["build/flow/results/asap7/orxeq/apb_eco/6_final.v"]
