@@ -15,3 +15,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 014-handoff-views,2026-12-23,0e9b6de,views,0.055,0.000,0.012,,,
 015-closure-signoff,2026-12-23,fbaf176,signoff,0.020,0.000,0.010,0,0,13794
 016-release-1.0,2026-12-23,9608bec,release,0.020,0.000,0.010,0,0,13794
+017-hold-trace-and-sdc,2026-12-23,ebdafb3,timing,0.020,0.000,0.010,,,
+018-release-1.1-signoff,2026-12-23,f7c9078,signoff,0.020,0.000,0.010,0,0,13794
