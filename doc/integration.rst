@@ -377,16 +377,20 @@ the new gain state.
 Where the views come from
 -------------------------
 
-The views are those of release 1.0, commit 9608bec, built from an empty build folder and signed off with the
-release bars (run 016, SIGNOFF PASS). The figures in these notes come from the full sign-off of run 015, whose
-design run 016 rebuilt with the same netlist. The release record gives the checksums of every view.
+Release 1.0's views are those of commit 9608bec, built from an empty build folder and signed off with the
+release bars (run 016, SIGNOFF PASS). Release 1.1's views are written from the ECO's final design (run 018),
+and the release run is run 019. The figures in these notes come from the full sign-off of run 015, whose design
+runs 016, 018 and 019 rebuilt with the same netlist. Release 1.1 keeps them within the slack of the release
+records, except where the section Release 1.1 against 1.0 says otherwise. The release records give the
+checksums of every view.
 
 Open for the chip team
 ----------------------
 
 - The SRAM views are typical only, so slack through the SRAMs, their power and the drop are estimates.
 - The chip grid's 1.2% share of the drop is scaled from a reference mesh, not simulated at the top.
-- The hand-off SDCs read sign-off's worst slack within 2 ps in every mode and corner but shift setup at SS
-  (2.2 ps), because the delivered SPEF and sign-off's extraction differ.
-- Clock trunks use minimum width, since the kit cannot draw double width on M5 and M6. The upper tree levels
-  carry double spacing.
+- The hand-off SDCs read sign-off's worst slack within 1.6 ps in every mode and corner, the difference being
+  that of the delivered SPEF against sign-off's extraction. Written from sign-off's own extraction they agree
+  within 0.001 ps (run 017).
+- About 9,200 gates have two inputs on one net. Sign-off times such inputs one at a time. A timer that takes them
+  as switching together reads the shift-mode hold into the direct tap SRAM at 3.5 ps instead of 11.9 ps (run 017).
