@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
