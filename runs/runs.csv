@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 016-release-1.0,2026-12-23,9608bec,release,0.020,0.000,0.010,0,0,13794
 017-hold-trace-and-sdc,2026-12-23,ebdafb3,timing,0.020,0.000,0.010,,,
 018-release-1.1-signoff,2026-12-23,f7c9078,signoff,0.020,0.000,0.010,0,0,13794
+019-release-1.1,2026-12-23,7bf4f7e,release,0.020,0.000,0.010,0,0,13794

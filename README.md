@@ -12,17 +12,18 @@ The picture shows the placed cells of release 1.0's final design by unit (make u
 its inputs and the tap SRAMs, the capture SRAMs in the north-west, the Kalman engine in the east with its state
 SRAMs in the north-east, and the APB block at its south-east pins.
 
-**Status.** Release 1.0 is commit 9608bec, signed off with the release bars from a fresh clone with an empty
-build folder (run 016, SIGNOFF PASS). Release 1.1 is a functional ECO on release 1.0's routed database, so that
-the APB slave answers every access, also one set up while the register clock returns after test mode. Its
-sign-off and release run are given in the release 1.1 record (runs 018 and 019). Releases are named by commit; the
-repository holds no tags. The RTL of release 1.0 is frozen at the content of commit 4f61ac5, and release 1.1 adds
-the patches in eco/ to a copy of it. The SRAM views are typical only, so slack on paths through the SRAMs and the
-macros' share of power and drop are estimates.
+**Status: both releases signed off.** Release 1.0 is commit 9608bec, signed off with the release bars from a
+fresh clone with an empty build folder (run 016, SIGNOFF PASS). Release 1.1 is commit 7bf4f7e, a functional ECO on
+release 1.0's routed database, so that the APB slave answers every access, also one set up while the register
+clock returns after test mode. From a fresh clone of 7bf4f7e with an empty build folder, `make -j 2 signoff
+SIGNOFF_THREADS=7 SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the release bars for both releases' configurations
+(run 019). Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at the
+content of commit 4f61ac5, and release 1.1 adds the patches in eco/ to a copy of it. The SRAM views are typical
+only, so slack on paths through the SRAMs and the macros' share of power and drop are estimates.
 
-Release 1.0 figures come from the full sign-off of commit fbaf176 (run 015), whose design run 016 and the rebuild
-of run 019 repeated with the same netlist checksum. Release 1.1 figures come from run 018 unless a row names
-another run.
+Release 1.0 figures come from the full sign-off of commit fbaf176 (run 015), whose design runs 016, 018 and 019
+rebuilt with the same netlist checksum. Release 1.1 figures come from run 018 (commit f7c9078), whose design
+run 019 rebuilt with the same netlist checksum and figures.
 
 | Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) |
 |---|---|---|---|
@@ -78,9 +79,9 @@ Closed:
 
 - Release 1.0: run 016 passes every check of the sign-off with the release bars, and run 019 passes it again on
   release 1.0's database rebuilt from an empty build folder, with the netlist checksum of run 016.
-- Release 1.1: run 018 passes every design check of the sign-off and its 17 goals, the ECO's bounds among them.
-  Its faults check failed on four clean cases that still held the chains equal within one, since mended. The
-  release run is run 019.
+- Release 1.1: run 019 passes every check of the sign-off with the release bars, faults (10 of 10, the hang of
+  release 1.0's slave among them), record, frozen and the 17 goals included. Run 018 had failed only on four
+  faults' clean cases, which still held the chains equal within one.
 - The project's own checks pass on both releases' final designs: clock insertion and skew, SLVT share, latency,
   floorplan check (and its failing cases), four-state simulation, scan flush through all eight chains, and
   controller simulation on the RTL (1.0) and on the ECO's netlist (1.1).
