@@ -51,6 +51,13 @@ hold, func/capture, FF   +14.78 ps     +14.78 ps
 hold, shift, FF          +10.00 ps     +10.23 ps
 ======================== ============= =============
 
+The three worst setup (SS) and hold (FF) paths of each mode on release 1.1's design, timed on this run's own
+extraction (``make worst_paths ECO_RESULTS=build/flow/results/asap7/orxeq/apb_eco
+WORST_SIGNOFF=build/signoff/apb_eco`` in the release build), are in 019-release-1.1-worst-paths.txt. The worst
+are +19.8 ps setup in func and capture (FIR tap 2), +14.7 ps hold in func and capture (a tap shadow register's
+scan input), and +10.4 ps hold in shift (scan_in[0] to FIR tap 0), against sign-off's +19.92, +14.78 and
++10.23 ps. No path through the APB block is among them.
+
 Other figures of release 1.1 equal run 018's: 46,692 cells at synthesis of the patched RTL, 53,858 placed,
 55.67 mW, 0.72% drop on VDD, mutants 96.7% and 90%.
 
