@@ -115,15 +115,15 @@ The hold buffers were inserted by four steps of the flow, which the flow logs an
 Connectivity gives a second reading: a buffer whose chain ends only at scan inputs (SI, lockup latches,
 scan_out) is there for shift.
 
-=============================== ========== ======= ============== ==============
-step                            mode timed buffers  end only at SI power mW
-=============================== ========== ======= ============== ==============
-clock tree, hold repair         func       2,054    794            0.121
-clock tree, shift balance       shift      269      7              0.003
-global route, hold repair       func       223      76             0.007
-ECO, hold repair                shift      1,040    5              0.005
-total                                      3,586    882            0.136
-=============================== ========== ======= ============== ==============
+============================ ========== ======= =============== ========
+step                         mode timed buffers end only at SI  power mW
+============================ ========== ======= =============== ========
+clock tree, hold repair      func       2,054   794             0.121
+clock tree, shift balance    shift      269     7               0.003
+global route, hold repair    func       223     76              0.007
+ECO, hold repair             shift      1,040   5               0.005
+total                                   3,586   882             0.136
+============================ ========== ======= =============== ========
 
 So 870 of the buffers from the functional steps repair paths that end only at scan inputs, which the flow's
 constraints time in the functional mode too. The shift-mode buffers sit mostly on flop outputs that also feed
@@ -175,25 +175,25 @@ the flop's own output, taken back through buffers, when one net serves more than
 found the select net for 30 of 125 banks. The duty printed is that of the select net, whose polarity was not
 checked, so a duty near 1 can mean an enable that is almost never asserted. The largest banks:
 
-================================================ ===== ======== ============ ===========
-bank                                             bits  flops mW clock pins mW select duty
-================================================ ===== ======== ============ ===========
-u_kalman.u_datapath.u_regfile.entry[*].value[*]  1,024 0.755    0.742        not found
-u_tap_link.held_data[*]                          294   0.283    0.283        0.9914
-u_kalman.u_state.state_read[*]                   288   0.263    0.263        not found
-u_obs_regs.readback[*][*]                        144   0.183    0.183        not found
-u_obs_regs.stage[*][*]                           144   0.174    0.174        not found
-u_kalman.u_taps.tap_conj[*]                      144   0.139    0.138        0.9914
-u_kalman.u_taps.tap_direct[*]                    144   0.138    0.138        0.9914
-u_kalman.u_former.totals[*]                      160   0.119    0.118        not found
-u_kalman.u_former.values[*]                      160   0.118    0.118        not found
-u_capture.u_write.write_data[*]                  64    0.080    0.080        not found
-u_capture.u_read.rd_data[*]                      48    0.043    0.042        not found
-u_apb_regs.u_obs_link.held_response[*]           32    0.041    0.041        0.0026
-u_kalman.u_regs, 7 banks (s_min, q, r ...)      224   0.211    0.211        0.9984
-other 106 banks                                  761   0.647    0.641
-all                                              3,631 3.201    3.178
-================================================ ===== ======== ============ ===========
+=============================================== ===== ======== ============= ===========
+bank                                            bits  flops mW clock pins mW select duty
+=============================================== ===== ======== ============= ===========
+u_kalman.u_datapath.u_regfile.entry[*].value[*] 1,024 0.755    0.742         not found
+u_tap_link.held_data[*]                         294   0.283    0.283         0.9914
+u_kalman.u_state.state_read[*]                  288   0.263    0.263         not found
+u_obs_regs.readback[*][*]                       144   0.183    0.183         not found
+u_obs_regs.stage[*][*]                          144   0.174    0.174         not found
+u_kalman.u_taps.tap_conj[*]                     144   0.139    0.138         0.9914
+u_kalman.u_taps.tap_direct[*]                   144   0.138    0.138         0.9914
+u_kalman.u_former.totals[*]                     160   0.119    0.118         not found
+u_kalman.u_former.values[*]                     160   0.118    0.118         not found
+u_capture.u_write.write_data[*]                 64    0.080    0.080         not found
+u_capture.u_read.rd_data[*]                     48    0.043    0.042         not found
+u_apb_regs.u_obs_link.held_response[*]          32    0.041    0.041         0.0026
+u_kalman.u_regs, 7 banks (s_min, q, r ...)      224   0.211    0.211         0.9984
+other 106 banks                                 761   0.647    0.641
+all                                             3,631 3.201    3.178
+=============================================== ===== ======== ============= ===========
 
 Almost all of the enable registers' power (3.18 of 3.20 mW) is their clock pins, because their data rarely
 changes. The complete list of banks is printed by the script.
