@@ -44,8 +44,10 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 
 # JOB
+# Synthesis names in its hints the keys that the job needs, such as clock gates read as enables.
 liberty=$(printf "'%s', " $libraries)
 sed "s|@LIBERTY@|${liberty%, }|" tools/equivalence.yaml > "$work/job.yaml"
+sed -n 's/^# the job needs //p' "$stages/hints.lec" >> "$work/job.yaml"
 
 # PROOF
 # Only exit 0 is a pass, and 2 means no answer.

@@ -24,9 +24,20 @@ foreach assignment $::env(SYNTH_PARAMETERS) {
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# CLOCK GATES
+# Release 1.2 turns the enables of register banks into clock gates of the named cell. The
+# equivalence proof then needs the hints that the build keeps.
+set gates [expr {[info exists ::env(SYNTH_GATES)] ? $::env(SYNTH_GATES) : ""}]
+if {$gates ne ""} {
+    set_clock_gating -cells $gates -min_bits 4
+}
+
 # BUILD
 set out $::env(SYNTH_OUT)
 synthesize -stages $out/stages
+if {$gates ne ""} {
+    write_hints $out/hints
+}
 
 # RESULTS
 report_results > $out/results.txt
