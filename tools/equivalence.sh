@@ -49,6 +49,40 @@ liberty=$(printf "'%s', " $libraries)
 sed "s|@LIBERTY@|${liberty%, }|" tools/equivalence.yaml > "$work/job.yaml"
 sed -n 's/^# the job needs //p' "$stages/hints.lec" >> "$work/job.yaml"
 
+# CONTROLLER OUTPUTS
+# eqcheck reads a clock gate as an enable only where the gate's clock comes from a clock input. With
+# gates inferred by synthesis, the OR at each controller's output is cut in both designs and its
+# output becomes a clock input, so the proof covers everything behind the controllers. The
+# controllers' cells are instantiated alike in RTL and netlist, and the OCC bench runs them. The
+# netlists of the synthesis stages that guide the search are cut alike.
+if grep -q "^clock_gates: as_enables" "$work/job.yaml"; then
+    cuts="u_clock_ctrl.u_occ_obs.u_clock_or=cut_obs_clock u_clock_ctrl.u_occ_kal.u_clock_or=cut_kal_clock"
+    cuts="$cuts u_clock_ctrl.u_pclk_mux.u_clock_or=cut_apb_clock"
+    for design in "$work/in/ref.v" "$work/in/net.v" "$work/in/stages/"*.v; do
+        python3 - "$design" $cuts <<'PYTHON'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+for cut in sys.argv[2:]:
+    instance, port = cut.split("=")
+    found = re.search(r"\n\s*\w+\s+\\" + re.escape(instance) + r"\s*\((.*?)\);", text, re.S)
+    if not found:
+        sys.exit(f"{instance} not found in {path}")
+    output = re.search(r"\.Y\(([^()]*)\)", found.group(1)).group(1).strip()
+    text = text[:found.start()] + f"\n  assign {output} = {port};" + text[found.end():]
+    header = re.search(r"module\s+orxeq\s*\(", text)
+    text = text[:header.end()] + f"{port}, " + text[header.end():]
+    end = text.index(";", header.end()) + 1
+    text = text[:end] + f"\n  input {port};" + text[end:]
+open(path, "w").write(text)
+PYTHON
+    done
+    sed -i "s/^clock: \[\(.*\)\]$/clock: [\1, 'cut_obs_clock', 'cut_kal_clock', 'cut_apb_clock']/" "$work/job.yaml"
+    grep -q "^clock: .*'cut_apb_clock'\]$" "$work/job.yaml"
+fi
+
 # PROOF
 # Only exit 0 is a pass, and 2 means no answer.
 cd "$work"

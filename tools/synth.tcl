@@ -33,8 +33,14 @@ if {$gates ne ""} {
 }
 
 # BUILD
+# Release 1.2 weighs power beside the clock: a price on switching and leakage in the mapping.
 set out $::env(SYNTH_OUT)
-synthesize -stages $out/stages
+set goal [expr {[info exists ::env(SYNTH_GOAL)] ? $::env(SYNTH_GOAL) : ""}]
+if {$goal ne ""} {
+    synthesize -goal $goal -stages $out/stages
+} else {
+    synthesize -stages $out/stages
+}
 if {$gates ne ""} {
     write_hints $out/hints
 }
