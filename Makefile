@@ -3,7 +3,35 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# RELEASE
+# The flow builds release 1.0 from rtl/. RELEASE=1.2 builds release 1.2 in a folder of its own, from
+# release 1.1's RTL (the patched copy that eco_src makes) with clock gates inferred by synthesis.
+RELEASE ?= 1.0
+ECO_SRC ?= build/eco/src
+RTL_SOURCES := $(sort $(filter-out rtl/fakeram%.v,$(wildcard rtl/*.v)))
+ifeq ($(RELEASE),1.2)
+BUILD := build/flow-1.2
+RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
+FLOW_CONFIG := flow/config_1.2.mk
+SYNTH_GATES := $(shell sed -n 's/^export CLOCK_GATE_CELL = //p' flow/config_1.2.mk)
+GDS_NODATE := scripts/gds_nodate.py
+FLOORPLAN_FILES := flow/pins_fixed.tcl handoff/1.1/orxeq.lef
+SIGNOFF_CONFIG := signoff/orxeq_1_2.toml
+TIED_INPUT_CELLS := $(shell sed -n 's/^export TIED_INPUT_CELLS = //p' flow/config_1.2.mk)
+SYNTH_DONT_USE += $(TIED_INPUT_CELLS)
+SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL = //p' flow/config_1.2.mk)
+else
 BUILD := build/flow
+RTL_FILES := $(RTL_SOURCES)
+FLOW_CONFIG := flow/config.mk
+SYNTH_GATES :=
+GDS_NODATE :=
+FLOORPLAN_FILES :=
+SIGNOFF_CONFIG := signoff/orxeq.toml
+TIED_INPUT_CELLS :=
+SYNTH_GOAL :=
+endif
 STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/asap7/orxeq/base
 ECO_RESULTS := $(BUILD)/results/asap7/orxeq/eco
@@ -13,7 +41,6 @@ THREADS := 8
 
 # SOURCES
 # SRAM models are for simulation only: synthesis takes the macros from their Liberty views.
-RTL_FILES := $(sort $(filter-out rtl/fakeram%.v,$(wildcard rtl/*.v)))
 UNITS := clock_ctrl ingress wl_fir obs_regs tap_manager capture kalman handshake apb_regs
 FLOW_SDC := $(firstword $(wildcard constraints/flow.sdc constraints/func.sdc) $(BUILD)/private.sdc)
 MODE_DIR := constraints
@@ -25,6 +52,7 @@ FAST_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(
 MACRO_LIBS := $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOW SETTINGS USED OUTSIDE THE FLOW
+FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
 SCAN_EXCLUDE := $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk)
 SHIFT_GATES := $(shell sed -n 's/^export SHIFT_GATES = //p' flow/config.mk)
 
@@ -32,16 +60,16 @@ SHIFT_GATES := $(shell sed -n 's/^export SHIFT_GATES = //p' flow/config.mk)
 # A stage is redone when the content of its inputs changes. Its key hashes those files and
 # the key of the stage before it, and names the stamp that marks the stage done.
 key = $(shell (echo $(2); sha256sum $(sort $(1))) | sha256sum | cut -c1-16)
-SYNTH_KEY := $(call key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,TAPS=$(TAPS))
+SYNTH_KEY := $(call key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,TAPS=$(TAPS)$(SYNTH_GATES)$(TIED_INPUT_CELLS)$(SYNTH_GOAL))
 COUNT_KEY := $(call key,flow/count_cells.tcl,$(SYNTH_KEY))
-FLOORPLAN_KEY := $(call key,flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/controllers.tcl flow/pdn.tcl,$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call key,$(FLOW_CONFIGS) $(FLOORPLAN_FILES) flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/controllers.tcl flow/pdn.tcl,$(SYNTH_KEY))
 PLACE_KEY := $(call key,flow/pins.tcl flow/scan_stitch.tcl flow/export.tcl,$(FLOORPLAN_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh tools/equivalence.yaml,$(PLACE_KEY))
 CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl flow/balance_shift.tcl $(MODE_DIR)/shift.sdc,$(PLACE_KEY))
-GRT_KEY := $(call key,flow/config.mk,grt-$(CTS_KEY))
-ROUTE_KEY := $(call key,flow/config.mk,route-$(GRT_KEY))
+GRT_KEY := $(call key,$(FLOW_CONFIGS),grt-$(CTS_KEY))
+ROUTE_KEY := $(call key,$(FLOW_CONFIGS),route-$(GRT_KEY))
 FINAL_KEY := $(call key,flow/export.tcl,final-$(ROUTE_KEY))
-ECO_KEY := $(call key,flow/eco.tcl,$(FINAL_KEY))
+ECO_KEY := $(call key,flow/eco.tcl $(GDS_NODATE),$(FINAL_KEY))
 VIEWS_KEY := $(call key,flow/views.tcl tools/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(wildcard $(MODE_DIR)/*.sdc),$(ECO_KEY))
 
 # FLOW
@@ -50,7 +78,7 @@ VIEWS_KEY := $(call key,flow/views.tcl tools/views.tcl flow/abstract.tcl flow/ha
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 SHIFT_HOLD_MARGIN := $(shell sed -n 's/^export SHIFT_HOLD_MARGIN = //p' flow/config.mk)
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
 	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) TREE_SDC=$(abspath $(FLOW_SDC)) \
 	DONT_USE_CELLS='$(DONT_USE)'
 ROUTER = $(ROUTER_EXE) -no_init -threads $(THREADS) -exit
@@ -64,14 +92,14 @@ model:
 
 # The mutant check joined the bench check once every run passed, and coverage at RTL freeze.
 bench:
-	signoff run signoff/orxeq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j 8
 
 # SYNTHESIS
 # The flow takes a flat netlist, whose register names the equivalence check pairs with the
 # RTL. A second build keeps the units as modules, only to count their cells.
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 
-SYNTHESIS = SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' SYNTH_PARAMETERS='TAPS=$(TAPS)' SYNTH_TOP=orxeq \
+SYNTHESIS = SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' SYNTH_PARAMETERS='TAPS=$(TAPS)' SYNTH_TOP=orxeq SYNTH_GATES='$(SYNTH_GATES)' SYNTH_GOAL='$(SYNTH_GOAL)' \
 	SYNTH_FILES='$(RTL_FILES)' SYNTH_SDC=$(FLOW_SDC) $(synthesize)
 
 $(STAMPS)/synth-$(SYNTH_KEY):
@@ -190,6 +218,7 @@ $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	cp $(ECO_RESULTS)/6_eco_$$pass.odb $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $(ECO_RESULTS)/6_eco_1.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(if $(GDS_NODATE),python3 $(GDS_NODATE) $(ECO_RESULTS)/6_final.gds)
 	touch $@
 
 # VIEWS
@@ -256,7 +285,7 @@ clocks: cts
 equivalence: $(STAMPS)/equivalence-$(EQUIV_KEY)
 
 $(STAMPS)/equivalence-$(EQUIV_KEY): | $(STAMPS)/place-$(PLACE_KEY)
-	$(equivalence) $(BUILD)/equivalence $(RESULTS)/3_place.v $(BUILD)/synth/stages 'TAPS=$(TAPS)' $(RTL_FILES)
+	$(equivalence) $(BUILD)/equivalence $(RESULTS)/3_place.v $(BUILD)/synth/$(if $(SYNTH_GATES),hints,stages) 'TAPS=$(TAPS)' $(RTL_FILES)
 	touch $@
 
 # TIMING
@@ -307,7 +336,7 @@ layout_image: eco
 
 # CHECKS
 early: place
-	signoff run signoff/orxeq.toml --out $(BUILD)/early --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/early --early $(RESULTS)/3_place.def
 
 CHECK = CHECK_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -324,7 +353,20 @@ check_floorplan_bad:
 	! CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_bad/outline.def $(CHECK) > $(BUILD)/check_floorplan_outline.log 2>&1
 	grep "FAIL: die is 191.520 x 136.800 um, not the fixed 190.512 x 136.080 um" $(BUILD)/check_floorplan_outline.log
 
-ci: bench place equivalence early check_floorplan check_floorplan_bad
+# CI checks release 1.2, the design under work. Releases 1.0 and 1.1 are covered by make signoff.
+.PHONY: ci-checks release-1.2 release-1.2-views
+ci: eco_src
+	$(MAKE) --no-print-directory RELEASE=1.2 ci-checks
+
+ci-checks: bench place equivalence early check_floorplan check_floorplan_bad
+
+# RELEASE 1.2
+# The flow of release 1.2 runs in a make of its own, once the patched RTL is in place.
+release-1.2: eco_src
+	$(MAKE) --no-print-directory RELEASE=1.2 eco
+
+release-1.2-views: eco_src
+	$(MAKE) --no-print-directory RELEASE=1.2 views
 
 # OCC SIMULATION
 # Both clock controllers and the pclk mux in the simulator, with the kit's models of their
@@ -378,34 +420,53 @@ define own_checks
 	else echo "FAIL four-state: tools/fourstate.sh is missing"; status=1; fi
 endef
 
-# make signoff signs off release 1.0 and release 1.1, each followed by the own checks on its design.
-# With make -j 2 the two run side by side, each sign-off on SIGNOFF_THREADS. The controller checks run
-# on the RTL for 1.0 and on the ECO's netlist for 1.1.
+# make signoff signs off releases 1.0, 1.1 and 1.2, each followed by the own checks on its design.
+# With make -j 3 the three run side by side, each sign-off on SIGNOFF_THREADS. The controller checks
+# run on the RTL for 1.0 and on the final netlist for 1.1 and 1.2. A step that fails leaves a mark,
+# and the last line of the target fails on it. Each call of make stands on a line of its own, so
+# that make -n prints the sign-off's commands and runs none of them.
 APB_ECO_SIGNOFF_OUT := build/signoff/apb_eco
+R12_SIGNOFF_OUT := build/signoff/orxeq_1_2
+R12_RESULTS := build/flow-1.2/results/asap7/orxeq/eco
 SIGNOFF_THREADS ?= $(THREADS)
 
-.PHONY: signoff-1.0 signoff-1.1
-signoff: signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+signoff: signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0: eco views
-	@status=0; \
-	echo "== release 1.0 sign-off"; \
-	signoff run signoff/orxeq.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(call own_checks,$(ECO_RESULTS),release_1.0,rtl); \
-	echo "== OCC"; \
-	if [ -f tb/occ_tb.sv ]; then \
-	    $(MAKE) --no-print-directory occ || status=1; \
-	else echo "FAIL OCC simulation: tb/occ_tb.sv is missing"; status=1; fi; \
-	exit $$status
+	@rm -f $(BUILD)/signoff-1.0.failed
+	@echo "== release 1.0 sign-off"; \
+	signoff run signoff/orxeq.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	    || touch $(BUILD)/signoff-1.0.failed
+	@status=0; $(call own_checks,$(ECO_RESULTS),release_1.0,rtl); \
+	[ $$status = 0 ] || touch $(BUILD)/signoff-1.0.failed
+	@echo "== OCC"
+	$(MAKE) --no-print-directory occ || touch $(BUILD)/signoff-1.0.failed
+	@! test -f $(BUILD)/signoff-1.0.failed
 
 signoff-1.1: eco_src apb_eco apb_eco_views
-	@status=0; \
-	echo "== release 1.1 sign-off"; \
-	signoff run signoff/orxeq_eco.toml --out $(APB_ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(call own_checks,$(APB_ECO_RESULTS),release_1.1,build/eco/src/rtl,--longest 982,982); \
-	echo "== OCC on the netlist"; \
-	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(APB_ECO_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.1 || status=1; \
-	exit $$status
+	@rm -f $(BUILD)/signoff-1.1.failed
+	@echo "== release 1.1 sign-off"; \
+	signoff run signoff/orxeq_eco.toml --out $(APB_ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	    || touch $(BUILD)/signoff-1.1.failed
+	@status=0; $(call own_checks,$(APB_ECO_RESULTS),release_1.1,build/eco/src/rtl,--longest 982,982); \
+	[ $$status = 0 ] || touch $(BUILD)/signoff-1.1.failed
+	@echo "== OCC on the netlist"
+	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(APB_ECO_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.1 \
+	    || touch $(BUILD)/signoff-1.1.failed
+	@! test -f $(BUILD)/signoff-1.1.failed
+
+signoff-1.2: release-1.2-views
+	@rm -f $(BUILD)/signoff-1.2.failed
+	@echo "== release 1.2 sign-off"; \
+	signoff run signoff/orxeq_1_2.toml --out $(R12_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	    || touch $(BUILD)/signoff-1.2.failed
+	@status=0; $(call own_checks,$(R12_RESULTS),release_1.2,build/eco/src/rtl); \
+	[ $$status = 0 ] || touch $(BUILD)/signoff-1.2.failed
+	@echo "== OCC on the netlist"
+	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(R12_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.2 \
+	    || touch $(BUILD)/signoff-1.2.failed
+	@! test -f $(BUILD)/signoff-1.2.failed
 
 clean:
 	rm -rf $(BUILD)
@@ -429,24 +490,26 @@ fourstate: synth
 # because with both loaded the generated clocks' latencies mix the corners.
 WORST_PATHS := $(BUILD)/worst_paths
 # With WORST_SIGNOFF set to a sign-off output folder, the paths are timed on that run's own extraction
-# for each corner, so that they match its slack.
+# for each corner, so that they match its slack. RELEASE picks the design: 1.0, 1.1 (the ECO on 1.0's
+# database) or 1.2.
 WORST_SIGNOFF ?=
+WORST_RESULTS = $(if $(filter 1.1,$(RELEASE)),$(APB_ECO_RESULTS),$(ECO_RESULTS))
 
 .PHONY: worst_paths
-worst_paths: eco
+worst_paths: $(if $(filter 1.1,$(RELEASE)),apb_eco,eco)
 	rm -rf $(WORST_PATHS)
 	mkdir -p $(WORST_PATHS)
 	@for mode in $(MODES); do for check in setup hold; do \
 	    libs='$(SLOW_LIBS) $(MACRO_LIBS)'; corner=SS; \
 	    [ $$check = hold ] && libs='$(FAST_LIBS) $(MACRO_LIBS)' && corner=FF; \
-	    spef=$(ECO_RESULTS)/6_final.spef; [ -n "$(WORST_SIGNOFF)" ] && spef=$(WORST_SIGNOFF)/parasitics/$$corner.spef; \
-	    WORST_LIBS="$$libs" WORST_ODB=$(ECO_RESULTS)/6_final.odb WORST_SPEF=$$spef \
+	    spef=$(WORST_RESULTS)/6_final.spef; [ -n "$(WORST_SIGNOFF)" ] && spef=$(WORST_SIGNOFF)/parasitics/$$corner.spef; \
+	    WORST_LIBS="$$libs" WORST_ODB=$(WORST_RESULTS)/6_final.odb WORST_SPEF=$$spef \
 	    WORST_SDC=$(MODE_DIR)/$$mode.sdc WORST_MODE=$$mode WORST_CORNER=$$corner WORST_CHECK=$$check \
 	    WORST_REPORT=$(WORST_PATHS)/$${mode}_$$check.txt \
 	    $(ROUTER_EXE) -no_init -threads 3 -exit scripts/worst_paths.tcl > $(WORST_PATHS)/$${mode}_$$check.log 2>&1 \
 	        || { tail -20 $(WORST_PATHS)/$${mode}_$$check.log; exit 1; }; \
 	done; done
-	@echo "Written by scripts/worst_paths.tcl (make worst_paths) from $(ECO_RESULTS)/6_final.odb and $(if $(WORST_SIGNOFF),$(WORST_SIGNOFF)/parasitics,6_final.spef)" > $(BUILD)/worst_paths.txt
+	@echo "Written by scripts/worst_paths.tcl (make worst_paths RELEASE=$(RELEASE)) from $(WORST_RESULTS)/6_final.odb and $(if $(WORST_SIGNOFF),$(WORST_SIGNOFF)/parasitics,6_final.spef)" > $(BUILD)/worst_paths.txt
 	@for mode in $(MODES); do for check in setup hold; do \
 	    echo >> $(BUILD)/worst_paths.txt; cat $(WORST_PATHS)/$${mode}_$$check.txt >> $(BUILD)/worst_paths.txt; \
 	done; done
@@ -600,9 +663,8 @@ handoff_signoff: handoff_kit
 # Release 1.1 is a functional ECO on release 1.0. rtl/ and tb/ stay as released in 1.0; the
 # patches in eco/ are applied to a copy of both, with a design description that names the copy.
 # ECO_SRC may name another folder, for a bench that works beside the flow.
-ECO_SRC ?= build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SRC_KEY := $(call key,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO_PATCHES),$(ECO_SRC))
+ECO_SRC_KEY := $(call key,$(RTL_SOURCES) $(wildcard tb/*.sv) design.json $(ECO_PATCHES),$(ECO_SRC))
 
 .PHONY: eco_src
 eco_src: $(ECO_SRC)/stamp-$(ECO_SRC_KEY)
@@ -624,8 +686,8 @@ $(ECO_SRC)/stamp-$(ECO_SRC_KEY):
 # The patched RTL is synthesized as release 1.0's was. Its netlist is the reference of the ECO's
 # equivalence proof, and its registers and ports against release 1.0's show what the ECO must change.
 APB_ECO_SYNTH := $(BUILD)/apb_eco_synth
-APB_ECO_RTL = $(patsubst rtl/%,build/eco/src/rtl/%,$(RTL_FILES))
-APB_ECO_SYNTH_KEY := $(call key,$(RTL_FILES) eco/rtl.patch $(FLOW_SDC) tools/synth.tcl tools/tools.mk,TAPS=$(TAPS))
+APB_ECO_RTL = $(patsubst rtl/%,build/eco/src/rtl/%,$(RTL_SOURCES))
+APB_ECO_SYNTH_KEY := $(call key,$(RTL_SOURCES) eco/rtl.patch $(FLOW_SDC) tools/synth.tcl tools/tools.mk,TAPS=$(TAPS))
 
 .PHONY: apb_eco_synth
 apb_eco_synth: $(STAMPS)/apb_eco_synth-$(APB_ECO_SYNTH_KEY)

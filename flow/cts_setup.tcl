@@ -3,12 +3,13 @@
 set_wire_rc -clock -layer M5
 
 # CONTROLLER CELLS
-# The clock gates and the ORs of the controllers and switches sit ahead of every tree, so they
-# take strong SLVT cells, which the plan allows for clock cells.
+# The clock gates of the RTL and the ORs of the controllers and switches sit ahead of every tree,
+# so they take strong SLVT cells, which the plan allows for clock cells. Gates that synthesis made
+# from register enables keep their cell.
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^ICGx[0-9]+_ASAP7_75t_[A-Z]+$} $master]} {
+    if {[regexp {^ICGx[0-9]+_ASAP7_75t_[A-Z]+$} $master] && [string match *.u_icg [$inst getName]]} {
         $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
     } elseif {[regexp {^OR2x[0-9]+_ASAP7_75t_[A-Z]+$} $master] && [string match *u_clock_or* [$inst getName]]} {
         $inst swapMaster [$db findMaster OR2x6_ASAP7_75t_SL]

@@ -33,3 +33,32 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "Scan: $swapped flops swapped to scan flops"
+
+# CLOCK GATES FROM SYNTHESIS
+# Gates that synthesis made from register enables come with their test enable tied low. In
+# shift mode their registers must see every scan_clk edge, so the test enable goes to scan_en,
+# as it does on the gates that the RTL places (cell u_icg of each clock gate wrapper).
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match *.u_icg [$inst getName]]} {
+        lappend gates $inst
+    }
+}
+set ties {}
+foreach inst $gates {
+    set test_enable [$inst findITerm SE]
+    set tie_net [$test_enable getNet]
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$tie_net ne "NULL" && [lsearch $ties $tie_net] < 0} {
+        lappend ties $tie_net
+    }
+}
+foreach net $ties {
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        odb::dbInst_destroy [[lindex $loads 0] getInst]
+        odb::dbNet_destroy $net
+    }
+}
+puts "Scan: [llength $gates] clock gates from synthesis enabled by scan_en"
