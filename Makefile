@@ -288,6 +288,17 @@ $(STAMPS)/equivalence-$(EQUIV_KEY): | $(STAMPS)/place-$(PLACE_KEY)
 	$(equivalence) $(BUILD)/equivalence $(RESULTS)/3_place.v $(BUILD)/synth/$(if $(SYNTH_GATES),hints,stages) 'TAPS=$(TAPS)' $(RTL_FILES)
 	touch $@
 
+# The bad case swaps the enables of two clock gates of release 1.2 and must be found unequal.
+.PHONY: equivalence_bad
+equivalence_bad: place
+	rm -rf $(BUILD)/equivalence_bad
+	mkdir -p $(BUILD)/equivalence_bad
+	python3 tests/faults/swap_gate_enables.py $(RESULTS)/3_place.v $(BUILD)/equivalence_bad/3_place.v
+	status=0; $(equivalence) $(BUILD)/equivalence_bad/work $(BUILD)/equivalence_bad/3_place.v \
+	    $(BUILD)/synth/$(if $(SYNTH_GATES),hints,stages) 'TAPS=$(TAPS)' $(RTL_FILES) || status=$$?; \
+	if [ $$status = 1 ]; then echo "The swapped enables are found unequal, as they must be"; \
+	else echo "FAIL the proof ended with $$status on swapped enables, not 1"; exit 1; fi
+
 # TIMING
 # Each mode is timed alone, at the slow corner on the placed design, and at both corners
 # once the trial tree is built.
