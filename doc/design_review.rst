@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and wo
 and the plan. Each finding was shown with a concrete failing case, and the plan was fixed. Findings 1 to 16 come
 from that review, grouped by ordinary operation, limits and errors, and budgets. Findings 17 to 21 come from a
 second reading of the plan against the same documents. Finding 22 comes from the test_mode bench run of release
-1.0 and is fixed in release 1.1. The ORXEQ specification and ORXEQ ports and registers
+1.0 and is fixed in release 1.1. Findings 23 to 26 come from a review of release 1.2's clock gates by a reader
+who did not make the change, and from the controller bench on release 1.2's netlist. The ORXEQ specification and ORXEQ ports and registers
 carry every fix.
 
 A finding stays open until the test or run that covers it has landed and passes. The model tests, the eleven bench
@@ -177,3 +178,35 @@ P_INIT exceeds about 1e8 times R.
      - release 1.1 bench run test=test_mode, a read and a write set up in each cycle 0 to 12 after the fall, an
        APB reset held into test mode, and domain accesses outstanding at the fall (passes on 1.1, fails on 1.0's
        slave as a planted fault)
+   * - 23
+     - Release 1.2's placed netlist, with 283 bank gates behind the controllers' output ORs or the Kalman
+       datapath gate, is proved against the RTL with the gates read as enables. The checker finds no relation
+       between the registers and ends without an answer (exit 2), so CI fails.
+     - high
+     - The proof cuts the three controller output ORs in the RTL, the netlist and the synthesis stages, and
+       takes their outputs as clock inputs. The controllers stay proved by their own bench.
+     - make equivalence under RELEASE=1.2 (equivalent in 20 s); make equivalence_bad, with two gates' enables
+       swapped, is found unequal
+   * - 24
+     - The chains are stitched by location, so neighbours in a chain often sit behind different bank gates. Of
+       1,662 such links, 1,091 needed a hold buffer in shift mode, against 14 of 1,025 links inside one gate.
+     - low
+     - None in release 1.2. The buffers cost below 0.1 mW and shift hold holds its 6 ps margin. Stitching each
+       gate's bank together is left open.
+     - run record Release 1.2 sign-off, hold in shift at both corners
+   * - 25
+     - The specification still said that every clock gate sits behind the clock_gate wrapper, quoted release
+       1.0's insertion and skew, and named no rule for which registers are gated.
+     - low
+     - The specification's section Release 1.2 states the gating rule, what stays ungated and why, the test
+       enable, and release 1.2's clock figures.
+     - ORXEQ specification, section Release 1.2
+   * - 26
+     - The controller bench on release 1.2's whole netlist expects the domain reset to stay low through a
+       capture burst in test mode. The retiming flops behind the reset synchronizer are in a chain, so the shift
+       ahead of the burst loads them from their chain neighbours, and in release 1.2's chain order the
+       reset is asserted in one of ten runs of case "reset during a burst" (21 of 22 cases pass).
+     - medium
+     - None. The bench is locked for release 1.2, so the case stays as a listed miss in tb/pending. The cut of
+       the controllers and the RTL pass all 22 cases.
+     - make occ-final on release 1.2's netlist (listed miss)
