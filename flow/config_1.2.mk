@@ -26,3 +26,9 @@ export FOOTPRINT_TCL = $(FLOW_DIR)pins_fixed.tcl
 # The integration notes keep 6 ps of hold in every mode at both corners for the chip's flat timing, so
 # the ECO repairs hold to 12 ps on the flow's extraction.
 export ECO_HOLD_MARGIN = 12
+
+# CLOCK TREE
+# Behind 131 of the bank gates the Kalman datapath gate stands in series, and without a bound the tree
+# builder left clk_kal's registers 81 ps apart at SS. The bound keeps each domain well inside the 80 ps
+# of the specification.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -max_skew 40

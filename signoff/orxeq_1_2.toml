@@ -52,14 +52,14 @@ says = "FAIL SLVT share"
 needs = ["$flow/results/asap7/orxeq/eco/6_final.def"]
 
 # The clock report times the final design on its own extraction, as make signoff does. The skewed
-# design is the final one with the clock path from the first branch of the gated clk_obs tree to the
-# tap manager's SRAMs swapped from SLVT to RVT buffers. Every pin shape stays where it was, so the
+# design is the final one with the clock paths from the second level of the gated clk_obs tree to the
+# tap manager's SRAMs swapped from SLVT to RVT buffers, which leaves the flops behind them late in shift. Every pin shape stays where it was, so the
 # routing still reaches the pins and is extracted again for the planted design.
 [[fault]]
 name = "clock_skewed"
-build = '''f=$flow/results/asap7/orxeq/eco/6_final; awk '/^COMPONENTS/ {c = 1} /^END COMPONENTS/ {c = 0} c && $2 ~ /^(clkbuf_(1_1__f|3_6__f|4_11_0|5_0__f)__008809_|clkbuf_sram_u_tap_manager_u_(direct|conj)_sram_u_macro)$/ {n += sub(/_ASAP7_75t_SL /, "_ASAP7_75t_R ")} {print} END {exit n != 6}' $f.def > $f.skewed.def && mv $f.skewed.def $f.def && EXTRACT_DEF=$f.def EXTRACT_SPEF=$f.spef openroad -no_init -no_splash -exit scripts/extract_spef.tcl'''
+build = '''f=$flow/results/asap7/orxeq/eco/6_final; awk '/^COMPONENTS/ {c = 1} /^END COMPONENTS/ {c = 0} c && $2 ~ /^(clkbuf_(2_3__f|3_3__f|4_6__f|2_0__f|3_0_0|4_2__f)__008809_|clkbuf_sram_u_tap_manager_u_(direct|conj)_sram_u_macro)$/ {n += sub(/_ASAP7_75t_SL /, "_ASAP7_75t_R ")} {print} END {exit n != 8}' $f.def > $f.skewed.def && mv $f.skewed.def $f.def && EXTRACT_DEF=$f.def EXTRACT_SPEF=$f.spef openroad -no_init -no_splash -exit scripts/extract_spef.tcl'''
 command = "CLOCK_DEF=$flow/results/asap7/orxeq/eco/6_final.def CLOCK_SPEF_SS=$flow/results/asap7/orxeq/eco/6_final.spef CLOCK_SPEF_FF=$flow/results/asap7/orxeq/eco/6_final.spef openroad -no_init -no_splash -exit scripts/clock_report.tcl"
-says = "FAIL func SS clk_obs: skew"
+says = "FAIL shift SS scan_clk: skew"
 needs = ["$flow/results/asap7/orxeq/eco/6_final.def", "$flow/results/asap7/orxeq/eco/6_final.spef"]
 
 [[fault]]
