@@ -73,35 +73,35 @@ set_load 10 [get_ports eq_*]
 # The clk_obs budgets count from the mean clk_obs arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_wl_fir.g_tap[2].u_tap.m1_i_from_i_sum[21]$_DFF_P_/CLK, early 191.994, late 224.551 (mean of the registers 208.271)
-#   fast: u_wl_fir.eq_i[0]$_DFF_P_/CLK, early 125.563, late 145.887 (mean of the registers 135.724)
+#   slow: u_wl_fir.g_tap[4].u_tap.m1_q_from_i_carry[19]$_DFF_P_/CLK, early 199.490, late 232.916 (mean of the registers 216.203)
+#   fast: u_wl_fir.g_tap[2].u_tap.m1_q_from_i_sum[21]$_DFF_P_/CLK, early 131.438, late 151.795 (mean of the registers 141.617)
 set west_inputs [get_ports {obs_* ref_*}]
-set_input_delay -clock clk_obs -max [dict get {slow 599.551 fast 520.887} $::orxeq_corner] $west_inputs
-set_input_delay -clock clk_obs -min [dict get {slow 191.994 fast 125.563} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -max [dict get {slow 607.916 fast 526.795} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -min [dict get {slow 199.490 fast 131.438} $::orxeq_corner] $west_inputs
 
 # EAST, EQUALIZED SAMPLES
-set_output_delay -clock clk_obs -max [dict get {slow 245.449 fast 324.113} $::orxeq_corner] [get_ports eq_*]
-set_output_delay -clock clk_obs -min [dict get {slow -191.994 fast -125.563} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -max [dict get {slow 237.084 fast 318.205} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -min [dict get {slow -199.490 fast -131.438} $::orxeq_corner] [get_ports eq_*]
 
 # SOUTH, APB ON SCAN_CLK
 # The scan_clk budgets count from the mean scan_clk arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_apb_regs.u_kal_link.held_request[39]$_DFFE_PP_/CLK, early 255.066, late 290.538 (mean of the registers 272.801)
-#   fast: u_apb_regs.prdata[21]$_DFFE_PP_/CLK, early 156.795, late 177.456 (mean of the registers 167.135)
+#   slow: u_apb_regs.u_obs_link.u_acknowledge_sync.sync_stage2$_DFF_P_/CLK, early 253.896, late 289.269 (mean of the registers 271.582)
+#   fast: u_apb_regs.u_kal_reset_sync.sync_stage2$_DFF_P_/CLK, early 155.246, late 175.837 (mean of the registers 165.538)
 set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock scan_clk -max [dict get {slow 4290.538 fast 4177.456} $::orxeq_corner] $apb_inputs
-set_input_delay -clock scan_clk -min [dict get {slow 255.066 fast 156.795} $::orxeq_corner] $apb_inputs
-set_output_delay -clock scan_clk -max [dict get {slow 4209.462 fast 4322.544} $::orxeq_corner] $apb_outputs
-set_output_delay -clock scan_clk -min [dict get {slow -255.066 fast -156.795} $::orxeq_corner] $apb_outputs
+set_input_delay -clock scan_clk -max [dict get {slow 4289.269 fast 4175.837} $::orxeq_corner] $apb_inputs
+set_input_delay -clock scan_clk -min [dict get {slow 253.896 fast 155.246} $::orxeq_corner] $apb_inputs
+set_output_delay -clock scan_clk -max [dict get {slow 4210.731 fast 4324.163} $::orxeq_corner] $apb_outputs
+set_output_delay -clock scan_clk -min [dict get {slow -253.896 fast -155.246} $::orxeq_corner] $apb_outputs
 
 # SOUTH, TEST
 set test_inputs [get_ports {scan_en test_mode test_occ_sel scan_in*}]
-set_input_delay -clock scan_clk -max [dict get {slow 4290.538 fast 4177.456} $::orxeq_corner] $test_inputs
-set_input_delay -clock scan_clk -min [dict get {slow 255.066 fast 156.795} $::orxeq_corner] $test_inputs
-set_output_delay -clock scan_clk -max [dict get {slow 3709.462 fast 3822.544} $::orxeq_corner] [get_ports scan_out*]
-set_output_delay -clock scan_clk -min [dict get {slow -255.066 fast -156.795} $::orxeq_corner] [get_ports scan_out*]
+set_input_delay -clock scan_clk -max [dict get {slow 4289.269 fast 4175.837} $::orxeq_corner] $test_inputs
+set_input_delay -clock scan_clk -min [dict get {slow 253.896 fast 155.246} $::orxeq_corner] $test_inputs
+set_output_delay -clock scan_clk -max [dict get {slow 3710.731 fast 3824.163} $::orxeq_corner] [get_ports scan_out*]
+set_output_delay -clock scan_clk -min [dict get {slow -253.896 fast -155.246} $::orxeq_corner] [get_ports scan_out*]
 
 # CROSSINGS
 set sync_inputs [get_pins -hierarchical *sync_stage1*/D]
@@ -210,7 +210,7 @@ if {[llength $scan_flops]} {
 
     # The tester strobes scan_out a full scan_clk period after the burst, bounded as scan_in is.
     # 4941 ps less the late scan_clk arrival at the reference, as the output delay of [get_ports scan_out*] holds it.
-    set_max_delay [dict get {slow 4650.462 fast 4763.544} $::orxeq_corner] -ignore_clock_latency -from [get_clocks {clk_obs clk_kal}] -to [get_ports scan_out*]
+    set_max_delay [dict get {slow 4651.731 fast 4765.163} $::orxeq_corner] -ignore_clock_latency -from [get_clocks {clk_obs clk_kal}] -to [get_ports scan_out*]
     # The last flop of a chain changes only on a capture pulse, long before the strobe, so no hold relation.
     set_false_path -hold -from [get_clocks {clk_obs clk_kal}] -to [get_ports scan_out*]
 }

@@ -73,28 +73,28 @@ set_load 10 [get_ports eq_*]
 # The clk_obs budgets count from the mean clk_obs arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_wl_fir.g_tap[2].u_tap.m1_i_from_i_sum[21]$_DFF_P_/CLK, early 191.994, late 224.551 (mean of the registers 208.271)
-#   fast: u_wl_fir.eq_i[0]$_DFF_P_/CLK, early 125.563, late 145.887 (mean of the registers 135.724)
+#   slow: u_wl_fir.g_tap[4].u_tap.m1_q_from_i_carry[19]$_DFF_P_/CLK, early 199.490, late 232.916 (mean of the registers 216.203)
+#   fast: u_wl_fir.g_tap[2].u_tap.m1_q_from_i_sum[21]$_DFF_P_/CLK, early 131.438, late 151.795 (mean of the registers 141.617)
 set west_inputs [get_ports {obs_* ref_*}]
-set_input_delay -clock clk_obs -max [dict get {slow 599.551 fast 520.887} $::orxeq_corner] $west_inputs
-set_input_delay -clock clk_obs -min [dict get {slow 191.994 fast 125.563} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -max [dict get {slow 607.916 fast 526.795} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -min [dict get {slow 199.490 fast 131.438} $::orxeq_corner] $west_inputs
 
 # EAST, EQUALIZED SAMPLES
-set_output_delay -clock clk_obs -max [dict get {slow 245.449 fast 324.113} $::orxeq_corner] [get_ports eq_*]
-set_output_delay -clock clk_obs -min [dict get {slow -191.994 fast -125.563} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -max [dict get {slow 237.084 fast 318.205} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -min [dict get {slow -199.490 fast -131.438} $::orxeq_corner] [get_ports eq_*]
 
 # SOUTH, APB
 # The pclk budgets count from the mean pclk arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_apb_regs.u_obs_link.held_request[12]$_DFFE_PP_/CLK, early 76.297, late 91.272 (mean of the registers 83.787)
-#   fast: u_apb_regs.u_kal_link.held_request[23]$_DFFE_PP_/CLK, early 47.521, late 55.989 (mean of the registers 51.750)
+#   slow: u_apb_regs.u_tap_late_event.toggle_last$_DFF_P_/CLK, early 77.188, late 91.679 (mean of the registers 84.432)
+#   fast: u_apb_regs.u_kal_link.held_request[9]$_DFFE_PP_/CLK, early 47.797, late 56.288 (mean of the registers 52.043)
 set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max [dict get {slow 4091.272 fast 4055.989} $::orxeq_corner] $apb_inputs
-set_input_delay -clock pclk -min [dict get {slow 76.297 fast 47.521} $::orxeq_corner] $apb_inputs
-set_output_delay -clock pclk -max [dict get {slow 4408.728 fast 4444.011} $::orxeq_corner] $apb_outputs
-set_output_delay -clock pclk -min [dict get {slow -76.297 fast -47.521} $::orxeq_corner] $apb_outputs
+set_input_delay -clock pclk -max [dict get {slow 4091.679 fast 4056.288} $::orxeq_corner] $apb_inputs
+set_input_delay -clock pclk -min [dict get {slow 77.188 fast 47.797} $::orxeq_corner] $apb_inputs
+set_output_delay -clock pclk -max [dict get {slow 4408.321 fast 4443.712} $::orxeq_corner] $apb_outputs
+set_output_delay -clock pclk -min [dict get {slow -77.188 fast -47.797} $::orxeq_corner] $apb_outputs
 
 # RESETS
 set_input_delay 0 -clock clk_obs [get_ports rst_obs_n]

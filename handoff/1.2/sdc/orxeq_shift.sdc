@@ -66,13 +66,13 @@ set_load 10 [get_ports eq_*]
 # The scan_clk budgets count from the mean scan_clk arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_kalman.u_taps.half_phase[1]$_DFFE_PP_/CLK, early 237.223, late 276.427 (mean of the registers 256.838)
-#   fast: u_wl_fir.g_tap[2].u_tap.active[21]$_DFF_P_/CLK, early 149.101, late 172.668 (mean of the registers 160.882)
+#   slow: u_kalman.u_taps.tap_conj[13]$_DFFE_PP_/CLK, early 238.108, late 274.389 (mean of the registers 256.241)
+#   fast: u_obs_regs.upload_branch$_DFFE_PP_/CLK, early 146.594, late 168.706 (mean of the registers 157.656)
 set data_inputs [all_inputs -no_clocks]
-set_input_delay -clock scan_clk -max [dict get {slow 4276.427 fast 4172.668} $::orxeq_corner] $data_inputs
-set_input_delay -clock scan_clk -min [dict get {slow 237.223 fast 149.101} $::orxeq_corner] $data_inputs
-set_output_delay -clock scan_clk -max [dict get {slow 3723.573 fast 3827.332} $::orxeq_corner] [all_outputs]
-set_output_delay -clock scan_clk -min [dict get {slow -237.223 fast -149.101} $::orxeq_corner] [all_outputs]
+set_input_delay -clock scan_clk -max [dict get {slow 4274.389 fast 4168.706} $::orxeq_corner] $data_inputs
+set_input_delay -clock scan_clk -min [dict get {slow 238.108 fast 146.594} $::orxeq_corner] $data_inputs
+set_output_delay -clock scan_clk -max [dict get {slow 3725.611 fast 3831.294} $::orxeq_corner] [all_outputs]
+set_output_delay -clock scan_clk -min [dict get {slow -238.108 fast -146.594} $::orxeq_corner] [all_outputs]
 
 # CROSSINGS
 # test_occ_sel is static for a whole pattern and each controller synchronizes it into its fast clock, so
