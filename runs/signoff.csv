@@ -15,6 +15,23 @@ orxeq,setup_slack_ns,0.01992
 orxeq,synth_cells,46533
 orxeq,timed_endpoints,49141
 orxeq,wire_length_um,351448
+orxeq_1_2,bench_eq_msps,1062.7
+orxeq_1_2,bench_kalman_update_cycles,81
+orxeq_1_2,bench_latency_cycles,7
+orxeq_1_2,cell_area_um2,7907.7
+orxeq_1_2,core_area_um2,24532.7
+orxeq_1_2,die_area_um2,25924.9
+orxeq_1_2,excepted_endpoints,4438
+orxeq_1_2,exceptions,83
+orxeq_1_2,hold_slack_ns,0.016719
+orxeq_1_2,logic_power_mw,18.4366
+orxeq_1_2,max_delays_ns,17.132
+orxeq_1_2,period_ns,0.941
+orxeq_1_2,power_mw,52.9079
+orxeq_1_2,setup_slack_ns,0.03874
+orxeq_1_2,synth_cells,45742
+orxeq_1_2,timed_endpoints,49321
+orxeq_1_2,wire_length_um,317961
 orxeq_eco,bench_eq_msps,1062.7
 orxeq_eco,bench_kalman_update_cycles,81
 orxeq_eco,bench_latency_cycles,7
