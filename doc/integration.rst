@@ -53,8 +53,22 @@ For the chip this means:
 - Chain 7 lost the removed register and holds 980 flops, no longer inverted. The pattern length stays 982, so
   the chip's patterns must be generated again from the release 1.1 netlist.
 
-Pins and loads
---------------
+Release 1.2 against 1.1
+-----------------------
+
+Release 1.2 has release 1.1's function, ports, pins and outline, and draws less power. It was laid out anew, so
+for the chip:
+
+- The LEF is equal to release 1.1's. Every pin has the layer and shape of release 1.1's abstract, and the
+  sign-off's frozen check holds ports, pins, pin order and outline to release 1.1's final design.
+- The timing models and hand-off SDCs are new (handoff/1.2). Port budgets and clock arrivals move within the
+  slack figures of the release record; the tables below are release 1.0's.
+- The chains hold 982 flops six times and 981 twice (7,854 flops), in a new order, so the chip's patterns must
+  be generated again from the release 1.2 netlist. In scan shift every bank gate is held open by scan_en.
+- The block draws 52.91 mW at the typical corner on the bench's workload (run 022), against 55.67 mW
+  for release 1.1, of which 34.47 mW are the SRAMs' budgets and models (an estimate). At 0.7 V that is
+  75.6 mA on each rail, against 79.5 mA. The block's drop at the chip's M8 landings is 0.72% (run 022).
+
 
 Pins are on M4 on the west and east edges and on M5 on the north and south edges. Positions are from the
 south-west corner of the die at R0, along the edge, as scripts/pin_table.py prints them from the final DEF.

@@ -47,7 +47,8 @@ Units
      - one on-chip clock controller (OCC) each for clk_obs and clk_kal, the pclk test mux, reset synchronizers
 
 SRAMs, clock gates, clock switches and synchronizers sit behind the wrappers ``sram_64x256``, ``sram_256x64``,
-``sram_128x64``, ``clock_gate``, ``clock_switch`` and ``sync_bit``. The tap link from the Kalman engine to the
+``sram_128x64``, ``clock_gate``, ``clock_switch`` and ``sync_bit``. Release 1.2 adds clock gates that synthesis
+makes from register enables, outside any wrapper (section Release 1.2). The tap link from the Kalman engine to the
 tap manager is one ``handshake``.
 
 The parameter TAPS sets the complex taps per branch. The design accepts 3 to 6. The plan named 4, and the first synthesis set TAPS = 6, whose 47,510 logic cells
@@ -786,7 +787,8 @@ the trunks keep minimum width.
 
 The tree figure was an estimate until the first trial tree. On the routed design at TAPS = 6 the insertion is at
 most 257 ps at SS in every mode, controller included, and the skew at most 23 ps (run record Second full
-sign-off, own clock report). Skew is at
+sign-off, own clock report). Release 1.2, with a tree behind each of its bank gates, reaches 306 ps and
+57 ps (run record Release 1.2 sign-off). Skew is at
 most 80 ps per domain in every mode (in shift mode every flop is one domain), and registers on port paths stay
 within 30 ps of the domain's mean. The capture SRAMs are sinks of both trees through their switches and are
 balanced against the flops that address them.
@@ -798,7 +800,8 @@ Eight scan chains of equal length (within one flop) use SDFHx cells. These have 
 uses synchronous resets after the synchronizers, and only the synchronizers keep asynchronous flops. A chain
 keeps to one domain where it can, and a lockup latch (DLLx1) is placed wherever it crosses to another. Scan is
 inserted by our own database script. Flops are swapped after the floorplan and the chains are stitched by location
-after global placement. Clock gates are ICGx cells whose SE pin is driven by scan_en. The OCC flops and the
+after global placement. Clock gates are ICGx cells whose SE pin is driven by scan_en, the bank gates of release
+1.2 included. The OCC flops and the
 asynchronous synchronizer flops are not in a chain.
 
 In release 1.1 the ECO took one flop out of chain 7, which now has 980 flops against 982 in the others. The
@@ -823,6 +826,32 @@ This gives the ECO's bounds: no cell added, resized or moved, three removed, and
 again, three removed). The timing passes after the edit found nothing to repair, in func and capture at both
 corners and in shift for hold, so these bounds hold. Setup and hold slack may not fall more than 2 ps below
 release 1.0's in any mode.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's function, ports, pins and outline and draws less power. It is built anew from
+release 1.1's RTL (rtl/ with the patch in eco/) by the same flow in a folder of its own, with four changes:
+
+- Synthesis turns the enable of every register bank of four bits or more into a kit clock gate (ICGx2 RVT), 289
+  gates over 3,130 bits. The Kalman register file, state and tap words, the sequencer slots, the register
+  copies of obs_regs and the APB link words get gates. Banks whose enables lie on a path with a timing
+  exception (held handshake words, bank tags) keep their multiplexer, and 63 bits in sets under four bits stay
+  ungated. No flop of the controllers or with an asynchronous reset is behind such a gate. 131 gates stand
+  behind the Kalman datapath gate of the RTL, so their banks pass two gates in series.
+- Each of these gates has its SE pin on scan_en, as the RTL's gates do, so every bank shifts in scan mode.
+  Synthesis ties SE low, and the scan insertion script connects it. The gates keep their RVT cell, while the
+  RTL's gates still take ICGx4 SLVT.
+- Synthesis weighs switching and leakage beside the clock, and does not use the AND-OR cells (AO32, OA332 and
+  their kin) that it would build with two inputs on one net, so no gate of the netlist has two inputs on one net.
+- Every pin takes its layer and shape from release 1.1's abstract instead of the pin placer, and hold is
+  repaired to 12 ps in the ECO to keep 6 ps at sign-off in every mode and corner.
+
+The clock tree is built with a bound of 40 ps on skew. Without it the tree builder left clk_kal's registers 81 ps
+apart at SS, since 131 banks pass two gates in series. The chains are stitched by location as before, 982 flops
+six times and 981 twice (7,854 flops). The chain order differs from release 1.1's, so the patterns have to be
+generated again. The non-SRAM power is held to at most 90% of release 1.1's 21.19 mW by a
+goal of release 1.2's sign-off (run records Power breakdown of release 1.1 and Power levers for release 1.2).
 
 Sizes and margins
 -----------------

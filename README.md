@@ -8,46 +8,69 @@ ASAP7 with eight SRAMs, taken to GDS and signed off in the func, shift and captu
 
 ![Placed ORXEQ cells coloured by unit, with the macros and pins](doc/layout.png)
 
-The picture shows the placed cells of release 1.0's final design by unit (make unit_image), which release 1.1 keeps: the FIR in the west half beside
-its inputs and the tap SRAMs, the capture SRAMs in the north-west, the Kalman engine in the east with its state
-SRAMs in the north-east, and the APB block at its south-east pins.
+The picture shows the placed cells of release 1.2's final design by unit (make unit_image RELEASE=1.2): the FIR
+in the west half beside its inputs and the tap SRAMs, the capture SRAMs in the north-west, the Kalman engine in
+the east with its state SRAMs in the north-east, and the APB block at its south-east pins. Releases 1.0 and 1.1
+have the same floorplan.
 
-**Status: both releases signed off.** Release 1.0 is commit 9608bec, signed off with the release bars from a
-fresh clone with an empty build folder (run 016, SIGNOFF PASS). Release 1.1 is commit 7bf4f7e, a functional ECO on
-release 1.0's routed database, so that the APB slave answers every access, also one set up while the register
-clock returns after test mode. From a fresh clone of 7bf4f7e with an empty build folder, `make -j 2 signoff
-SIGNOFF_THREADS=7 SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the release bars for both releases' configurations
-(run 019). Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at the
-content of commit 4f61ac5, and release 1.1 adds the patches in eco/ to a copy of it. The SRAM views are typical
-only, so slack on paths through the SRAMs and the macros' share of power and drop are estimates.
+**Status: three releases.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
+Release 1.1 is commit 7bf4f7e, a functional ECO on release 1.0's routed database so that the APB slave answers
+every access (run 019, SIGNOFF PASS with the release bars for releases 1.0 and 1.1). Release 1.2 is
+commit b282348: its configuration gave SIGNOFF PASS from a fresh clone with an empty build folder (run 022, 30 passed, with --record); the run with the release bars was started and did not finish in this session, so release 1.2 is not yet signed off with the release bars. Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
+the content of commit 4f61ac5; releases 1.1 and 1.2 add the patches in eco/ to a copy of it. The SRAM views are
+typical only, so slack on paths through the SRAMs and the macros' share of power and drop are estimates.
 
-Release 1.0 figures come from the full sign-off of commit fbaf176 (run 015), whose design runs 016, 018 and 019
-rebuilt with the same netlist checksum. Release 1.1 figures come from run 018 (commit f7c9078), whose design
-run 019 rebuilt with the same netlist checksum and figures.
+Release 1.0 figures come from the full sign-off of commit fbaf176 (run 015), whose design runs 016, 018, 019 and
+run 023 (commit ae7204f, SIGNOFF PASS with the release bars for releases 1.0 and 1.1) rebuilt with the same netlist checksum. Release 1.1 figures come from run 018 (commit f7c9078).
+Release 1.2 figures come from run 022 (commit 3c79a89).
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) |
-|---|---|---|---|
-| Setup at SS, 5% OCV, every mode | slack >= 0 | +19.9 ps func and capture, +581.9 ps shift | +19.9 ps func and capture, +581.9 ps shift |
-| Hold at SS and FF, every mode | slack >= 0 | +10.0 ps (shift, FF), +14.8 ps (func and capture, FF) | +10.2 ps (shift, FF), +14.8 ps (func and capture, FF) |
-| FIR throughput | >= 1062.5 MS/s | 1062.7 MS/s (bench run test=workload) | 1062.7 MS/s |
-| Latency, observed pin to equalized pin | <= 9 cycles, constant | 7 cycles, constant (bench, own latency check) | 7 cycles, constant |
-| One Kalman update | <= 96 clk_kal cycles | 81 cycles | 81 cycles |
-| Cells | about 50,000 | 46,533 at synthesis (TAPS = 6), 53,861 placed | 46,692 at synthesis of the patched RTL (reference of the equivalence proof), 53,858 placed |
-| SRAMs | eight | eight, 5,961 um² | unchanged |
-| SLVT share | <= 25% of cells | 3.94% (own SLVT check) | 3.94% |
-| Clock insertion, controller included, every mode | <= 350 ps | <= 261.4 ps (own clock report) | <= 261.4 ps |
-| Clock skew per domain, every mode | <= 80 ps | <= 44.8 ps | <= 44.8 ps |
-| Port registers against mean arrival | <= 30 ps | <= 22.7 ps | <= 22.7 ps |
-| Static IR drop per rail | <= 2% (block's share 0.8%) | 0.72% VDD, 0.59% VSS at the chip's M8 landings | 0.72% VDD, 0.59% VSS |
-| Outline 1.4:1, 54% start, fixed at freeze | 1.4:1, 54%, die <= 25,925 um² | die 190.51 x 136.08 um (25,925 um²), 54.2% at the floorplan | unchanged (frozen outline) |
-| Signals on M1 to M7, M8 and M9 free | | signals on M2 to M7 | unchanged |
-| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% | 96.7% and 90% |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 99.5% of lines, 98.7% of branches |
-| Controllers: two pulses per trigger, none short | pass | pass on the RTL and the final netlist's cells, shortest pulse 470 ps (clk_obs) | pass on the ECO's netlist, cut and whole |
-| Scan chains | 8, equal within one (1.1: none over 982) | 982 x 7 and 981, 7,855 flops, flush passes | 982 x 7 and 980, 7,854 flops, flush passes |
-| ECO bounds | plan: 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack within 2 ps of 1.0 | | 0 added, 3 removed, 0 resized, 0 moved, 9 nets; ports, pins, pin order, outline, clock tree and placement frozen; slack as 1.0's or better |
-| Hand-off views | rebuilt equal to committed | LEF, six models, three SDCs in handoff/ | LEF, six models, three SDCs in handoff/1.1 |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, every mode | slack >= 0 (1.2: +10 ps in func and capture) | +19.9 ps func and capture, +581.9 ps shift | +19.9 ps func and capture, +581.9 ps shift | +38.7 ps func and capture, +526.7 ps shift (goal met) |
+| Hold at SS and FF, every mode | slack >= 0 (1.2: +6 ps) | +10.0 ps (shift, FF), +14.8 ps (func and capture, FF) | +10.2 ps (shift, FF), +14.8 ps (func and capture, FF) | +16.7 ps (func, FF), +17.8 ps (shift, FF) (goal met) |
+| Power outside the SRAMs, typical corner, bench workload | 1.2: <= 90% of 1.1's 21.19 mW (19.07 mW) | 21.19 mW (55.67 mW in all) | 21.19 mW (55.67 mW in all) | 18.44 mW (52.91 mW in all), 87.0% of 1.1's (goal met) |
+| FIR throughput | >= 1062.5 MS/s | 1062.7 MS/s (bench run test=workload) | 1062.7 MS/s | 1062.7 MS/s |
+| Latency, observed pin to equalized pin | <= 9 cycles, constant | 7 cycles, constant (bench, own latency check) | 7 cycles, constant | 7 cycles, constant |
+| One Kalman update | <= 96 clk_kal cycles | 81 cycles | 81 cycles | 81 cycles |
+| Cells | about 50,000 | 46,533 at synthesis (TAPS = 6), 53,861 placed | 46,692 at synthesis of the patched RTL, 53,858 placed | 45742 at synthesis |
+| SRAMs | eight | eight, 5,961 um² | unchanged | unchanged, in release 1.1's places |
+| SLVT share | <= 25% of cells | 3.94% (own SLVT check) | 3.94% | 4.21% |
+| Clock insertion, controller included, every mode | <= 350 ps | <= 261.4 ps (own clock report) | <= 261.4 ps | <= 306 ps |
+| Clock skew per domain, every mode | <= 80 ps | <= 44.8 ps | <= 44.8 ps | <= 57 ps |
+| Port registers against mean arrival | <= 30 ps | <= 22.7 ps | <= 22.7 ps | <= 16 ps |
+| Static IR drop per rail | <= 2% (block's share 0.8%) | 0.72% VDD, 0.59% VSS at the chip's M8 landings | 0.72% VDD, 0.59% VSS | 0.72% (sign-off) |
+| Outline 1.4:1, 54% start, fixed at freeze | 1.4:1, 54%, die <= 25,925 um² | die 190.51 x 136.08 um (25,925 um²), 54.2% at the floorplan | unchanged (frozen outline) | unchanged; ports, pins, pin order and outline frozen to 1.1's |
+| Signals on M1 to M7, M8 and M9 free | | signals on M2 to M7 | unchanged | signals on M2 to M7 |
+| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes | same | same |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% | 96.7% and 90% | 96.7% and 90% |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 99.5% of lines, 98.7% of branches | pass (run 022) |
+| Controllers: two pulses per trigger, none short | pass | pass on the RTL and the final netlist's cells, shortest pulse 470 ps (clk_obs) | pass on the ECO's netlist, cut and whole | cut passes 22 of 22; whole netlist 21 of 22 (listed miss) |
+| Scan chains | 8, equal within one (1.1: none over 982) | 982 x 7 and 981, 7,855 flops, flush passes | 982 x 7 and 980, 7,854 flops, flush passes | 982 x 6 and 981 x 2, 7,854 flops, flush passes |
+| ECO bounds | plan: 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack within 2 ps of 1.0 | | 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack as 1.0's or better | |
+| Hand-off views | rebuilt equal to committed | LEF, six models, three SDCs in handoff/ | handoff/1.1 | handoff/1.2, LEF equal to 1.1's |
+
+## What changed from 1.1 to 1.2
+
+Release 1.2 has release 1.1's function, ports, pins and outline, and is laid out anew in its own build folder
+(build/flow-1.2) by the same flow, with these changes (specification, section Release 1.2; run records Power
+breakdown of release 1.1 and Power levers for release 1.2):
+
+- Synthesis turns the enables of register banks of four bits or more into clock gates, 289 gates over 3,130
+  bits (the Kalman register file, state and tap words, sequencer slots, APB and register copies). Their test
+  enable is on scan_en, so every bank shifts in scan mode.
+- Synthesis weighs switching and leakage, and no longer uses the AND-OR cells that it built with two inputs on
+  one net, so no gate of the netlist has two inputs on one net.
+- The clock tree is bounded to 40 ps of skew, since 131 bank gates stand behind the Kalman datapath gate.
+- Pins take their place and shape from release 1.1's abstract, and hold is repaired to 12 ps in the ECO.
+- The power outside the SRAMs fell from 21.19 mW to 18.44 mW (run 022): the flops' clock pins and the clock tree
+  behind closed gates, and fewer repair buffers. The chip gets new timing models and SDCs (handoff/1.2); the LEF
+  is equal to release 1.1's. The chain order changed, so test patterns must be generated again.
+- The equivalence proof cuts the controllers' output ORs, behind which the checker could not read the bank gates
+  as enables, and a bad case with two gates' enables swapped must fail (make equivalence_bad RELEASE=1.2).
+- The sign-off configurations share limits, modes, macros, power feeds, crossings and allowances in
+  signoff/orxeq.common.toml. Release 1.2's GDS is written without dates, so that a rebuild can be compared by
+  checksum. make worst_paths takes RELEASE. The signoff targets keep each call of make on a line of its own.
+- CI runs release 1.2.
 
 ## What changed from 1.0 to 1.1
 
@@ -77,56 +100,63 @@ run 019 rebuilt with the same netlist checksum and figures.
 
 Closed:
 
-- Release 1.0: run 016 passes every check of the sign-off with the release bars, and run 019 passes it again on
-  release 1.0's database rebuilt from an empty build folder, with the netlist checksum of run 016.
-- Release 1.1: run 019 passes every check of the sign-off with the release bars, faults (10 of 10, the hang of
-  release 1.0's slave among them), record, frozen and the 17 goals included. Run 018 had failed only on four
-  faults' clean cases, which still held the chains equal within one.
-- The project's own checks pass on both releases' final designs: clock insertion and skew, SLVT share, latency,
-  floorplan check (and its failing cases), four-state simulation, scan flush through all eight chains, and
-  controller simulation on the RTL (1.0) and on the ECO's netlist (1.1).
-- The hold path into the direct tap SRAM's write data, which the own worst-path script read 8.4 ps lower than the
-  sign-off, was traced to the script's timer taking two inputs of one gate on the same net as switching together.
-  The script now times them one at a time as the sign-off does and reads +11.9 ps (run 017).
-- The hand-off SDCs, written from the sign-off's own extraction, equal the sign-off's worst slack within
-  0.001 ps in every mode. The committed ones, written from the flow's extraction, are within 1.6 ps (run 017).
-- The clock report fails when the final design's extraction is missing, and its planted fault skews the final
-  design's clock buffers and extracts them again.
+- Release 1.0: run 016 passes every check of the sign-off with the release bars, and runs 019 and run 023 (commit ae7204f, SIGNOFF PASS with the release bars for releases 1.0 and 1.1)
+  pass it again on release 1.0's database rebuilt from an empty build folder, with the netlist checksum of run 016.
+- Release 1.1: run 019 passes every check of the sign-off with the release bars, faults, record, frozen and the
+  17 goals included, and run 023 passes it again.
+- Release 1.2: run 022 passes every check of the sign-off (30 passed, goals on power, setup and hold included); the run with the release bars is open.
+- The project's own checks pass on release 1.0 and 1.1's final designs: clock insertion and skew, SLVT share,
+  latency, floorplan check (and its failing cases), four-state simulation, scan flush through all eight chains, and
+  controller simulation on the RTL (1.0) and on the ECO's netlist (1.1). On release 1.2 all pass but the
+  controller bench on the whole netlist (below).
+- The gates with two inputs on one net are gone from release 1.2 (7,840 after the clock gates, 0 now).
+- The GDS of release 1.2 is written without dates; its checksum is in the release record.
 
-Open: signoff/pending holds no row. These are the limits and findings outside the sign-off's checks:
+Open: signoff/pending holds no row; tb/pending holds one. These are the limits and findings outside the sign-off's checks:
 
+- The controller bench on release 1.2's whole netlist fails its case "reset during a burst" in 1 of 10 runs (21 of
+  22 cases pass; the cut of the controllers and the RTL pass all). The reset retiming flops are in a chain, and
+  the shift ahead of the burst loads them from their neighbours, which in release 1.2's chain order assert the
+  domain reset. The bench is locked, so the case stays as a listed miss in tb/pending (review finding 26), and
+  make signoff-1.2 ends with status 1 on it.
+- The chains are stitched by location, so many neighbours sit behind different bank gates and about 1,100 more
+  hold buffers stand on scan paths (review finding 24). Stitching each bank together was not tried.
 - The SRAM views are typical only, so SRAM path slack, macro power and the drop are estimates. The chip grid's
   1.2% is scaled from a reference mesh, not simulated.
 - Ports bounded without clock latency (resets, test_occ_sel, scan ports in capture mode) cannot be expressed in a
   timing model and are timed from the block's own figures.
-- About 9,200 gates have two inputs on one net. Neither the sign-off nor the chip's timer takes such inputs as
-  switching together; if they did, the hold slack into the direct tap SRAM in shift mode would be 3.5 ps (run 017).
+- Releases 1.0 and 1.1 keep about 9,200 gates with two inputs on one net; neither the sign-off nor the chip's
+  timer takes such inputs as switching together (run 017).
 - The release 1.1 bench checks the access with rst_apb_n held into test mode only when set up in cycle 0, though
   the interface document states cycles 0 to 6, and it never sees a test_mode fall taken at the seventh edge,
-  since the simulation has no delays.
-- Mutant survivors of release 1.1 (run 018), with the test that would catch each: 7 (the former's result valid
+  since the simulation has no delays. The bench is locked for release 1.2, so this stays open.
+- Mutant survivors (runs 018 and 022), with the test that would catch each: 7 (the former's result valid
   four cycles early, a timing-only change; needs the bank's processing length stated exactly), and in the control
   draw 90 (no effect at any output) and 106 (a repeated clk_kal register write, which every register tolerates).
-  Release 1.0's survivors 21 (prdata during a completed write) and 29 (the pclk test mux) are caught by the
-  release 1.1 bench, which checks prdata on every write and every access after test mode.
 - The controllers are simulated without delays. Pulse widths after the tree rest on the sign-off's pulse-width
   checks.
-- The GDS checksum changes with every build, because its records carry the date of writing.
-- CI runs release 1.0's bench, coverage and mutant checks. Release 1.1's bench runs in make signoff.
+- The GDS checksums of releases 1.0 and 1.1 change with every build, because their records carry the date.
+- The equivalence proof of release 1.2 does not cover the three controller output ORs (cut in both designs); the
+  sign-off's equiv and rtl checks compare the whole netlist.
+- Power was judged on routed designs by the sign-off's power check, not at placement or after the clock tree.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's lock, design, bench, coverage
-and mutant checks, the flow through global placement with the floorplan check and its failing cases, the
-equivalence proof of the placed netlist against the RTL, and the early sign-off on the placed DEF.
+The test command is `make ci` (run by `.ci/run`). It checks release 1.2, the design under work: the sign-off
+command's lock, design, bench, coverage and mutant checks on its configuration, its flow through global
+placement with the floorplan check and its failing cases, the equivalence proof of the placed netlist against
+its RTL, and the early sign-off on the placed DEF.
 
-`make -j 2 signoff SIGNOFF_THREADS=7` rebuilds release 1.0 to GDS, ECO and views included, makes the release 1.1
-ECO on its routed database (`make apb_eco`, views by `make apb_eco_views`), and signs off both side by side
-(signoff/orxeq.toml and signoff/orxeq_eco.toml), each followed by the project's own checks. `SIGNOFF_ARGS` is
-passed to both sign-off runs (`--release` for the release bars; `--record` renews runs/signoff.csv, and must run
-apart from a release run). `make eco_src` writes the patched copy of the RTL and bench to build/eco/src. `make
-views` writes release 1.0's hand-off views, and `make handoff_check` times them in a top made for the check. `make
-occ-report` writes the controller report.
+`make -j 3 signoff SIGNOFF_THREADS=5` rebuilds release 1.0 to GDS, ECO and views included, makes the release 1.1
+ECO on its routed database (`make apb_eco`, views by `make apb_eco_views`), builds release 1.2 (`make
+release-1.2`, views by `make release-1.2-views`), and signs off all three side by side (signoff/orxeq.toml,
+signoff/orxeq_eco.toml, signoff/orxeq_1_2.toml), each followed by the project's own checks. `SIGNOFF_ARGS` is
+passed to the sign-off runs (`--release` for the release bars; `--record` renews runs/signoff.csv, and must run
+apart from a release run). `make RELEASE=1.2 <target>` runs any flow target on release 1.2 (for example `eco`,
+`views`, `equivalence`, `worst_paths`, `unit_image`); `make eco_src` writes the patched copy of the RTL and bench
+to build/eco/src. `make views` writes release 1.0's hand-off views, and `make handoff_check` times them in a top
+made for the check. `make occ-report` writes the controller report. `python3 scripts/power_breakdown.py` splits a
+sign-off's power by unit, group and cell role.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with its ASAP7 platform,
 OpenROAD, Verilator and Python 3. The synthesis, place-and-route, simulation and equivalence tools, their
@@ -140,11 +170,11 @@ versions and which step each runs are described in tools/README.rst.
 | model/ | the bit-exact reference model and the vector generator |
 | tests/ | vectors (cases/), unit benches (unit/), scan flush (scan/), four-state (fourstate/), controller (occ/), hand-off check top (top/) and planted faults (faults/) |
 | constraints/ | the func, shift and capture constraints, and the flow's constraints |
-| flow/ | flow configuration and the floorplan, grid, scan, clock tree, timing ECO, release 1.1 ECO and view scripts |
-| scripts/ | own checks and reports: floorplan, clock report, SLVT share, latency, scan flush, pin table, worst paths, unit picture |
-| handoff/ | the committed hand-off views of release 1.0, and of release 1.1 in handoff/1.1: LEF, six Liberty models and three stand-alone SDCs |
-| eco/ | the release 1.1 patches to the RTL and the bench |
-| signoff/ | sign-off configurations of release 1.0 (orxeq.toml) and release 1.1 (orxeq_eco.toml), and the specification's limits |
+| flow/ | flow configuration (release 1.2's in config_1.2.mk) and the floorplan, pin, grid, scan, clock tree, timing ECO, release 1.1 ECO and view scripts |
+| scripts/ | own checks and reports: floorplan, clock report, SLVT share, latency, scan flush, pin table, worst paths, unit picture, power breakdown, GDS dates |
+| handoff/ | the committed hand-off views of release 1.0, of release 1.1 in handoff/1.1 and of release 1.2 in handoff/1.2: LEF, six Liberty models and three stand-alone SDCs |
+| eco/ | the release 1.1 patches to the RTL and the bench, which release 1.2 keeps |
+| signoff/ | sign-off configurations of release 1.0 (orxeq.toml), release 1.1 (orxeq_eco.toml) and release 1.2 (orxeq_1_2.toml), the part they share (orxeq.common.toml) and the specification's limits |
 | doc/ | specification, ports and registers, design review, integration notes, controller report |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | tool-specific scripts and notes |
