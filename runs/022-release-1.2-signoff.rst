@@ -1,0 +1,16 @@
+Release 1.2 sign-off
+====================
+
+Run 022 is a fresh clone of 3c79a89 with an empty build folder, built with make apb_eco and signed off with
+``make signoff-1.2 SIGNOFF_ARGS=--record``::
+
+    SIGNOFF PASS orxeq_1_2: 30 passed; not applicable: lock, antenna, levels, record
+
+The goals passed: logic power (power_mw - macro_power_mw) under 19.07 mW, setup at least 10 ps and hold at least
+6 ps. Own checks: clock report, SLVT share 4.21%, latency 7 and the other own checks passed; the controller bench
+on the whole netlist failed one case (listed miss, review finding 26), so make ended with status 2. A first
+attempt on eeafa6f failed only the clean case of a fault, because the own clock report read clk_kal skew 81.2 ps
+at SS; the tree was then bounded at 40 ps (ae7204f), giving 57 ps. Run 023, a fresh clone of ae7204f, gave
+SIGNOFF PASS with the release bars for releases 1.0 (netlist sha256 43efa0fc...) and 1.1, exit 0. The run of
+release 1.2 with the release bars was started and did not finish in this session. Worst paths are in
+022-release-1.2-worst-paths.txt.
