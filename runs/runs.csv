@@ -18,3 +18,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 017-hold-trace-and-sdc,2026-12-23,ebdafb3,timing,0.020,0.000,0.010,,,
 018-release-1.1-signoff,2026-12-23,f7c9078,signoff,0.020,0.000,0.010,0,0,13794
 019-release-1.1,2026-12-23,7bf4f7e,release,0.020,0.000,0.010,0,0,13794
+020-power-breakdown-1.1,2026-12-23,de03ba5,analysis,,,,,,
+021-power-levers,2026-12-23,7dfdc7c,power,,,,,,
+022-release-1.2-signoff,2026-12-24,3c79a89,signoff,0.039,0.000,0.017,0,0,
+023-release-1.0-1.1,2026-12-24,ae7204f,release,0.020,0.000,0.010,0,0,13794
