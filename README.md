@@ -16,7 +16,7 @@ have the same floorplan.
 **Status: three releases.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
 Release 1.1 is commit 7bf4f7e, a functional ECO on release 1.0's routed database so that the APB slave answers
 every access (run 019, SIGNOFF PASS with the release bars for releases 1.0 and 1.1). Release 1.2 is
-commit b282348: its configuration gave SIGNOFF PASS from a fresh clone with an empty build folder (run 022, 30 passed, with --record); the run with the release bars was started and did not finish in this session, so release 1.2 is not yet signed off with the release bars. Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
+commit b282348, built anew from release 1.1's RTL with clock gates on register banks: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars (run 024, 31 passed, record and faults included). Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
 the content of commit 4f61ac5; releases 1.1 and 1.2 add the patches in eco/ to a copy of it. The SRAM views are
 typical only, so slack on paths through the SRAMs and the macros' share of power and drop are estimates.
 
@@ -104,7 +104,7 @@ Closed:
   pass it again on release 1.0's database rebuilt from an empty build folder, with the netlist checksum of run 016.
 - Release 1.1: run 019 passes every check of the sign-off with the release bars, faults, record, frozen and the
   17 goals included, and run 023 passes it again.
-- Release 1.2: run 022 passes every check of the sign-off (30 passed, goals on power, setup and hold included); the run with the release bars is open.
+- Release 1.2: run 022 passes every check of the sign-off (30 passed, goals on power, setup and hold included), and run 024 passes it with the release bars (31 passed), with the netlist and GDS checksums of run 022.
 - The project's own checks pass on release 1.0 and 1.1's final designs: clock insertion and skew, SLVT share,
   latency, floorplan check (and its failing cases), four-state simulation, scan flush through all eight chains, and
   controller simulation on the RTL (1.0) and on the ECO's netlist (1.1). On release 1.2 all pass but the
