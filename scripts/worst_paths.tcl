@@ -4,7 +4,8 @@
 # The router's timer takes its settings from the tools folder, so that it times the inputs of a gate one at a
 # time, as sign-off does. By default it reads two inputs on one net as switching together, which put hold into
 # the direct tap SRAM 8.4 ps under sign-off's figure.
-source [file join [file dirname [info script]] .. tools views.tcl]
+set script_dir [file dirname [info script]]
+source [file join $script_dir .. tools views.tcl]
 
 foreach library $::env(WORST_LIBS) {
     read_liberty $library
@@ -27,6 +28,14 @@ proc instance_of {pin} {
     expr {[llength $cells] ? [get_full_name $cells] : ""}
 }
 
+# The clock pin follows the start pin in the path's pins, which run from the end back to the clock source.
+proc launch_clock_pin {path} {
+    set start [get_property $path startpoint]
+    set pins [[$path path] pins]
+    set clock_pin [lindex $pins [expr {[lsearch -exact $pins $start] + 1}]]
+    expr {$clock_pin ne "" && [instance_of $clock_pin] eq [instance_of $start] ? $clock_pin : ""}
+}
+
 # The launch clock's arrival at the start register, from the pin's report: late for setup, early for hold.
 proc launch_arrival {pin clock delay} {
     with_output_to_variable text [list report_arrival -digits 4 $pin]
@@ -45,12 +54,10 @@ foreach path $paths {
     set launch_clock [get_name [get_property $path startpoint_clock]]
     set capture_clock [get_name [get_property $path endpoint_clock]]
 
-    # The clock pin follows the start pin in the path's pins, which run from the end back to the clock source.
-    set pins [[$path path] pins]
-    set clock_pin [lindex $pins [expr {[lsearch -exact $pins $start] + 1}]]
+    set clock_pin [launch_clock_pin $path]
     set launch $launch_clock
     set steps {}
-    if {$clock_pin ne "" && [instance_of $clock_pin] eq [instance_of $start]} {
+    if {$clock_pin ne ""} {
         set clock_at [launch_arrival $clock_pin $launch_clock $delay]
         set launch "$launch_clock at [format %.1f $clock_at] ps"
         lappend steps [list [instance_of $clock_pin] $clock_pin $clock_at]
@@ -97,3 +104,26 @@ foreach path $paths {
     }
 }
 close $report
+
+# Rows in columns two spaces apart, numbers to the right. A row shorter than the header runs its last cell
+# on past the columns.
+proc write_table {channel rows} {
+    set widths [lrepeat [llength [lindex $rows 0]] 0]
+    foreach row $rows {
+        if {[llength $row] != [llength $widths]} continue
+        set widths [lmap cell $row width $widths { expr {max($width, [string length $cell])} }]
+    }
+    foreach row $rows {
+        set line [lmap cell [lrange $row 0 end-1] width [lrange $widths 0 [llength $row]-2] {
+            format [expr {[string is double -strict $cell] ? "%*s" : "%-*s"}] $width $cell
+        }]
+        set last [lindex $row end]
+        if {[llength $row] == [llength $widths] && [string is double -strict $last]} {
+            set last [format %*s [lindex $widths end] $last]
+        }
+        puts $channel [string trimright [join [concat $line [list $last]] "  "]]
+    }
+}
+
+# PORT PATHS
+source [file join $script_dir port_paths.tcl]
