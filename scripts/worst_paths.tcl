@@ -127,3 +127,8 @@ proc write_table {channel rows} {
 
 # PORT PATHS
 source [file join $script_dir port_paths.tcl]
+
+# HEADROOM
+if {$::env(WORST_HEADROOM) ne ""} {
+    source [file join $script_dir headroom.tcl]
+}
