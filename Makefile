@@ -498,8 +498,11 @@ fourstate: synth
 # WORST PATHS
 # The three worst setup paths of each mode at the slow corner and the three worst hold paths at
 # the fast one, on the final design with its extracted wires. Each session loads one corner,
-# because with both loaded the generated clocks' latencies mix the corners.
+# because with both loaded the generated clocks' latencies mix the corners. Each session also
+# writes the worst path of every port group, and func setup at SS the headroom of each clock and
+# path group.
 WORST_PATHS := $(BUILD)/worst_paths
+WORST_RECORD := $(BUILD)/worst_paths.txt
 # With WORST_SIGNOFF set to a sign-off output folder, the paths are timed on that run's own extraction
 # for each corner, so that they match its slack. RELEASE picks the design: 1.0, 1.1 (the ECO on 1.0's
 # database) or 1.2.
@@ -514,17 +517,24 @@ worst_paths: $(if $(filter 1.1,$(RELEASE)),apb_eco,eco)
 	    libs='$(SLOW_LIBS) $(MACRO_LIBS)'; corner=SS; \
 	    [ $$check = hold ] && libs='$(FAST_LIBS) $(MACRO_LIBS)' && corner=FF; \
 	    spef=$(WORST_RESULTS)/6_final.spef; [ -n "$(WORST_SIGNOFF)" ] && spef=$(WORST_SIGNOFF)/parasitics/$$corner.spef; \
+	    headroom=; [ $$mode.$$check = func.setup ] && headroom=$(WORST_PATHS)/headroom.txt; \
 	    WORST_LIBS="$$libs" WORST_ODB=$(WORST_RESULTS)/6_final.odb WORST_SPEF=$$spef \
 	    WORST_SDC=$(MODE_DIR)/$$mode.sdc WORST_MODE=$$mode WORST_CORNER=$$corner WORST_CHECK=$$check \
-	    WORST_REPORT=$(WORST_PATHS)/$${mode}_$$check.txt \
+	    WORST_REPORT=$(WORST_PATHS)/$${mode}_$$check.txt WORST_PORTS=$(WORST_PATHS)/$${mode}_$${check}_ports.txt \
+	    WORST_HEADROOM=$$headroom \
 	    $(ROUTER_EXE) -no_init -threads 3 -exit scripts/worst_paths.tcl > $(WORST_PATHS)/$${mode}_$$check.log 2>&1 \
 	        || { tail -20 $(WORST_PATHS)/$${mode}_$$check.log; exit 1; }; \
 	done; done
-	@echo "Written by scripts/worst_paths.tcl (make worst_paths RELEASE=$(RELEASE)) from $(WORST_RESULTS)/6_final.odb and $(if $(WORST_SIGNOFF),$(WORST_SIGNOFF)/parasitics,6_final.spef)" > $(BUILD)/worst_paths.txt
+	@echo "Written by scripts/worst_paths.tcl with port_paths.tcl and headroom.tcl (make worst_paths RELEASE=$(RELEASE)) from $(WORST_RESULTS)/6_final.odb and $(if $(WORST_SIGNOFF),$(WORST_SIGNOFF)/parasitics,6_final.spef)" > $(WORST_RECORD)
 	@for mode in $(MODES); do for check in setup hold; do \
-	    echo >> $(BUILD)/worst_paths.txt; cat $(WORST_PATHS)/$${mode}_$$check.txt >> $(BUILD)/worst_paths.txt; \
+	    echo >> $(WORST_RECORD); cat $(WORST_PATHS)/$${mode}_$$check.txt >> $(WORST_RECORD); \
 	done; done
-	cat $(BUILD)/worst_paths.txt
+	@for mode in $(MODES); do for check in setup hold; do \
+	    echo >> $(WORST_RECORD); cat $(WORST_PATHS)/$${mode}_$${check}_ports.txt >> $(WORST_RECORD); \
+	done; done
+	@echo >> $(WORST_RECORD)
+	@cat $(WORST_PATHS)/headroom.txt >> $(WORST_RECORD)
+	cat $(WORST_RECORD)
 
 # UNIT PICTURE
 # The placed cells of the final design coloured by unit, over the macros and pins, for the README.
