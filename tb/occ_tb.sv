@@ -20,6 +20,19 @@ module occ_tb;
   wire  kal_rst;
   wire  apb_rst;
 
+  // SCAN CHAINS
+  // A netlist run brings the chain places of the reset retiming flops, counted from scan_in (in
+  // the cut, from its scan data nets). The RTL has no chains and loads nothing.
+`ifdef OCC_RESET_LOAD
+`include "reset_load.svh"
+`else
+  localparam int SCAN_CHAINS = 1;
+  localparam int RETIME_CHAIN [2][2] = '{'{-1, -1}, '{-1, -1}};
+  localparam int RETIME_AHEAD [2][2] = '{'{0, 0}, '{0, 0}};
+  localparam bit RETIME_INVERTED [2][2] = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
+`endif
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+
   clock_ctrl dut (
     .clk_obs      (clk_obs),
     .clk_kal      (clk_kal),
@@ -31,6 +44,9 @@ module occ_tb;
     .rst_obs_n    (rst_obs_n),
     .rst_kal_n    (rst_kal_n),
     .rst_apb_n    (rst_apb_n),
+`ifdef OCC_RESET_LOAD
+    .scan_in      (scan_in),
+`endif
     .obs_clk      (obs_clk),
     .kal_clk      (kal_clk),
     .apb_clk      (apb_clk),
@@ -356,6 +372,25 @@ module occ_tb;
       rst_kal_n = level;
   endtask
 
+  // Shift until both retiming flops of the domain hold the reset deasserted, and return on the
+  // last shift edge. Every other bit shifted in is 0.
+  task automatic load_reset_deasserted(int control);
+    int depth = 0;
+    for (int stage = 0; stage < 2; stage++)
+      if (RETIME_CHAIN[control][stage] >= 0 && RETIME_AHEAD[control][stage] + 1 > depth)
+        depth = RETIME_AHEAD[control][stage] + 1;
+    for (int left = depth - 1; left >= 0; left--) begin
+      @(negedge scan_clk);
+      scan_in = '0;
+      for (int stage = 0; stage < 2; stage++)
+        if (RETIME_CHAIN[control][stage] >= 0 && RETIME_AHEAD[control][stage] == left)
+          scan_in[RETIME_CHAIN[control][stage]] = RETIME_INVERTED[control][stage];
+      @(posedge scan_clk);
+    end
+    if (depth == 0)
+      @(posedge scan_clk);
+  endtask
+
   // DIRECTED CASES
   // One controller at a time, selected by test_occ_sel. Every mode change comes at a random
   // phase of all clocks. A trigger is scan_en falling in test mode.
@@ -539,11 +574,15 @@ module occ_tb;
     enter_func(control);
     enter_shift();
     for (int run = 0; run < 10; run++) begin
-      phase_delay();
+      load_reset_deasserted(control);
+      #($urandom_range(9999, 1) * scan_period / 10000.0);
       begin_run(reset_burst);
       resets = domain_resets[control];
+      if (domain_reset(control) !== 1'b0)
+        fail($sformatf("reset during a burst: %s_rst not deasserted at the trigger", name[control]));
       trigger = $realtime;
       scan_en = 1'b0;
+      scan_in = '0;
       #($urandom_range(4000) * period[control] / 1000.0);
       set_domain_reset(control, 1'b0);
       rises_seen = rises[control];
@@ -554,7 +593,7 @@ module occ_tb;
       set_domain_reset(control, 1'b1);
       #(100.0);
       expect_burst(control, trigger, "reset during a burst", pulses);
-      if (domain_resets[control] != resets)
+      if (domain_resets[control] != resets || domain_reset(control) !== 1'b0)
         fail($sformatf("reset during a burst: %s_rst asserted in test mode", name[control]));
       end_run(reset_burst, $sformatf("%0d fast", pulses));
       phase_delay();
