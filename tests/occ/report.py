@@ -49,6 +49,19 @@ def read_run(log):
                 verdict=verdict[-1] if len(verdict) == 1 else None, errors=errors, text=text)
 
 
+def chain_places(path):
+    if not os.path.exists(path):
+        raise Failure(f"{path} is missing")
+    text = open(path).read()
+    places = {}
+    for field in ("CHAIN", "AHEAD"):
+        found = re.search(rf"RETIME_{field} \[2\]\[2\] = '\{{'\{{(\d+), (\d+)\}}, '\{{(\d+), (\d+)\}}\}};", text)
+        if not found:
+            raise Failure(f"{path} has no retiming flop {field.lower()}")
+        places[field] = [int(value) for value in found.groups()]
+    return [(places["CHAIN"][index], places["AHEAD"][index], places["AHEAD"][index + 1]) for index in (0, 2)]
+
+
 def check_pass(name, run):
     if run["verdict"] != "PASS" or not run["closing"] or not run["closing"].endswith(" 0 failed"):
         raise Failure(f"the {name} run did not end on its pass line")
@@ -154,9 +167,10 @@ def main():
 
         extracted = open(os.path.join(options.work, "cut", "extract.log")).read()
         cells = re.search(r"^Extracted (\d+) cells", extracted, re.M)
-        tied = re.search(r"^Tied low: (.*)$", extracted, re.M)
+        tied = re.search(r"^Scan data from scan_in: (.*)$", extracted, re.M)
         if not cells or not tied:
             raise Failure("the extraction log has no cell count")
+        places = chain_places(os.path.join(options.work, "whole", "reset_load.svh"))
 
         ends = {}
         for control, _, _ in CONTROLLERS:
@@ -185,9 +199,18 @@ def main():
     lines = [BEGIN, ""]
     lines += wrap(f"Every run used seed {options.seed} and the bench of {bench_commit}. The netlist runs "
                   f"simulate the final netlist (sha256 {netlist_sum}) of run record {record}, whose design is "
-                  f"that of commit {runs[options.run]['commit']}. The cut holds {cells.group(1)} cells, and scan "
-                  f"data into its {len(tied.group(1).split())} reset retiming flops is tied low, since the "
-                  "chains lie outside it.")
+                  f"that of commit {runs[options.run]['commit']}. The cut holds {cells.group(1)} cells. The "
+                  f"chains lie outside it, so its {len(tied.group(1).split())} scan data nets, which lead into the "
+                  "reset retiming flops, are inputs that the bench holds low.")
+    (obs_chain, obs_first, obs_second), (kal_chain, kal_first, kal_second) = places
+    lines += wrap("In test mode the hold flops of each reset synchronizer are clocked out of reset and the reset "
+                  "pins have no effect, so a domain reset in capture is whatever the chains loaded into its two "
+                  "retiming flops. Ahead of every run of case reset during a burst, the bench therefore shifts "
+                  "the reset deasserted into both retiming flops of the domain under test, from scan_in in the "
+                  "whole netlist and from the scan data nets in the cut. In the whole netlist the clk_obs "
+                  f"domain's flops are in chain {obs_chain} with {obs_first} and {obs_second} flops ahead of "
+                  f"them, and the clk_kal domain's in chain {kal_chain} with {kal_first} and {kal_second}. On "
+                  "the RTL the shift clocks them functionally, so both hold 0 without a load.")
     for control, clock, frequency in CONTROLLERS:
         title = f"{clock} controller"
         lines += [title, "~" * len(title), ""]
