@@ -517,7 +517,9 @@ rst_obs_n, rst_kal_n and rst_apb_n are asynchronous and active low. Each has a s
 two flops with asynchronous clear followed by two plain flops, whose output is the domain's synchronous reset.
 The plain flops clock the assertion too, so the reset reaches the D pins of the domain, and the SRAM controls
 whose contents survive a reset, at a timed clock edge. The async clear is held off in test_mode, so scan controls
-the rest. A domain's reset asserts 2 to 3 cycles after its pin falls and releases 4 to 5 cycles after it rises.
+the rest. In test mode the flops with asynchronous clear are clocked out of reset and the reset pins have no effect,
+and a domain's reset in capture is whatever the chains loaded into its two plain flops. A domain's reset asserts 2
+to 3 cycles after its pin falls and releases 4 to 5 cycles after it rises.
 Every other flop has a synchronous reset or none.
 
 Each reset pin must stay low for at least 100 ns while all clocks run. The terms that set it:
