@@ -207,6 +207,12 @@ P_INIT exceeds about 1e8 times R.
        ahead of the burst loads them from their chain neighbours, and in release 1.2's chain order the
        reset is asserted in one of ten runs of case "reset during a burst" (21 of 22 cases pass).
      - medium
-     - None. The bench is locked for release 1.2, so the case stays as a listed miss in tb/pending. The cut of
-       the controllers and the RTL pass all 22 cases.
-     - make occ-final on release 1.2's netlist (listed miss)
+     - The bench was wrong and the design is right. The specification (section Resets) holds the async clear
+       off in test_mode, so in test mode the reset pin has no effect and a domain reset in capture is what the
+       chains loaded into the retiming flops. The case now shifts the reset deasserted into both retiming flops
+       of the domain through scan_in before each of its ten runs, at the chain places traced in the netlist,
+       and requires the domain reset to stay deasserted through the burst while the pin falls and rises. The
+       cut is loaded through its scan data nets in the same way. The design is unchanged.
+     - make occ-final on the final netlists of releases 1.0, 1.1 and 1.2 at seeds 1, 2 and 3, cut and whole
+       (passes, 22 cases); release 1.2's fault reset_clear_from_pin, with the hold flops cleared from the
+       reset pin alone, fails the case in every run
