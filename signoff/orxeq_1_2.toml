@@ -93,6 +93,16 @@ command = "python3 scripts/scan_flush.py --netlist $flow/results/asap7/orxeq/eco
 says = "Scan flush: FAIL, chains with errors:"
 needs = ["$flow/results/asap7/orxeq/eco/6_final.v"]
 
+# The hold flops of the clk_obs and clk_kal reset synchronizers take their clear from the reset pin
+# alone, so a pin that falls during a capture asserts the domain reset. The controller bench on the
+# netlist must fail on it in case reset during a burst.
+[[fault]]
+name = "reset_clear_from_pin"
+build = "python3 tests/faults/reset_clear_from_pin.py $flow/results/asap7/orxeq/eco/6_final.v"
+command = "make occ-final OCC_NETLIST=$flow/results/asap7/orxeq/eco/6_final.v OCC_REPORT=build/faults/occ_reset || { grep -h -m 2 'asserted in test mode' build/faults/occ_reset/*/occ.log; exit 1; }"
+says = "asserted in test mode"
+needs = ["$flow/results/asap7/orxeq/eco/6_final.v"]
+
 # Only the bench's lines for pulses under the half period are printed, without the ones for
 # pulses of some other full width.
 [[fault]]
