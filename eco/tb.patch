@@ -3,11 +3,12 @@ Release 1.1, bench: accesses around the fall of test_mode.
 The test_mode run now leaves capture mode once for every access, a read and a write set up in each pclk
 cycle 0 to 12 after the fall. Each must complete at the edge that ORXEQ ports and registers, section APB,
 gives for its cycle, with the right data and pslverr low. The run also holds rst_apb_n low into test mode
-and releases it 1 ns before, at and 1 ns after the fall. A read and a write set up in cycle 0 must then
-complete at edge 8 with their data, as section Resets gives it, and the write must hold where the release
-came before the fall. Last, test_mode falls while a clk_obs or clk_kal access still waits for its domain.
-Every write now checks that prdata is 0 when it completes. Applied by make to a copy of tb/ in
-build/eco/src (make eco_src), and tb/ stays as released in 1.0.
+and releases it 1 ns before, at and 1 ns after the fall. For each release a read and a write set up in each
+cycle 0 to 6 must then complete at edge 8 with their data and pslverr low, as section Resets gives it. The
+write must hold where the release came before the fall, and may read 0 otherwise. Last, test_mode falls
+while a clk_obs or clk_kal access still waits for its domain. Every write now checks that prdata is 0 when
+it completes. Applied by make to a copy of tb/ in build/eco/src (make eco_src), and tb/ stays as released
+in 1.0.
 
 --- a/tb/orxeq_tb.sv
 +++ b/tb/orxeq_tb.sv
@@ -20,7 +21,7 @@ build/eco/src (make eco_src), and tb/ stays as released in 1.0.
      endtask
  
      static task write_register(bit [11:0] address, bit [31:0] data);
-@@ -3447,6 +3449,176 @@
+@@ -3447,6 +3449,174 @@
      apb_pwrite = 1'b0;
    endtask
  
@@ -125,16 +126,15 @@ build/eco/src (make eco_src), and tb/ stays as released in 1.0.
 +      fail($sformatf("%s: prdata 0x%08h, expected 0x%08h", what, read_data, expected));
 +  endtask
 +
-+  // rst_apb_n held through capture mode, one access in the first pclk cycle after its release
++  // rst_apb_n held through capture mode and released around the fall, one access set up in cycle 0 to 6
 +  // A release up to 1 ns after the fall still lets the access complete at edge 8, or at edge 9 when the fall is
 +  // taken at the seventh edge.
-+  task automatic reset_exit_check(bit write, real release_ns);
-+    string     what = $sformatf("%s with rst_apb_n released %0.1f ns from the fall of test_mode",
-+                                write ? "write of IRQ_ENABLE" : "read of ID", release_ns);
-+    real       phase_ns = 2.0;
++  task automatic reset_exit_check(bit write, bit [11:0] address, bit [31:0] data, bit [31:0] expected,
++                                  int setup_cycle, real phase_ns, real release_ns);
++    string     what = $sformatf("%s of 0x%03h in cycle %0d, fall %0.3f ns past an edge, release %0.1f ns from it",
++                                write ? "write" : "read", address, setup_cycle, phase_ns, release_ns);
 +    bit        close = phase_ns > apb_period - EXIT_CLOSE_NS;
 +    int        due_edge = 8;
-+    bit [31:0] expected = write ? 32'h0 : ID_VALUE;
 +    bit [31:0] read_data;
 +    bit        error;
 +    int        done_edge;
@@ -143,8 +143,7 @@ build/eco/src (make eco_src), and tb/ stays as released in 1.0.
 +    test_mode = 1'b1;
 +    wait_ns(100.0);
 +    leave_test_mode(phase_ns, release_ns);
-+    exit_access(write, write ? ADDR_IRQ_ENABLE : ADDR_ID, 32'h6, 0, due_edge + APB_CYCLES_MAX, read_data, error,
-+                done_edge);
++    exit_access(write, address, data, setup_cycle, due_edge + APB_CYCLES_MAX, read_data, error, done_edge);
 +    if (done_edge == 0) begin
 +      fail($sformatf("%s: never answered, pready low up to edge %0d", what, due_edge + APB_CYCLES_MAX));
 +      return;
@@ -197,7 +196,7 @@ build/eco/src (make eco_src), and tb/ stays as released in 1.0.
    task automatic run_test_mode();
      bit [31:0]  settings [4];
      bit [31:0]  data;
-@@ -3454,6 +3626,11 @@
+@@ -3454,6 +3624,12 @@
      bit [287:0] kept;
      int         context_index;
      int         second_latency;
@@ -206,10 +205,11 @@ build/eco/src (make eco_src), and tb/ stays as released in 1.0.
 +    bit [31:0]  select_kept;
 +    real        fall_phase [7] = '{0.25, 2.5, 4.75, 5.25, 7.5, 9.25, 9.999};
 +    real        release_ns [3] = '{-1.0, 0.0, 1.0};
++    real        reset_phase [7] = '{1.25, 2.5, 4.75, 5.25, 7.5, 9.25, 9.999};   // over 1 ns, the earliest release
      valid_rate = 100;
      pin_gain = 4'($urandom_range(7));
      bring_up();
-@@ -3547,6 +3724,49 @@
+@@ -3547,6 +3723,55 @@
        fail($sformatf("latency after capture mode is %0d cycles, before it %0d", second_latency, latency));
      valid_rate = 100;
      wait_obs(400);
@@ -230,18 +230,24 @@ build/eco/src (make eco_src), and tb/ stays as released in 1.0.
 +      reg_expect(ADDR_IRQ_ENABLE, enable, 32'hFFFF_FFFF, "IRQ_ENABLE written after test_mode fell");
 +    end
 +
-+    // rst_apb_n released around the fall
++    // rst_apb_n released around the fall, a read and a write set up in each cycle 0 to 6
 +    foreach (release_ns[i]) begin
-+      reg_write(ADDR_IRQ_ENABLE, 32'hA);
-+      reset_exit_check(1'b0, release_ns[i]);
-+      reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after rst_apb_n held through capture mode");
-+      reset_exit_check(1'b1, release_ns[i]);
++      for (int k = 0; k <= 6; k++) begin
++        reg_write(ADDR_IRQ_ENABLE, 32'hA);
++        reset_exit_check(1'b0, (k % 2) ? ADDR_IRQ_ENABLE : ADDR_ID, 32'h0, (k % 2) ? 32'h0 : ID_VALUE, k,
++                         reset_phase[(2 * k + i) % 7], release_ns[i]);
++        if (k % 2 == 0)
++          reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after rst_apb_n held into test mode");
++        enable = 32'(k + 1);
++        reset_exit_check(1'b1, ADDR_IRQ_ENABLE, enable, 32'h0, k, reset_phase[(2 * k + i + 1) % 7], release_ns[i]);
 +
-+      // A release at or after the fall can still clear IRQ_ENABLE once the write has completed, so the write
-+      // must hold only where rst_apb_n rose before the fall.
-+      if (release_ns[i] < 0.0)
-+        reg_expect(ADDR_IRQ_ENABLE, 32'h6, 32'hFFFF_FFFF,
-+                   $sformatf("IRQ_ENABLE written with rst_apb_n released %0.1f ns from the fall", release_ns[i]));
++        // A release at or after the fall can still clear IRQ_ENABLE once the write has completed, so the write
++        // must hold where rst_apb_n rose before the fall, and may read 0 otherwise.
++        reg_read(ADDR_IRQ_ENABLE, data);
++        if (data != enable && !(release_ns[i] >= 0.0 && data == 32'h0))
++          fail($sformatf("IRQ_ENABLE is 0x%08h after 0x%08h written in cycle %0d, release %0.1f ns from the fall",
++                         data, enable, k, release_ns[i]));
++      end
 +    end
 +    reg_write(ADDR_IRQ_ENABLE, enable_kept);
 +
