@@ -204,7 +204,8 @@ sixth rising pclk edge after the fall, or at the seventh when the fall comes too
 synchronizer to take it there. An access whose setup phase begins before that edge is taken there, in its access
 phase. Every access is therefore answered. The table gives the outcome for an access to a pclk register whose
 setup phase is cycle k, where cycle 0 ends at the first rising pclk edge after the fall and edge n ends cycle n-1.
-With the fall taken at the seventh edge, each edge number up to the seventh is one higher.
+With the fall taken at the seventh edge, the register clock returns at edge 7, so an access set up in cycles 0 to
+6 is taken there and completes at edge 8. The second row then holds from cycle 7 on.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +488,8 @@ each reset pin is given. At the ports this shows as follows.
   rises, 4 to 5 pclk cycles after rst_apb_n rises. IRQ_STATUS and IRQ_ENABLE are 0 afterwards and irq is low.
 - An APB reset held into test mode ends on the returned register clock. With rst_apb_n rising before the
   test_mode fall or within 1 ns after it, an access set up in cycles 0 to 6 after the fall completes at edge 8
-  (section APB gives the edges), with its data. A reset pin that rises after test_mode falls has been low for
+  (section APB gives the edges), or at edge 9 when the fall is taken at the seventh edge, with its data and
+  pslverr low. A reset pin that rises after test_mode falls has been low for
   less than the minimum length with the clocks running, so it can still clear IRQ_STATUS and IRQ_ENABLE after
   that access has completed. A write then holds only if rst_apb_n rose before the fall.
 
