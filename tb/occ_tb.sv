@@ -571,6 +571,8 @@ module occ_tb;
     end
 
     // the domain reset pin falls after the trigger and rises between the two pulses
+    // In test mode the pin has no effect and the domain reset is what the chains left in the
+    // retiming flops, so each run first loads them with the reset deasserted.
     enter_func(control);
     enter_shift();
     for (int run = 0; run < 10; run++) begin
