@@ -433,9 +433,9 @@ endef
 
 # make signoff signs off releases 1.0, 1.1 and 1.2, each followed by the own checks on its design.
 # With make -j 3 the three run side by side, each sign-off on SIGNOFF_THREADS. The controller checks
-# run on the RTL for 1.0 and on the final netlist for 1.1 and 1.2. A step that fails leaves a mark,
-# and the last line of the target fails on it. Each call of make stands on a line of its own, so
-# that make -n prints the sign-off's commands and runs none of them.
+# run on the RTL and the final netlist for 1.0, and on the final netlist for 1.1 and 1.2. A step
+# that fails leaves a mark, and the last line of the target fails on it. Each call of make stands
+# on a line of its own, so that make -n prints the sign-off's commands and runs none of them.
 APB_ECO_SIGNOFF_OUT := build/signoff/apb_eco
 R12_SIGNOFF_OUT := build/signoff/orxeq_1_2
 R12_RESULTS := build/flow-1.2/results/asap7/orxeq/eco
@@ -453,6 +453,9 @@ signoff-1.0: eco views
 	[ $$status = 0 ] || touch $(BUILD)/signoff-1.0.failed
 	@echo "== OCC"
 	$(MAKE) --no-print-directory occ || touch $(BUILD)/signoff-1.0.failed
+	@echo "== OCC on the netlist"
+	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(ECO_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.0 \
+	    || touch $(BUILD)/signoff-1.0.failed
 	@! test -f $(BUILD)/signoff-1.0.failed
 
 signoff-1.1: eco_src apb_eco apb_eco_views
@@ -547,9 +550,11 @@ unit_image: eco
 # CONTROLLER REPORT
 # The OCC bench on the controllers' cells as the final netlist has them: once on the fan-in of
 # the controller outputs, cut out of the flat netlist, and once on the whole netlist, each under
-# the RTL's module name. Then the bench's two bad inputs on every design, each of which must
-# fail, and the tables and waveforms of the controller report. OCC_SIGNOFF_RUN names the run
-# whose sign-off is quoted, and must be the run of the current layout.
+# the RTL's module name. Both take their scan data from the bench, which loads the reset retiming
+# flops through the chains (in the cut, through its scan data nets) at the places that the
+# extraction writes to reset_load.svh. Then the bench's two bad inputs on every design, each of
+# which must fail, and the tables and waveforms of the controller report. OCC_SIGNOFF_RUN names
+# the run whose sign-off is quoted, and must be the run of the current layout.
 OCC_CUT := $(OCC_REPORT)/cut
 OCC_WHOLE := $(OCC_REPORT)/whole
 OCC_NETLIST := $(ECO_RESULTS)/6_final.v
@@ -567,13 +572,16 @@ occ-final:
 	rm -rf $(OCC_CUT) $(OCC_WHOLE)
 	mkdir -p $(OCC_CUT) $(OCC_WHOLE)
 	python3 tests/scan/kit_cells.py $(OCC_CUT)/kit_wrappers.v $(OCC_MODELS)
-	python3 tests/occ/extract_controllers.py $(OCC_NETLIST) $(OCC_CUT)/clock_ctrl.v $(OCC_MODELS) > $(OCC_CUT)/extract.log
+	python3 tests/occ/extract_controllers.py --chains $(OCC_CUT)/reset_load.svh $(OCC_NETLIST) $(OCC_CUT)/clock_ctrl.v \
+	    $(OCC_MODELS) > $(OCC_CUT)/extract.log
 	cat $(OCC_CUT)/extract.log
-	printf "%s\n" $(abspath tb/occ_tb.sv $(OCC_CUT)/clock_ctrl.v $(OCC_CUT)/kit_wrappers.v) \
-	    $(OCC_MODELS) > $(OCC_CUT)/files.f
+	printf "%s\n" +define+OCC_RESET_LOAD +incdir+$(abspath $(OCC_CUT)) \
+	    $(abspath tb/occ_tb.sv $(OCC_CUT)/clock_ctrl.v $(OCC_CUT)/kit_wrappers.v) $(OCC_MODELS) > $(OCC_CUT)/files.f
 	$(call OCC_RUN,$(OCC_CUT))
-	python3 tests/occ/extract_controllers.py --whole $(OCC_NETLIST) $(OCC_WHOLE)/clock_ctrl.v $(OCC_MODELS)
-	printf "%s\n" $(abspath tb/occ_tb.sv $(OCC_WHOLE)/clock_ctrl.v $(OCC_NETLIST) $(OCC_CUT)/kit_wrappers.v) \
+	python3 tests/occ/extract_controllers.py --whole --chains $(OCC_WHOLE)/reset_load.svh $(OCC_NETLIST) \
+	    $(OCC_WHOLE)/clock_ctrl.v $(OCC_MODELS)
+	printf "%s\n" +define+OCC_RESET_LOAD +incdir+$(abspath $(OCC_WHOLE)) \
+	    $(abspath tb/occ_tb.sv $(OCC_WHOLE)/clock_ctrl.v $(OCC_NETLIST) $(OCC_CUT)/kit_wrappers.v) \
 	    $(OCC_MODELS) $(abspath $(wildcard sram/*.v)) > $(OCC_WHOLE)/files.f
 	$(call OCC_RUN,$(OCC_WHOLE))
 
@@ -585,6 +593,29 @@ occ-bad: occ occ-final
 	        echo "OCC $$design +$$bad: fails as it must, $$(grep -m1 "^ERROR" $$log)"; \
 	    else echo "OCC $$design +$$bad: FAIL, the bad input was not caught"; exit 1; fi; \
 	done; done
+
+# OCC ON EVERY RELEASE
+# The bench on the RTL and on the final netlists of releases 1.0, 1.1 and 1.2 (cut and whole), at
+# each seed of OCC_SEEDS. Every run goes on after a failure, and the target fails if any did.
+OCC_SEEDS ?= 1 2 3
+OCC_RELEASES = 1.0=build/flow/results/asap7/orxeq/eco/6_final.v \
+	1.1=build/flow/results/asap7/orxeq/apb_eco/6_final.v 1.2=$(R12_RESULTS)/6_final.v
+OCC_RELEASES_OUT := build/occ-releases
+
+.PHONY: occ-releases
+occ-releases:
+	rm -rf $(OCC_RELEASES_OUT)
+	@status=0; for seed in $(OCC_SEEDS); do \
+	    echo "== RTL, seed $$seed"; \
+	    $(MAKE) --no-print-directory -s occ OCC_SEED=$$seed OCC_WORK=$(OCC_RELEASES_OUT)/rtl/seed$$seed || status=1; \
+	    for release in $(OCC_RELEASES); do \
+	        echo "== release $${release%%=*}, seed $$seed"; \
+	        $(MAKE) --no-print-directory -s occ-final OCC_SEED=$$seed OCC_NETLIST=$${release#*=} \
+	            OCC_REPORT=$(OCC_RELEASES_OUT)/$${release%%=*}/seed$$seed || status=1; \
+	    done; \
+	done; \
+	grep -H "^CASE|.*|reset during a burst|" $(OCC_RELEASES_OUT)/*/seed*/occ.log $(OCC_RELEASES_OUT)/*/seed*/*/occ.log; \
+	exit $$status
 
 occ-report: occ-bad
 	mkdir -p doc/controller
