@@ -54,7 +54,9 @@ clocks.
    * - trigger near capture to func
      - test_mode falls 0 to 12 fast cycles after the trigger
    * - reset during a burst
-     - the domain's reset pin falls after the trigger and rises between the two pulses
+     - on a netlist the chains first load the domain's two reset retiming flops with the reset deasserted;
+       the domain's reset pin falls after the trigger and rises between the two pulses, and the domain reset
+       must stay low
    * - random triggers
      - triggers after 3 to 8 scan cycles of shift, at either controller
    * - random mode changes

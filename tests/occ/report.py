@@ -201,7 +201,7 @@ def main():
                   f"simulate the final netlist (sha256 {netlist_sum}) of run record {record}, whose design is "
                   f"that of commit {runs[options.run]['commit']}. The cut holds {cells.group(1)} cells. The "
                   f"chains lie outside it, so its {len(tied.group(1).split())} scan data nets, which lead into the "
-                  "reset retiming flops, are inputs that the bench holds low.")
+                  "reset retiming flops, are inputs of the cut that the bench drives.")
     (obs_chain, obs_first, obs_second), (kal_chain, kal_first, kal_second) = places
     lines += wrap("In test mode the hold flops of each reset synchronizer are clocked out of reset and the reset "
                   "pins have no effect, so a domain reset in capture is whatever the chains loaded into its two "
