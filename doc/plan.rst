@@ -209,6 +209,30 @@ pair p with rd_en and rd_addr = p, gets rd_data exactly 2 clk_kal cycles later a
 rd_release. After its own reset the clk_kal side returns any bank it still holds, so a reset of one side never
 takes a bank from the other and a common reset released in any order leaves both banks with the write side.
 
+The handover is timed exactly apart from its two synchronizers, which take a signal at the second edge of their
+own clock after it changes. In the table, edges are rising edges, and a pair's edge is the clk_obs edge that
+samples it at the west pins. The engine's part, from rd_ready to rd_release, is given in section Schedule and
+storage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Edge
+   * - grant of a full bank, with no other grant open
+     - third clk_obs edge after the edge of the bank's last pair
+   * - read side takes the grant, holding no bank and with the engine enabled
+     - third clk_kal edge after the grant rises
+   * - rd_ready rises
+     - next clk_kal edge
+   * - read side closes its gate
+     - second clk_kal edge after rd_release rises
+   * - write side has the bank back
+     - third clk_obs edge after the gate closes
+   * - first pair of a capture that waits for a bank, both valids high
+     - third clk_obs edge after the bank is back
+
 In test_mode the SRAMs are disabled (ce low).
 
 Kalman engine
@@ -366,6 +390,11 @@ for the load, the store, the clamp and seed, and the issue of the last nine oper
 scaled pairs are formed again in every update (unit bench of the engine, update length register). An update issues about 45 operations, so the scaled
 pair n+1, the measurement and the tap parts of the previous update fit in its idle issue slots. The schedule is
 static, so every update takes the same number of cycles. The datapath clock is gated while the engine is idle.
+
+A bank takes exactly 23,194 clk_kal cycles from the rise of rd_ready to the rise of rd_release when its loop gain
+is finite, its 254th update is stored and no command is taken during it. A bank whose 254th update is dropped has
+no last tap words to send and takes 23,180 cycles, and one whose loop gain is not finite takes 320. A command taken
+during a bank makes it longer.
 
 State and covariance are held in two ``sram_256x64`` (A and B) at address {context, word}. With the nine floats
 v0 to v8 = th0, th1, th2, P00, P01, P02, P11, P12, P22 and {high, low} halves:
@@ -938,11 +967,11 @@ At TAPS = 3 or 6 the FIR changes by 3,500 cells a tap, giving about 46,500 or 57
      - 4
      - 1 word
 
-A bank takes about 20,100 clk_kal cycles (256 reads, about 40 cycles for the loop gain and 254 updates), about
-25 us (estimate), while the write side fills a bank in 256 clk_obs cycles (241 ns). The engine sets the rate of
-banks, and the write side always has a free bank while the engine works on the other. A tap word leaves about
-every 78 clk_kal cycles (98 ns). The tap link's round trip, with a wait of up to 16 cycles behind a prefetch, is
-about 30 ns (estimate), so a word is replaced before it is sent only while the clk_obs side is held in reset.
+A bank takes about 29 us (section Schedule and storage), while the write side fills a bank in 256 clk_obs cycles
+(241 ns). The engine sets the rate of banks, and the write side always has a free bank while the engine works on
+the other. A tap word leaves about every 78 clk_kal cycles (98 ns). The tap link's round trip, with a wait of up
+to 16 cycles behind a prefetch, is about 30 ns (estimate), so a word is replaced before it is sent only while the
+clk_obs side is held in reset.
 
 The port budgets of ORXEQ ports and registers, section Ports, leave inside the block, after the setup
 uncertainty:
