@@ -2792,6 +2792,9 @@ module orxeq_tb;
       expect_state(context_index, {32'h4000_0000, 32'h0, 32'h4000_0000, 64'h0, 32'h4000_0000, 96'h0},
                    "state after init of every context");
     end
+
+    // a bank returned at its exact time to a capture that waits for it
+    bank_hold_check();
   endtask
 
   task automatic clear_check(bit [11:0] address, string what);
@@ -2801,6 +2804,110 @@ module orxeq_tb;
       fail($sformatf("%s is zero earlier its clear", what));
     reg_write(address, 32'h1);
     reg_expect(address, 32'h0, 32'hFFFF_FFFF, {what, " after a write"});
+  endtask
+
+  // BANK HOLD
+  localparam int BANK_HOLD_CYCLES = 23194;    // rd_ready to rd_release, every update stored
+
+  // A flop that samples another clock's signal at an edge coincident with its change may take either value.
+  function automatic longint edge_after(longint time_ps, longint reference_ps, longint period_ps, bit coincident);
+    longint offset = (time_ps - reference_ps) % period_ps;
+    if (offset < 0)
+      offset += period_ps;
+    if (offset == 0 && coincident)
+      return time_ps;
+    return time_ps - offset + period_ps;
+  endfunction
+
+  // Bank A is taken as soon as it is full, bank B waits full behind it and capture C waits for a free bank. C must
+  // take its first pair in the cycle that the handover and the engine's hold give. Flags in the cycle before it
+  // and in that cycle bracket the start, since a flag discards a capture that is running or starts with it.
+  task automatic bank_hold_check();
+    bit [31:0] q;
+    bit [31:0] r;
+    bit [31:0] p_init;
+    bit [31:0] s_min;
+    bit [31:0] discards;
+    bit [31:0] captures;
+    bit [31:0] data;
+    longint    obs_ps = longint'(obs_period * 1000.0);
+    longint    kal_ps = longint'(kal_period * 1000.0);
+    real       edge_ns;
+    longint    sample_ps;
+    longint    kal_edge_ps;
+    longint    grant_ps;
+    longint    take_ps;
+    longint    closed_ps;
+    longint    back_ps;
+    longint    last_cycle;
+    longint    first;
+    longint    earliest;
+    longint    latest;
+    load_kalman_case("kalman_loopgain");
+    q = case_settings[0];
+    r = case_settings[1];
+    p_init = case_settings[2];
+    s_min = case_settings[3];
+    reg_write(ADDR_OBS_CTRL, 32'h0);
+    kalman_setup(q, r, p_init, s_min, active_context);
+    reg_write(ADDR_KAL_CTRL, 32'h1);
+    model_bank(case_state(0), 0, q, r, s_min);
+    if (bank_updates != 254)
+      fail($sformatf("bank hold: the case stores %0d updates, not every one", bank_updates));
+    reg_read(ADDR_DISCARD_COUNT, discards);
+    reg_read(ADDR_CAPTURE_COUNT, captures);
+
+    // bank A, from the edge that samples its last pair
+    capture_bank(0);
+    @(posedge clk_obs);
+    edge_ns = $realtime;
+    sample_ps = longint'(edge_ns * 1000.0);
+    last_cycle = obs_cycle;
+    @(posedge clk_kal);
+    edge_ns = $realtime;
+    kal_edge_ps = longint'(edge_ns * 1000.0);
+    if (last_cycle != pairs_done_cycle)
+      fail("bank hold: last pair not sampled at the next edge");
+
+    // first pair of capture C
+    earliest = FOREVER;
+    latest = 0;
+    grant_ps = sample_ps + 3 * obs_ps;
+    for (int coincident = 0; coincident < 4; coincident++) begin
+      take_ps = edge_after(grant_ps, kal_edge_ps, kal_ps, coincident[0]) + 2 * kal_ps;
+      closed_ps = take_ps + longint'(BANK_HOLD_CYCLES + 3) * kal_ps;
+      back_ps = edge_after(closed_ps, sample_ps, obs_ps, coincident[1]) + 2 * obs_ps;
+      first = last_cycle + (back_ps + 3 * obs_ps - sample_ps) / obs_ps;
+      if (first < earliest)
+        earliest = first;
+      if (first > latest)
+        latest = first;
+    end
+
+    // bank B full, then C
+    reg_write(ADDR_CAPTURE_TRIGGER, 32'h1);
+    queue_zero_reference(256);
+    wait (pair_queue.size() == 0);
+    reg_write(ADDR_CAPTURE_TRIGGER, 32'h1);
+    wait (obs_cycle >= earliest - 200);
+    flag_at.push_back(earliest - 1);
+    flag_at.push_back(latest);
+    for (int n = 0; n < 600; n++)
+      pair_queue.push_back({3'b000, case_pairs[n % 256]});
+    wait (pair_queue.size() == 0);
+    wait_obs(40);
+
+    reg_read(ADDR_DISCARD_COUNT, data);
+    note($sformatf("bank hold: capture due at cycle %0d to %0d, %0d discarded", earliest, latest, data - discards));
+    if (data - discards == 2)
+      fail($sformatf("bank hold: the waiting capture started before cycle %0d, so the bank came back early",
+                     earliest));
+    else if (data - discards == 0)
+      fail($sformatf("bank hold: the waiting capture had not started by cycle %0d, so the bank came back late",
+                     latest));
+    else if (data - discards != 1)
+      fail($sformatf("bank hold: DISCARD_COUNT moved by %0d", data - discards));
+    reg_expect(ADDR_CAPTURE_COUNT, captures + 3, 32'hFFFF_FFFF, "bank hold: captures A, B and C");
   endtask
 
   // RESETS ALONE IN TRAFFIC
