@@ -969,7 +969,8 @@ At TAPS = 3 or 6 the FIR changes by 3,500 cells a tap, giving about 46,500 or 57
 
 A bank takes about 29 us (section Schedule and storage), while the write side fills a bank in 256 clk_obs cycles
 (241 ns). The engine sets the rate of banks, and the write side always has a free bank while the engine works on
-the other. A tap word leaves about every 78 clk_kal cycles (98 ns). The tap link's round trip, with a wait of up
+the other. A tap word leaves about every 91 clk_kal cycles (114 ns), since a bank's
+254 updates take 23,194 cycles. The tap link's round trip, with a wait of up
 to 16 cycles behind a prefetch, is about 30 ns (estimate), so a word is replaced before it is sent only while the
 clk_obs side is held in reset.
 
