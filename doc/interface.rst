@@ -466,6 +466,12 @@ The update length is counted from the first cycle of the state load to the last 
 loop gain is not finite adds 254 to NONFINITE_COUNT. The values of GAIN_RE, GAIN_IM and STATE_READ follow the
 operation list in the specification, section Kalman engine. STATE_READ is valid once state read busy is low.
 
+An access to a clk_kal register is sent at the pclk edge after the one that takes it. Its synchronizer takes it at
+the second clk_kal edge after that, and the access acts at the second clk_kal edge after the synchronizer, at that
+edge alone. A write therefore sets or clears a register at exactly one clk_kal edge, and a counter keeps every
+event that it counts at a later edge. BANK_COUNT counts a bank at the first clk_kal edge after the engine returns
+it (rd_release rises, specification, section Schedule and storage).
+
 Interrupt
 ~~~~~~~~~
 
