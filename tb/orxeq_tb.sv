@@ -2793,6 +2793,9 @@ module orxeq_tb;
                    "state after init of every context");
     end
 
+    // a bank counted just after a clear of BANK_COUNT
+    clear_beside_bank();
+
     // a bank returned at its exact time to a capture that waits for it
     bank_hold_check();
   endtask
@@ -2908,6 +2911,89 @@ module orxeq_tb;
     else if (data - discards != 1)
       fail($sformatf("bank hold: DISCARD_COUNT moved by %0d", data - discards));
     reg_expect(ADDR_CAPTURE_COUNT, captures + 3, 32'hFFFF_FFFF, "bank hold: captures A, B and C");
+  endtask
+
+  // CLEAR BESIDE A BANK COUNT
+  localparam int DROPPED_BANK_CYCLES = 320;    // rd_ready to rd_release, loop gain not finite
+
+  // A BANK_COUNT clear acts at one clk_kal edge, so a bank counted one or two edges later must be kept. Banks of a
+  // zero reference are short, so captures are repeated until one puts its count at such an edge after a clear.
+  task automatic clear_beside_bank();
+    bit [31:0] banks;
+    bit [31:0] nonfinite;
+    bit        placed;
+    longint    obs_ps = longint'(obs_period * 1000.0);
+    longint    kal_ps = longint'(kal_period * 1000.0);
+    longint    apb_ps = longint'(apb_period * 1000.0);
+    real       edge_ns;
+    longint    sample_ps;
+    longint    kal_edge_ps;
+    longint    apb_edge_ps;
+    longint    grant_ps;
+    longint    count_early;
+    longint    count_late;
+    longint    clear_early;
+    longint    clear_late;
+    longint    last_cycle;
+    int        saved_rate = valid_rate;
+    placed = 1'b0;
+    valid_rate = 0;
+    reg_write(ADDR_KAL_CTRL, 32'h1);
+
+    // The trigger write ends on a pclk edge, so the pairs start a varying number of clk_obs cycles later to move
+    // the bank against pclk.
+    for (int attempt = 0; attempt < 40 && !placed; attempt++) begin
+      reg_read(ADDR_BANK_COUNT, banks);
+      reg_read(ADDR_NONFINITE_COUNT, nonfinite);
+      reg_write(ADDR_CAPTURE_TRIGGER, 32'h1);
+      wait_obs(attempt % 11);
+      queue_zero_reference(256);
+      wait (pair_queue.size() == 0);
+
+      // edges after the last pair
+      @(posedge clk_obs);
+      edge_ns = $realtime;
+      sample_ps = longint'(edge_ns * 1000.0);
+      last_cycle = obs_cycle;
+      @(posedge clk_kal);
+      edge_ns = $realtime;
+      kal_edge_ps = longint'(edge_ns * 1000.0);
+      @(posedge pclk);
+      edge_ns = $realtime;
+      apb_edge_ps = longint'(edge_ns * 1000.0);
+      if (last_cycle != pairs_done_cycle)
+        fail("clear beside a bank: last pair not sampled at the next edge");
+
+      // edge that counts the bank, one after rd_release
+      grant_ps = sample_ps + 3 * obs_ps;
+      count_early = edge_after(grant_ps, kal_edge_ps, kal_ps, 1'b1) + longint'(DROPPED_BANK_CYCLES + 4) * kal_ps;
+      count_late = edge_after(grant_ps, kal_edge_ps, kal_ps, 1'b0) + longint'(DROPPED_BANK_CYCLES + 4) * kal_ps;
+
+      // The clear is sent at the pclk edge after the one that takes it and acts three clk_kal edges after the
+      // synchronizer first sees it.
+      for (longint send_ps = apb_edge_ps + 2 * apb_ps; send_ps < count_early && !placed; send_ps += apb_ps) begin
+        clear_early = edge_after(send_ps, kal_edge_ps, kal_ps, 1'b1) + 3 * kal_ps;
+        clear_late = edge_after(send_ps, kal_edge_ps, kal_ps, 1'b0) + 3 * kal_ps;
+        if (count_early - clear_late >= kal_ps && count_late - clear_early <= 2 * kal_ps) begin
+          placed = 1'b1;
+          edge_ns = $realtime;
+          wait_ns(real'(send_ps - 2 * apb_ps) / 1000.0 - edge_ns + 1.0);
+          reg_write(ADDR_BANK_COUNT, 32'h1);
+          note($sformatf("clear beside a bank: clear at %0d ps, bank counted at %0d ps", clear_early,
+                         count_early));
+        end
+      end
+
+      // bank returned, every update dropped
+      edge_ns = $realtime;
+      wait_ns(real'(count_late) / 1000.0 - edge_ns + 40.0 * kal_period);
+      reg_expect(ADDR_NONFINITE_COUNT, nonfinite + 254, 32'hFFFF_FFFF, "clear beside a bank: a dropped bank");
+      reg_expect(ADDR_BANK_COUNT, placed ? 32'h1 : banks + 1, 32'hFFFF_FFFF,
+                 placed ? "clear beside a bank: bank counted just after a clear" : "clear beside a bank: BANK_COUNT");
+    end
+    valid_rate = saved_rate;
+    if (!placed)
+      fail("clear beside a bank: no bank was counted within two clk_kal edges after a clear");
   endtask
 
   // RESETS ALONE IN TRAFFIC
