@@ -94,10 +94,18 @@ Results
 
 .. results begin
 
-Every run used seed 1 and the bench of commit dc33e47. The netlist runs simulate the final netlist (sha256
-43efa0fce0fe) of run record Closure sign-off from an empty build, whose design is that of commit fbaf176. The
-cut holds 252 cells, and scan data into its 6 reset retiming flops is tied low, since the chains lie outside
-it.
+Every run used seed 1 and the bench of commit ed496f6. The netlist runs simulate the final netlist (sha256
+ca60586fc2f8) of run record Release 1.2.1 record run, whose design is that of commit 3eb9a12. The cut holds
+246 cells. The chains lie outside it, so its 4 scan data nets, which lead into the reset retiming flops, are
+inputs of the cut that the bench drives.
+
+In test mode the hold flops of each reset synchronizer are clocked out of reset and the reset pins have no
+effect, so a domain reset in capture is whatever the chains loaded into its two retiming flops. Ahead of every
+run of case reset during a burst, the bench therefore shifts the reset deasserted into both retiming flops of
+the domain under test, from scan_in in the whole netlist and from the scan data nets in the cut. In the whole
+netlist the clk_obs domain's flops are in chain 0 with 189 and 190 flops ahead of them, and the clk_kal
+domain's in chain 3 with 548 and 549. On the RTL the shift clocks them functionally, so both hold 0 without a
+load.
 
 clk_obs controller
 ~~~~~~~~~~~~~~~~~~
@@ -197,8 +205,8 @@ and widths as the RTL run in every case.
 Each run ended on ``Cases: 22 passed, 0 failed`` and ``BENCH PASS``. The second pulse of a burst ended at most
 10.8 ns after scan_en fell.
 
-The sign-off timed the clk_obs controller's cells in the three modes at SS, TT and FF, from run record Closure
-sign-off from an empty build. The worst slack of each check:
+The sign-off timed the clk_obs controller's cells in the three modes at SS, TT and FF, from run record Release
+1.2.1 record run. The worst slack of each check:
 
 .. list-table::
    :header-rows: 1
@@ -210,22 +218,22 @@ sign-off from an empty build. The worst slack of each check:
      - Mode, corner
    * - gating setup
      - u_occ_obs.u_fast_gate.u_icg/ENA
-     - 582 ps
+     - 562 ps
      - func, SS
    * - gating hold
      - u_occ_obs.u_fast_gate.u_icg/ENA
-     - 146 ps
+     - 155 ps
      - func, FF
    * - enable bound
      - u_occ_obs.u_scan_gate.u_icg/ENA
-     - 759 ps
+     - 758 ps
      - shift, SS
    * - enable hold
      - u_occ_obs.u_scan_gate.u_icg/ENA
      - not timed
      - every mode
    * - pulse width
-     - u_occ_obs.func_history[4]/CLK
+     - u_occ_obs.shift_previous/CLK
      - 400 ps
      - func, SS
 
@@ -333,8 +341,8 @@ widths as the RTL run in every case.
 Each run ended on ``Cases: 22 passed, 0 failed`` and ``BENCH PASS``. The second pulse of a burst ended at most
 14.4 ns after scan_en fell.
 
-The sign-off timed the clk_kal controller's cells in the three modes at SS, TT and FF, from run record Closure
-sign-off from an empty build. The worst slack of each check:
+The sign-off timed the clk_kal controller's cells in the three modes at SS, TT and FF, from run record Release
+1.2.1 record run. The worst slack of each check:
 
 .. list-table::
    :header-rows: 1
@@ -346,23 +354,23 @@ sign-off from an empty build. The worst slack of each check:
      - Mode, corner
    * - gating setup
      - u_occ_kal.u_fast_gate.u_icg/ENA
-     - 875 ps
+     - 828 ps
      - func, SS
    * - gating hold
      - u_occ_kal.u_fast_gate.u_icg/ENA
-     - 150 ps
+     - 176 ps
      - func, FF
    * - enable bound
      - u_occ_kal.u_scan_gate.u_icg/ENA
-     - 1066 ps
+     - 1056 ps
      - shift, SS
    * - enable hold
      - u_occ_kal.u_scan_gate.u_icg/ENA
      - not timed
      - every mode
    * - pulse width
-     - u_occ_kal.func_history[4]/CLK
-     - 558 ps
+     - u_occ_kal.burst_delay[0]/CLK
+     - 553 ps
      - func, SS
 
 .. figure:: controller/kal_waveform.png
@@ -373,11 +381,9 @@ sign-off from an empty build. The worst slack of each check:
 
 Where the sign-off's worst pulse width of a mode and corner lay in a controller, its report read:
 
-- pulse_width/func/SS: ``0.39954 ns (at least 0), u_clock_ctrl.u_occ_obs.func_history[4]$_DFF_P_/CLK``
-- pulse_width/shift/SS: ``0.39954 ns (at least 0), u_clock_ctrl.u_occ_obs.func_history[4]$_DFF_P_/CLK``
-- pulse_width/shift/TT: ``0.43221 ns (at least 0), u_clock_ctrl.u_occ_obs.func_history[1]$_DFF_P_/CLK``
-- pulse_width/shift/FF: ``0.44586 ns (at least 0), u_clock_ctrl.u_occ_obs.func_history[4]$_DFF_P_/CLK``
-- pulse_width/capture/SS: ``0.39954 ns (at least 0), u_clock_ctrl.u_occ_obs.func_history[4]$_DFF_P_/CLK``
+- pulse_width/shift/SS: ``0.39959 ns (at least 0), u_clock_ctrl.u_occ_obs.shift_previous$_DFF_P_/CLK``
+- pulse_width/shift/TT: ``0.43201 ns (at least 0), u_clock_ctrl.u_occ_obs.shift_previous$_DFF_P_/CLK``
+- pulse_width/shift/FF: ``0.44558 ns (at least 0), u_clock_ctrl.u_occ_obs.shift_previous$_DFF_P_/CLK``
 
 Bad inputs
 ~~~~~~~~~~
@@ -400,7 +406,7 @@ Each bad input must make the bench fail on its own check. Every one did:
      - ``Cases: 21 passed, 1 failed``, ``BENCH FAIL``
    * - ``+extra_pulse``, one pulse forced onto kal_clk after a burst
      - RTL
-     - ``ERROR 46078.762 ns: shift to capture: 3 fast pulses at kal_clk in 2 runs after scan_en fell, expected 2 in one``
+     - ``ERROR 46148.762 ns: shift to capture: 3 fast pulses at kal_clk in 2 runs after scan_en fell, expected 2 in one``
      - kal shift to capture
      - ``Cases: 21 passed, 1 failed``, ``BENCH FAIL``
    * - ``+squeeze_ps=300``, one clk_obs burst pulse cut to 300 ps
@@ -410,7 +416,7 @@ Each bad input must make the bench fail on its own check. Every one did:
      - ``Cases: 21 passed, 1 failed``, ``BENCH FAIL``
    * - ``+extra_pulse``, one pulse forced onto kal_clk after a burst
      - cut
-     - ``ERROR 46078.762 ns: shift to capture: 3 fast pulses at kal_clk in 2 runs after scan_en fell, expected 2 in one``
+     - ``ERROR 46268.762 ns: shift to capture: 3 fast pulses at kal_clk in 2 runs after scan_en fell, expected 2 in one``
      - kal shift to capture
      - ``Cases: 21 passed, 1 failed``, ``BENCH FAIL``
    * - ``+squeeze_ps=300``, one clk_obs burst pulse cut to 300 ps
@@ -420,7 +426,7 @@ Each bad input must make the bench fail on its own check. Every one did:
      - ``Cases: 21 passed, 1 failed``, ``BENCH FAIL``
    * - ``+extra_pulse``, one pulse forced onto kal_clk after a burst
      - whole netlist
-     - ``ERROR 46078.762 ns: shift to capture: 3 fast pulses at kal_clk in 2 runs after scan_en fell, expected 2 in one``
+     - ``ERROR 65168.762 ns: shift to capture: 3 fast pulses at kal_clk in 2 runs after scan_en fell, expected 2 in one``
      - kal shift to capture
      - ``Cases: 21 passed, 1 failed``, ``BENCH FAIL``
 

@@ -23,3 +23,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 022-release-1.2-signoff,2026-12-24,3c79a89,signoff,0.039,0.000,0.017,0,0,
 023-release-1.0-1.1,2026-12-24,ae7204f,release,0.020,0.000,0.010,0,0,13794
 024-release-1.2,2026-12-24,b282348,release,0.039,0.000,0.017,0,0,
+025-release-1.2.1-verification,2026-12-24,6f03a39,verification,,,,,,
+026-release-1.2.1-record,2026-12-24,3eb9a12,signoff,0.039,0.000,0.017,0,0,
