@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 024-release-1.2,2026-12-24,b282348,release,0.039,0.000,0.017,0,0,
 025-release-1.2.1-verification,2026-12-24,6f03a39,verification,,,,,,
 026-release-1.2.1-record,2026-12-24,3eb9a12,signoff,0.039,0.000,0.017,0,0,
+027-release-1.2.1,2026-12-24,6f03a39,release,0.039,0.000,0.017,0,0,

@@ -13,18 +13,21 @@ in the west half beside its inputs and the tap SRAMs, the capture SRAMs in the n
 the east with its state SRAMs in the north-east, and the APB block at its south-east pins. Releases 1.0 and 1.1
 have the same floorplan.
 
-**Status: three releases.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
+**Status: four releases.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
 Release 1.1 is commit 7bf4f7e, a functional ECO on release 1.0's routed database so that the APB slave answers
 every access (run 019, SIGNOFF PASS with the release bars for releases 1.0 and 1.1). Release 1.2 is
-commit b282348, built anew from release 1.1's RTL with clock gates on register banks: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars (run 024, 31 passed, record and faults included). Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
+commit b282348, built anew from release 1.1's RTL with clock gates on register banks: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars (run 024, 31 passed, record and faults included). Release 1.2.1 is commit 6f03a39: release 1.2's design and views, with the benches mended so
+that every own check passes on every release (runs 026 and 027). Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
 the content of commit 4f61ac5; releases 1.1 and 1.2 add the patches in eco/ to a copy of it. The SRAM views are
 typical only, so slack on paths through the SRAMs and the macros' share of power and drop are estimates.
 
 Release 1.0 figures come from the full sign-off of commit fbaf176 (run 015), whose design runs 016, 018, 019 and
 run 023 (commit ae7204f, SIGNOFF PASS with the release bars for releases 1.0 and 1.1) rebuilt with the same netlist checksum. Release 1.1 figures come from run 018 (commit f7c9078).
-Release 1.2 figures come from run 022 (commit 3c79a89).
+Release 1.2 figures come from run 022 (commit 3c79a89); its coverage and placed cells from runs 025 and 026.
+Release 1.2.1 has release 1.2's design, so only its verification figures differ (mutants and controllers, run 026
+and run 027).
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV, every mode | slack >= 0 (1.2: +10 ps in func and capture) | +19.9 ps func and capture, +581.9 ps shift | +19.9 ps func and capture, +581.9 ps shift | +38.7 ps func and capture, +526.7 ps shift (goal met) |
 | Hold at SS and FF, every mode | slack >= 0 (1.2: +6 ps) | +10.0 ps (shift, FF), +14.8 ps (func and capture, FF) | +10.2 ps (shift, FF), +14.8 ps (func and capture, FF) | +16.7 ps (func, FF), +17.8 ps (shift, FF) (goal met) |
@@ -32,7 +35,7 @@ Release 1.2 figures come from run 022 (commit 3c79a89).
 | FIR throughput | >= 1062.5 MS/s | 1062.7 MS/s (bench run test=workload) | 1062.7 MS/s | 1062.7 MS/s |
 | Latency, observed pin to equalized pin | <= 9 cycles, constant | 7 cycles, constant (bench, own latency check) | 7 cycles, constant | 7 cycles, constant |
 | One Kalman update | <= 96 clk_kal cycles | 81 cycles | 81 cycles | 81 cycles |
-| Cells | about 50,000 | 46,533 at synthesis (TAPS = 6), 53,861 placed | 46,692 at synthesis of the patched RTL, 53,858 placed | 45742 at synthesis |
+| Cells | about 50,000 | 46,533 at synthesis (TAPS = 6), 53,861 placed | 46,692 at synthesis of the patched RTL, 53,858 placed | 45,742 at synthesis, 52,297 placed (run 026) |
 | SRAMs | eight | eight, 5,961 um² | unchanged | unchanged, in release 1.1's places |
 | SLVT share | <= 25% of cells | 3.94% (own SLVT check) | 3.94% | 4.21% |
 | Clock insertion, controller included, every mode | <= 350 ps | <= 261.4 ps (own clock report) | <= 261.4 ps | <= 306 ps |
@@ -42,12 +45,34 @@ Release 1.2 figures come from run 022 (commit 3c79a89).
 | Outline 1.4:1, 54% start, fixed at freeze | 1.4:1, 54%, die <= 25,925 um² | die 190.51 x 136.08 um (25,925 um²), 54.2% at the floorplan | unchanged (frozen outline) | unchanged; ports, pins, pin order and outline frozen to 1.1's |
 | Signals on M1 to M7, M8 and M9 free | | signals on M2 to M7 | unchanged | signals on M2 to M7 |
 | Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes | same | same |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% | 96.7% and 90% | 96.7% and 90% |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 99.5% of lines, 98.7% of branches | pass (run 022) |
-| Controllers: two pulses per trigger, none short | pass | pass on the RTL and the final netlist's cells, shortest pulse 470 ps (clk_obs) | pass on the ECO's netlist, cut and whole | cut passes 22 of 22; whole netlist 21 of 22 (listed miss) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% (1.2.1 bench: 93.3% and 90%, run 026) | 96.7% and 90% (1.2.1 bench: 100% and 90%, run 026) | 96.7% and 90%; release 1.2.1: 100% and 95% (run 027) |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 99.5% of lines, 98.7% of branches | 99.5% of lines (1,326 of 1,333), 98.7% of branches (806 of 817) (run 025, release 1.2's bench; the same in run 026) |
+| Controllers: two pulses per trigger, none short | pass | pass on the RTL and the final netlist's cells, shortest pulse 470 ps (clk_obs) | pass on the ECO's netlist, cut and whole | 1.2: cut 22 of 22, whole netlist 21 of 22; 1.2.1 bench: 22 of 22 on the RTL and on cut and whole netlist of every release, seeds 1 to 3 (runs 025, 026) |
 | Scan chains | 8, equal within one (1.1: none over 982) | 982 x 7 and 981, 7,855 flops, flush passes | 982 x 7 and 980, 7,854 flops, flush passes | 982 x 6 and 981 x 2, 7,854 flops, flush passes |
 | ECO bounds | plan: 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack within 2 ps of 1.0 | | 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack as 1.0's or better | |
 | Hand-off views | rebuilt equal to committed | LEF, six models, three SDCs in handoff/ | handoff/1.1 | handoff/1.2, LEF equal to 1.1's |
+
+## What changed from 1.2 to 1.2.1
+
+Release 1.2.1 has release 1.2's design, netlist, layout and views; only the verification changed (run records
+Verification for release 1.2.1, Release 1.2.1 record run and Release 1.2.1):
+
+- The controller bench's case "reset during a burst" loads the domain's two reset retiming flops with the reset
+  deasserted through the chains before each run, at the chain places traced in the netlist, and then requires
+  the domain reset to stay low while the pin falls and rises. In test mode the reset pins have no effect, and a
+  domain reset is what the chains loaded (specification, section Resets; review finding 26). The case passes on
+  the RTL and on the whole netlists and cuts of releases 1.0, 1.1 and 1.2 at seeds 1 to 3 (make occ-releases),
+  and release 1.2's new fault reset_clear_from_pin, with the hold flops cleared from the pin alone, fails it.
+  Release 1.0's sign-off target now runs the bench on its final netlist as well.
+- The release 1.1 bench checks a read and a write set up in each pclk cycle 0 to 6 after test_mode falls with
+  rst_apb_n held into test mode, each completing at edge 8 with its data and pslverr low. The interface
+  document now gives the edges for a fall taken at the seventh edge.
+- The specification states a bank's length exactly and the bank handover edge by edge, and the bench checks a
+  bank's return to the cycle, which catches mutant 7. The interface document states the clk_kal edge at which a
+  register access acts, and the bench clears BANK_COUNT just before a bank is counted and expects the count
+  kept, which catches mutant 106. Mutant 90 changes no output (a written argument in run 025).
+- make worst_paths adds the worst path of each port group in every mode and corner, with the port register
+  and its distance from the pin, and a headroom table per clock and path group.
 
 ## What changed from 1.1 to 1.2
 
@@ -105,20 +130,25 @@ Closed:
 - Release 1.1: run 019 passes every check of the sign-off with the release bars, faults, record, frozen and the
   17 goals included, and run 023 passes it again.
 - Release 1.2: run 022 passes every check of the sign-off (30 passed, goals on power, setup and hold included), and run 024 passes it with the release bars (31 passed), with the netlist and GDS checksums of run 022.
-- The project's own checks pass on release 1.0 and 1.1's final designs: clock insertion and skew, SLVT share,
-  latency, floorplan check (and its failing cases), four-state simulation, scan flush through all eight chains, and
-  controller simulation on the RTL (1.0) and on the ECO's netlist (1.1). On release 1.2 all pass but the
-  controller bench on the whole netlist (below).
+- Release 1.2.1: run 027, a fresh clone of 6f03a39, passes the sign-off with the release bars on all three
+  configurations and every own check on every release, and make signoff ends with status 0; run 026 recorded
+  the figures first and moved none of runs/signoff.csv.
+- The project's own checks pass on the final designs of releases 1.0, 1.1 and 1.2 (run 026): clock insertion and
+  skew, SLVT share, latency, floorplan check (and its failing cases), four-state simulation, scan flush through all
+  eight chains, and the controller bench on the RTL and on the cut and the whole netlist of each release, whose
+  case "reset during a burst" now loads the reset retiming flops through the chains (review finding 26).
+- The release 1.1 bench checks the access with rst_apb_n held into test mode in each cycle 0 to 6 (run 025).
+- Mutants 7 and 106 have tests that catch them; the specification states a bank's exact length, the bank
+  handover and the clk_kal edge at which a register access acts (run 025).
+- The worst-path record gives the port groups in every mode and corner and the headroom of each clock and path
+  group (026-release-1.2.1-worst-paths.txt).
+- ``make -n signoff`` starts no flow, sub-makes of the ECO loops included (run 025).
 - The gates with two inputs on one net are gone from release 1.2 (7,840 after the clock gates, 0 now).
 - The GDS of release 1.2 is written without dates; its checksum is in the release record.
 
-Open: signoff/pending holds no row; tb/pending holds one. These are the limits and findings outside the sign-off's checks:
+Open: signoff/pending holds no row, and no bench miss is listed. These are the limits and findings outside the
+sign-off's checks:
 
-- The controller bench on release 1.2's whole netlist fails its case "reset during a burst" in 1 of 10 runs (21 of
-  22 cases pass; the cut of the controllers and the RTL pass all). The reset retiming flops are in a chain, and
-  the shift ahead of the burst loads them from their neighbours, which in release 1.2's chain order assert the
-  domain reset. The bench is locked, so the case stays as a listed miss in tb/pending (review finding 26), and
-  make signoff-1.2 ends with status 1 on it.
 - The chains are stitched by location, so many neighbours sit behind different bank gates and about 1,100 more
   hold buffers stand on scan paths (review finding 24). Stitching each bank together was not tried.
 - The SRAM views are typical only, so SRAM path slack, macro power and the drop are estimates. The chip grid's
@@ -127,12 +157,12 @@ Open: signoff/pending holds no row; tb/pending holds one. These are the limits a
   timing model and are timed from the block's own figures.
 - Releases 1.0 and 1.1 keep about 9,200 gates with two inputs on one net; neither the sign-off nor the chip's
   timer takes such inputs as switching together (run 017).
-- The release 1.1 bench checks the access with rst_apb_n held into test mode only when set up in cycle 0, though
-  the interface document states cycles 0 to 6, and it never sees a test_mode fall taken at the seventh edge,
-  since the simulation has no delays. The bench is locked for release 1.2, so this stays open.
-- Mutant survivors (runs 018 and 022), with the test that would catch each: 7 (the former's result valid
-  four cycles early, a timing-only change; needs the bank's processing length stated exactly), and in the control
-  draw 90 (no effect at any output) and 106 (a repeated clk_kal register write, which every register tolerates).
+- A test_mode fall taken at the seventh pclk edge cannot be placed in a simulation without delays, so the edges
+  of that case (interface document, section APB) are shown only by the equivalent sequence counted from the
+  edge before the fall (run 025).
+- Mutant 90 of the control draw survives. The equivalence checker gave no answer on it, and a written argument
+  shows that it changes no output (run 025).
+- A bank's length of 23,180 clk_kal cycles when its last update is dropped is stated but not tested.
 - The controllers are simulated without delays. Pulse widths after the tree rest on the sign-off's pulse-width
   checks.
 - The GDS checksums of releases 1.0 and 1.1 change with every build, because their records carry the date.
@@ -155,7 +185,8 @@ passed to the sign-off runs (`--release` for the release bars; `--record` renews
 apart from a release run). `make RELEASE=1.2 <target>` runs any flow target on release 1.2 (for example `eco`,
 `views`, `equivalence`, `worst_paths`, `unit_image`); `make eco_src` writes the patched copy of the RTL and bench
 to build/eco/src. `make views` writes release 1.0's hand-off views, and `make handoff_check` times them in a top
-made for the check. `make occ-report` writes the controller report. `python3 scripts/power_breakdown.py` splits a
+made for the check. `make occ-report` writes the controller report, and `make occ-releases` runs the controller bench on the RTL and on
+the final netlists of releases 1.0, 1.1 and 1.2 at seeds 1 to 3. `python3 scripts/power_breakdown.py` splits a
 sign-off's power by unit, group and cell role.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with its ASAP7 platform,
