@@ -44,3 +44,8 @@ make signoff ended with status 0 after 75 minutes. The own checks passed on ever
 
 CI (.ci/run with an empty HOME and a bare environment) passed on a clean clone of 6f03a39 in 1,049 s, with only
 mutant 90 left as a survivor of the control draw.
+
+After the sign-off the same clone ran ``make occ-releases`` (21 runs, each ``Cases: 22 passed, 0 failed``) and
+``make RELEASE=1.2 worst_paths WORST_SIGNOFF=build/signoff/orxeq_1_2``, whose record equals run 026's line for
+line past its header, so 026-release-1.2.1-worst-paths.txt stands for this run. The layout picture
+(doc/layout.png) is release 1.2's, whose design this release keeps.
