@@ -19,7 +19,8 @@ proc environment {name default} {
 if {![info exists ::env(CLOCK_MODE)]} {
     if {![info exists ::env(CLOCK_DEF)] || ![file exists $::env(CLOCK_DEF)]} {
         puts "FAIL no design: set CLOCK_DEF to a routed DEF with its clock tree and CLOCK_SPEF_SS and CLOCK_SPEF_FF\
-            to its extraction, and optionally CLOCK_MODES and CLOCK_CORNERS"
+            to its extraction, and optionally CLOCK_MODES, CLOCK_CORNERS and CLOCK_CONSTRAINTS (the folder of the\
+            mode constraints, constraints/1.3 for release 1.3)"
         exit 1
     }
 
@@ -107,7 +108,7 @@ foreach macro $macros {
 read_def $::env(CLOCK_DEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [environment CLOCK_CONSTRAINTS constraints]/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # An ICG whose SE is held high passes no rising edge in the timer, which would leave every gated flop out
