@@ -7,8 +7,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # RELEASE
 # The flow builds release 1.0 from rtl/. RELEASE=1.2 builds release 1.2 in a folder of its own, from
 # release 1.1's RTL (the patched copy that eco_src makes) with clock gates inferred by synthesis.
+# RELEASE=1.3 builds the 1.2 GHz speed grade from release 1.2's RTL with the patches in eco/1.3,
+# and takes the constraints written for its periods.
 RELEASE ?= 1.0
 ECO_SRC ?= build/eco/src
+R13_SRC ?= build/eco/src-1.3
+MODE_DIR := constraints
 RTL_SOURCES := $(sort $(filter-out rtl/fakeram%.v,$(wildcard rtl/*.v)))
 ifeq ($(RELEASE),1.2)
 BUILD := build/flow-1.2
@@ -21,6 +25,18 @@ SIGNOFF_CONFIG := signoff/orxeq_1_2.toml
 TIED_INPUT_CELLS := $(shell sed -n 's/^export TIED_INPUT_CELLS = //p' flow/config_1.2.mk)
 SYNTH_DONT_USE += $(TIED_INPUT_CELLS)
 SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL = //p' flow/config_1.2.mk)
+else ifeq ($(RELEASE),1.3)
+BUILD := build/flow-1.3
+RTL_FILES := $(patsubst rtl/%,$(R13_SRC)/rtl/%,$(RTL_SOURCES))
+FLOW_CONFIG := flow/config_1.3.mk
+SYNTH_GATES := $(shell sed -n 's/^export CLOCK_GATE_CELL = //p' flow/config_1.2.mk)
+GDS_NODATE := scripts/gds_nodate.py
+FLOORPLAN_FILES := flow/pins_fixed.tcl handoff/1.2/orxeq.lef flow/port_registers.tcl
+SIGNOFF_CONFIG := signoff/orxeq_1_3.toml
+TIED_INPUT_CELLS := $(shell sed -n 's/^export TIED_INPUT_CELLS = //p' flow/config_1.2.mk)
+SYNTH_DONT_USE += $(TIED_INPUT_CELLS)
+SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL = //p' flow/config_1.2.mk)
+MODE_DIR := constraints/1.3
 else
 BUILD := build/flow
 RTL_FILES := $(RTL_SOURCES)
@@ -42,8 +58,7 @@ THREADS := 8
 # SOURCES
 # SRAM models are for simulation only: synthesis takes the macros from their Liberty views.
 UNITS := clock_ctrl ingress wl_fir obs_regs tap_manager capture kalman handshake apb_regs
-FLOW_SDC := $(firstword $(wildcard constraints/flow.sdc constraints/func.sdc) $(BUILD)/private.sdc)
-MODE_DIR := constraints
+FLOW_SDC := $(firstword $(wildcard $(MODE_DIR)/flow.sdc $(MODE_DIR)/func.sdc) $(BUILD)/private.sdc)
 MODES := $(basename $(notdir $(wildcard $(MODE_DIR)/func.sdc $(MODE_DIR)/capture.sdc $(MODE_DIR)/shift.sdc)))
 
 # LIBRARIES
@@ -52,7 +67,7 @@ FAST_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(
 MACRO_LIBS := $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOW SETTINGS USED OUTSIDE THE FLOW
-FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
+FLOW_CONFIGS := $(sort flow/config.mk $(if $(filter 1.3,$(RELEASE)),flow/config_1.2.mk) $(FLOW_CONFIG))
 SCAN_EXCLUDE := $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk)
 SHIFT_GATES := $(shell sed -n 's/^export SHIFT_GATES = //p' flow/config.mk)
 
@@ -369,7 +384,7 @@ check_floorplan_bad:
 ci: eco_src
 	$(MAKE) --no-print-directory RELEASE=1.2 ci-checks
 
-ci-checks: bench place equivalence early check_floorplan check_floorplan_bad
+ci-checks: bench place equivalence early check_floorplan check_floorplan_bad sdc_check sdc_check_bad
 
 # RELEASE 1.2
 # The flow of release 1.2 runs in a make of its own, once the patched RTL is in place.
@@ -378,6 +393,37 @@ release-1.2: eco_src
 
 release-1.2-views: eco_src
 	$(MAKE) --no-print-directory RELEASE=1.2 views
+
+# RELEASE 1.3
+# Release 1.3 is release 1.2's RTL with the patches in eco/1.3, in a copy of its own whose design
+# description runs clk_obs at the speed grade's period. Its flow runs in a make of its own.
+.PHONY: src-1.3 release-1.3 release-1.3-views
+R13_PATCHES := $(sort $(wildcard eco/1.3/*.patch))
+R13_CLK_OBS_NS := $(shell python3 -c 'import tomllib; r = [r for r in tomllib.load(open("constraints/periods.toml", "rb"))["release"] if "1.3" in r["names"]]; print(r[0]["periods"]["clk_obs"] / 1000)')
+R13_SRC_KEY := $(call key,$(R13_PATCHES),$(ECO_SRC_KEY)-$(R13_CLK_OBS_NS))
+
+src-1.3: $(R13_SRC)/stamp-$(R13_SRC_KEY)
+
+$(R13_SRC)/stamp-$(R13_SRC_KEY): | eco_src
+	rm -rf $(R13_SRC)
+	mkdir -p $(R13_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(R13_SRC)/
+	for patch in $(R13_PATCHES); do \
+	    patch -d $(R13_SRC) -p1 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; old, new, period = sys.argv[1:]; d = json.load(open(old + "/design.json")); \
+	    move = lambda f: new + f[len(old):] if f.startswith(old + "/") else f; \
+	    d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; \
+	    clocks = [c for c in d["clocks"] if c["port"] == "clk_obs"]; assert len(clocks) == 1; \
+	    clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period); \
+	    json.dump(d, open(new + "/design.json", "w"), indent=2)' $(ECO_SRC) $(R13_SRC) $(R13_CLK_OBS_NS)
+	touch $@
+
+release-1.3: src-1.3
+	$(MAKE) --no-print-directory RELEASE=1.3 eco
+
+release-1.3-views: src-1.3
+	$(MAKE) --no-print-directory RELEASE=1.3 views
 
 # OCC SIMULATION
 # Both clock controllers and the pclk mux in the simulator, with the kit's models of their
@@ -539,6 +585,23 @@ worst_paths: $(if $(filter 1.1,$(RELEASE)),apb_eco,eco)
 	@cat $(WORST_PATHS)/headroom.txt >> $(WORST_RECORD)
 	cat $(WORST_RECORD)
 
+# HEADROOM AT PLACEMENT
+# The func setup paths at SS of the placed design, with ideal clocks and estimated wires, and the
+# headroom of each clock and path group, to judge a change before the tree is built.
+PLACED_HEADROOM := $(BUILD)/placed_headroom
+
+.PHONY: placed_headroom
+placed_headroom: place
+	rm -rf $(PLACED_HEADROOM)
+	mkdir -p $(PLACED_HEADROOM)
+	WORST_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' WORST_ODB=$(RESULTS)/3_place.odb WORST_SPEF= PLATFORM_DIR=$(PLATFORM_DIR) \
+	WORST_SDC=$(MODE_DIR)/func.sdc WORST_MODE=func WORST_CORNER=SS WORST_CHECK=setup \
+	WORST_REPORT=$(PLACED_HEADROOM)/func_setup.txt WORST_PORTS=$(PLACED_HEADROOM)/func_setup_ports.txt \
+	WORST_HEADROOM=$(PLACED_HEADROOM)/headroom.txt \
+	$(ROUTER_EXE) -no_init -threads 3 -exit scripts/worst_paths.tcl > $(PLACED_HEADROOM)/func_setup.log 2>&1 \
+	    || { tail -20 $(PLACED_HEADROOM)/func_setup.log; exit 1; }
+	cat $(PLACED_HEADROOM)/func_setup.txt $(PLACED_HEADROOM)/headroom.txt
+
 # UNIT PICTURE
 # The placed cells of the final design coloured by unit, over the macros and pins, for the README.
 .PHONY: unit_image
@@ -623,6 +686,52 @@ occ-report: occ-bad
 	python3 tests/occ/waveform.py $(OCC_WHOLE)/occ.log kal doc/controller/kal_waveform.png --source "$(OCC_NETLIST)"
 	python3 tests/occ/report.py --work $(OCC_REPORT) --netlist $(OCC_NETLIST) --signoff $(OCC_SIGNOFF) \
 	    --run $(OCC_SIGNOFF_RUN) --seed $(OCC_SEED)
+
+# CONSTRAINTS
+# The mode constraints of every release are written from constraints/src with the clock periods in
+# constraints/periods.toml. sdc_check writes them again into a scratch folder and fails if any committed file
+# differs, or if a release folder holds a file that the templates no longer make.
+SDC_CHECK := build/sdcgen/check
+SDC_COMMITTED ?= .
+SDC_FOLDERS := constraints constraints/1.3
+
+.PHONY: sdc sdc_check sdc_check_bad
+sdc:
+	python3 scripts/make_sdc.py
+
+sdc_check:
+	rm -rf $(SDC_CHECK)
+	python3 scripts/make_sdc.py --root $(SDC_CHECK) > /dev/null
+	@status=0; for folder in $(SDC_FOLDERS); do \
+	    for file in $$(ls $(SDC_CHECK)/$$folder/*.sdc $(SDC_COMMITTED)/$$folder/*.sdc 2>/dev/null | xargs -n 1 basename | sort -u); do \
+	        if ! cmp -s $(SDC_CHECK)/$$folder/$$file $(SDC_COMMITTED)/$$folder/$$file; then \
+	            echo "FAIL $(SDC_COMMITTED)/$$folder/$$file differs from what its template gives"; \
+	            diff $(SDC_CHECK)/$$folder/$$file $(SDC_COMMITTED)/$$folder/$$file | head -5; \
+	            status=1; \
+	        fi; \
+	    done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL sdc_check, run make sdc"; exit 1; fi; \
+	echo "PASS sdc_check: every committed SDC equals its template's"
+
+# The bad case changes one bound in a copy of the committed files, which sdc_check must find.
+SDC_BAD := build/sdcgen/bad
+
+sdc_check_bad:
+	rm -rf $(SDC_BAD)
+	mkdir -p $(SDC_BAD)/constraints/1.3
+	cp constraints/*.sdc $(SDC_BAD)/constraints/
+	cp constraints/1.3/*.sdc $(SDC_BAD)/constraints/1.3/
+	sed -i '0,/^set_max_delay 4833 /s//set_max_delay 4933 /' $(SDC_BAD)/constraints/1.3/capture.sdc
+	! cmp -s constraints/1.3/capture.sdc $(SDC_BAD)/constraints/1.3/capture.sdc
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sdc_check SDC_COMMITTED=$(SDC_BAD) \
+	        > $(SDC_BAD)/check.log 2>&1; then \
+	    cat $(SDC_BAD)/check.log; echo "FAIL sdc_check_bad: sdc_check passed on the changed bound"; exit 1; \
+	fi; \
+	cat $(SDC_BAD)/check.log; \
+	grep -q '^FAIL $(SDC_BAD)/constraints/1.3/capture.sdc differs' $(SDC_BAD)/check.log || \
+	    { echo "FAIL sdc_check_bad: sdc_check failed, but not on the changed file"; exit 1; }
+	@echo "PASS sdc_check_bad: sdc_check failed on the changed bound"
 
 # HAND-OFF VIEWS
 # Each view session runs on one thread, with the three modes side by side. Sign-off reads the kit's

@@ -1,6 +1,52 @@
+# BANK ORDER
+# Flops that share a clock gate are kept together, banks in a snake by their centre and flops
+# in a snake within each bank, so that each shift path between two gated branches appears once a
+# bank. The keys are rewritten to the bank's place in that order and the flop's place in its bank.
+proc bank_order {keyed band} {
+    set banks [dict create]
+    foreach entry $keyed {
+        set inst [lindex $entry 2]
+        set net [[$inst findITerm CLK] getNet]
+        set driver none
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [[$iterm getInst] getName]
+                }
+            }
+        }
+        dict lappend banks $driver $entry
+    }
+    set centres {}
+    dict for {driver members} $banks {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $members {
+            lassign [[lindex $entry 2] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $members]
+        set row [expr {int($sum_y / $count / $band)}]
+        set along [expr {$row % 2 ? -$sum_x / $count : $sum_x / $count}]
+        lappend centres [list $row $along $driver]
+    }
+    set result {}
+    set position 0
+    foreach centre [lsort -integer -index 0 [lsort -real -index 1 $centres]] {
+        set members [dict get $banks [lindex $centre 2]]
+        foreach entry [lsort -integer -index 0 [lsort -real -index 1 $members]] {
+            lappend result [list 0 $position {*}[lrange $entry 2 3]]
+            incr position
+        }
+    }
+    return $result
+}
+
 # SCAN FLOPS BY DOMAIN
 # Flops are taken domain by domain in the order of SCAN_CLOCKS, each domain in a snake
-# over bands of the placement, and the list is cut into chains of equal length.
+# over bands of the placement, and the list is cut into chains of equal length. With
+# SCAN_ORDER = bank, each domain is taken bank by bank.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -33,6 +79,9 @@ foreach clock [concat $::env(SCAN_CLOCKS) none] {
     }
     if {$clock eq "none" && [llength $keyed] > 0} {
         puts "Scan: warning, [llength $keyed] scan flops have no clock of SCAN_CLOCKS"
+    }
+    if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "bank"} {
+        set keyed [bank_order $keyed $band]
     }
     foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
         lappend ordered [lrange $entry 2 3]

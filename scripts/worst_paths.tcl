@@ -11,9 +11,19 @@ foreach library $::env(WORST_LIBS) {
     read_liberty $library
 }
 read_db $::env(WORST_ODB)
-read_spef $::env(WORST_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(WORST_SDC)
+
+# A placed design has no tree and no extraction, so its clocks are ideal and its wires estimated.
+if {$::env(WORST_SPEF) ne ""} {
+    read_spef $::env(WORST_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(WORST_SDC)
+} else {
+    set ::clock_tree_built 0
+    read_sdc $::env(WORST_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # WORST PATHS
 set check $::env(WORST_CHECK)
