@@ -78,7 +78,7 @@ key = $(shell (echo $(2); sha256sum $(sort $(1))) | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,TAPS=$(TAPS)$(SYNTH_GATES)$(TIED_INPUT_CELLS)$(SYNTH_GOAL))
 COUNT_KEY := $(call key,flow/count_cells.tcl,$(SYNTH_KEY))
 FLOORPLAN_KEY := $(call key,$(FLOW_CONFIGS) $(FLOORPLAN_FILES) flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/controllers.tcl flow/pdn.tcl,$(SYNTH_KEY))
-PLACE_KEY := $(call key,flow/pins.tcl flow/scan_stitch.tcl flow/export.tcl,$(FLOORPLAN_KEY))
+PLACE_KEY := $(call key,flow/pins.tcl flow/scan_stitch.tcl flow/export.tcl $(wildcard flow/place_repair.tcl),$(FLOORPLAN_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh tools/equivalence.yaml,$(PLACE_KEY))
 CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl flow/balance_shift.tcl $(MODE_DIR)/shift.sdc,$(PLACE_KEY))
 GRT_KEY := $(call key,$(FLOW_CONFIGS),grt-$(CTS_KEY))
@@ -433,13 +433,15 @@ OCC_WORK := $(OCC_REPORT)/rtl
 OCC_RTL := clock_ctrl occ clock_mux clock_gate reset_sync sync_bit
 OCC_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 OCC_SEED ?= 1
+# OCC_ARGS passes plusargs to the bench, such as release 1.3's clk_obs period (+period_ns=0.833).
+OCC_ARGS ?=
 
 occ:
 	rm -rf $(OCC_WORK)
 	mkdir -p $(OCC_WORK)
 	printf "%s\n" $(abspath tb/occ_tb.sv) $(abspath $(addprefix rtl/,$(addsuffix .v,$(OCC_RTL)))) \
 	    $(OCC_MODELS) > $(OCC_WORK)/files.f
-	SEED=$(OCC_SEED) bash tools/simulate.sh $(OCC_WORK)/files.f occ_tb +seed=$(OCC_SEED) > $(OCC_WORK)/occ.log 2>&1 \
+	SEED=$(OCC_SEED) bash tools/simulate.sh $(OCC_WORK)/files.f occ_tb +seed=$(OCC_SEED) $(OCC_ARGS) > $(OCC_WORK)/occ.log 2>&1 \
 	    || (tail -20 $(OCC_WORK)/occ.log; exit 1)
 	grep "^FIGURE\|^Cases\|^BENCH" $(OCC_WORK)/occ.log
 	grep -q "^BENCH PASS" $(OCC_WORK)/occ.log
@@ -487,8 +489,11 @@ R12_SIGNOFF_OUT := build/signoff/orxeq_1_2
 R12_RESULTS := build/flow-1.2/results/asap7/orxeq/eco
 SIGNOFF_THREADS ?= $(THREADS)
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
-signoff: signoff-1.0 signoff-1.1 signoff-1.2
+R13_SIGNOFF_OUT := build/signoff/orxeq_1_3
+R13_RESULTS := build/flow-1.3/results/asap7/orxeq/eco
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
 signoff-1.0: eco views
 	@rm -f $(BUILD)/signoff-1.0.failed
@@ -527,6 +532,23 @@ signoff-1.2: release-1.2-views
 	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(R12_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.2 \
 	    || touch $(BUILD)/signoff-1.2.failed
 	@! test -f $(BUILD)/signoff-1.2.failed
+
+# Release 1.3 runs its clock report on its own constraints, and the controller bench with clk_obs at its
+# period on the RTL and on the final netlist.
+signoff-1.3: release-1.3-views
+	@rm -f $(BUILD)/signoff-1.3.failed
+	@echo "== release 1.3 sign-off"; \
+	signoff run signoff/orxeq_1_3.toml --out $(R13_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	    || touch $(BUILD)/signoff-1.3.failed
+	@status=0; export CLOCK_CONSTRAINTS=constraints/1.3; $(call own_checks,$(R13_RESULTS),release_1.3,$(R13_SRC)/rtl); \
+	[ $$status = 0 ] || touch $(BUILD)/signoff-1.3.failed
+	@echo "== OCC at $(R13_CLK_OBS_NS) ns"
+	$(MAKE) --no-print-directory occ OCC_WORK=build/occ-report-1.3/rtl OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) \
+	    || touch $(BUILD)/signoff-1.3.failed
+	@echo "== OCC on the netlist at $(R13_CLK_OBS_NS) ns"
+	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(R13_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.3 \
+	    OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) || touch $(BUILD)/signoff-1.3.failed
+	@! test -f $(BUILD)/signoff-1.3.failed
 
 clean:
 	rm -rf $(BUILD)
@@ -624,7 +646,7 @@ OCC_NETLIST := $(ECO_RESULTS)/6_final.v
 OCC_SIGNOFF := build/signoff/full
 OCC_SIGNOFF_RUN ?= 010-full-signoff
 OCC_BAD := squeeze_ps=300 extra_pulse
-OCC_RUN = SEED=$(OCC_SEED) bash tools/simulate.sh $(1)/files.f occ_tb +seed=$(OCC_SEED) > $(1)/occ.log 2>&1 \
+OCC_RUN = SEED=$(OCC_SEED) bash tools/simulate.sh $(1)/files.f occ_tb +seed=$(OCC_SEED) $(OCC_ARGS) > $(1)/occ.log 2>&1 \
 	    || (tail -20 $(1)/occ.log; exit 1); \
 	grep "^Cases\|^BENCH" $(1)/occ.log; \
 	grep -q "^BENCH PASS" $(1)/occ.log

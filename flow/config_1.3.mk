@@ -15,3 +15,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)port_registers.tcl
 # Chains are stitched by domain and then by clock gate, so that a shift path crosses from one
 # gated branch to another only once for each bank.
 export SCAN_ORDER = bank
+
+# PLACEMENT REPAIR
+# Each FIR stage has at most 680 ps of data at placement, which leaves about 70 ps of setup slack there, and the repair aims 10 ps beyond.
+export PLACE_SETUP_MARGIN = 80
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
