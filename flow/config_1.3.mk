@@ -20,3 +20,9 @@ export SCAN_ORDER = bank
 # Each FIR stage has at most 680 ps of data at placement, which leaves about 70 ps of setup slack there, and the repair aims 10 ps beyond.
 export PLACE_SETUP_MARGIN = 80
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
+
+# ECO
+# Sign-off bounds slew to 320 ps, below the kit's tables, and the integration notes keep 6 ps of hold
+# in every mode, so the ECO repairs both wherever the flow's extraction comes close.
+export ECO_MAX_SLEW = 320
+export ECO_HOLD_TRIGGER = 12

@@ -16,6 +16,14 @@ set block [ord::get_db_block]
 set output $::env(ECO_OUTPUT)
 set mode [file rootname [file tail $::env(ECO_SDC)]]
 
+# RELEASE LIMITS
+# A release may bound slew below the kit's tables, as sign-off does, and repair hold wherever it is under a
+# positive figure rather than only where it fails.
+if {[info exists ::env(ECO_MAX_SLEW)]} {
+    set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
+set hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : 0}]
+
 # VIOLATIONS
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
@@ -24,7 +32,7 @@ set loads [sta::max_capacitance_violation_count]
 puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     $mode $setup $hold $slews $loads]
 set repair_setup [expr {"setup" in $::env(ECO_REPAIR) && $setup < 0}]
-set repair_hold [expr {"hold" in $::env(ECO_REPAIR) && $hold < 0}]
+set repair_hold [expr {"hold" in $::env(ECO_REPAIR) && $hold < $hold_trigger}]
 set repair_rules [expr {$slews > 0 || $loads > 0}]
 if {!$repair_setup && !$repair_hold && !$repair_rules} {
     puts "ECO $mode: nothing to repair, the design is passed on unchanged"
