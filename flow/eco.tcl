@@ -27,8 +27,23 @@ set hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_
 # VIOLATIONS
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
+# The timer gives a net held by case analysis no slew, while sign-off checks every net. A release may
+# name such ports, whose case is lifted while slew and load are counted and repaired.
+proc constant_ports {value} {
+    if {[info exists ::env(ECO_CONSTANT_PORTS)]} {
+        foreach port $::env(ECO_CONSTANT_PORTS) {
+            if {$value eq ""} {
+                unset_case_analysis [get_ports $port]
+            } else {
+                set_case_analysis $value [get_ports $port]
+            }
+        }
+    }
+}
+constant_ports ""
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
+constant_ports 0
 puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     $mode $setup $hold $slews $loads]
 set repair_setup [expr {"setup" in $::env(ECO_REPAIR) && $setup < 0}]
@@ -55,7 +70,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {$repair_rules} {
+    constant_ports ""
     repair_design
+    constant_ports 0
 }
 if {$repair_setup} {
     repair_timing -setup -repair_tns 100
