@@ -425,6 +425,51 @@ release-1.3: src-1.3
 release-1.3-views: src-1.3
 	$(MAKE) --no-print-directory RELEASE=1.3 views
 
+# LOCKSTEP OF RELEASE 1.3 AGAINST RELEASE 1.2
+# Release 1.2's RTL (the eco_src copy) runs with its modules renamed beside the RTL in LOCKSTEP_RTL,
+# and the bench compares every output port at every rising edge of clk_obs, clk_kal and pclk.
+# lockstep_bad plants each fault of tests/faults/lockstep_*.patch in a copy of LOCKSTEP_RTL, and
+# each must end in a mismatch. LOCKSTEP_SIM_ARGS is passed to the simulator as given. The default
+# LOCKSTEP_RTL is made by src-1.3. lockstep_sources writes the renamed copy that a sign-off
+# configuration names in its extra bench.
+LOCKSTEP_RTL ?= $(R13_SRC)/rtl
+LOCKSTEP_SEEDS ?= 1 2 3 4
+LOCKSTEP_WORK ?= build/lockstep
+LOCKSTEP_SIM_ARGS ?=
+LOCKSTEP_FAULTS := $(patsubst tests/faults/lockstep_%.patch,%,$(wildcard tests/faults/lockstep_*.patch))
+LOCKSTEP_MODELS := $(abspath $(wildcard sram/*.v)) $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+LOCKSTEP_SRC_1_3 := $(if $(filter $(R13_SRC)/rtl,$(LOCKSTEP_RTL)),src-1.3)
+LOCKSTEP_SOURCES = python3 scripts/lockstep_sources.py --reference $(ECO_SRC)/rtl --design $(LOCKSTEP_RTL) \
+    --bench tb/lockstep_tb.sv --models $(LOCKSTEP_MODELS)
+
+.PHONY: lockstep lockstep_bad lockstep_sources
+lockstep_sources: eco_src $(LOCKSTEP_SRC_1_3)
+	$(LOCKSTEP_SOURCES) --out $(LOCKSTEP_WORK)/signoff
+
+lockstep: eco_src $(LOCKSTEP_SRC_1_3)
+	@test -d $(LOCKSTEP_RTL) || { echo "FAIL lockstep: $(LOCKSTEP_RTL) is missing"; exit 1; }
+	$(LOCKSTEP_SOURCES) --out $(LOCKSTEP_WORK)/run
+	@status=0; for seed in $(LOCKSTEP_SEEDS); do \
+	    log=$(LOCKSTEP_WORK)/run/seed_$$seed.log; \
+	    SEED=$$seed bash tools/simulate.sh $(LOCKSTEP_WORK)/run/files.f lockstep_tb +seed=$$seed $(LOCKSTEP_SIM_ARGS) \
+	        > $$log 2>&1; \
+	    grep -h -m 8 -e '^MISMATCH' -e '^ERROR' -e '^  1\.[23]:' $$log; \
+	    if grep -q '^BENCH PASS' $$log; then echo "PASS $$(grep '^lockstep seed .*compared' $$log)"; \
+	    else echo "FAIL lockstep seed $$seed, see $$log"; status=1; fi; \
+	done; exit $$status
+
+lockstep_bad: eco_src $(LOCKSTEP_SRC_1_3)
+	@test -n "$(LOCKSTEP_FAULTS)" || { echo "FAIL lockstep_bad: no fault in tests/faults"; exit 1; }
+	@status=0; for fault in $(LOCKSTEP_FAULTS); do \
+	    work=$(LOCKSTEP_WORK)/$$fault; \
+	    $(LOCKSTEP_SOURCES) --fault tests/faults/lockstep_$$fault.patch --out $$work > /dev/null || { status=1; continue; }; \
+	    SEED=1 bash tools/simulate.sh $$work/files.f lockstep_tb +seed=1 $(LOCKSTEP_SIM_ARGS) > $$work/seed_1.log 2>&1; \
+	    if grep -q '^BENCH PASS' $$work/seed_1.log || ! grep -q '^MISMATCH' $$work/seed_1.log; then \
+	        echo "FAIL lockstep_bad: fault $$fault gives no mismatch, see $$work/seed_1.log"; status=1; \
+	    else grep -m 2 -A 2 '^MISMATCH' $$work/seed_1.log; \
+	        echo "fault $$fault: $$(grep -c '^MISMATCH' $$work/seed_1.log) mismatches printed, $$(grep 'edges with outputs that differ' $$work/seed_1.log | sed 's/.*: //'), as it must"; fi; \
+	done; exit $$status
+
 # OCC SIMULATION
 # Both clock controllers and the pclk mux in the simulator, with the kit's models of their
 # gates and ORs. The bench must end on its pass line.
@@ -548,6 +593,9 @@ signoff-1.3: release-1.3-views
 	@echo "== OCC on the netlist at $(R13_CLK_OBS_NS) ns"
 	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(R13_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.3 \
 	    OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) || touch $(BUILD)/signoff-1.3.failed
+	@echo "== lockstep against release 1.2"
+	$(MAKE) --no-print-directory lockstep || touch $(BUILD)/signoff-1.3.failed
+	$(MAKE) --no-print-directory lockstep_bad || touch $(BUILD)/signoff-1.3.failed
 	@! test -f $(BUILD)/signoff-1.3.failed
 
 clean:

@@ -6,7 +6,8 @@ and the plan. Each finding was shown with a concrete failing case, and the plan 
 from that review, grouped by ordinary operation, limits and errors, and budgets. Findings 17 to 21 come from a
 second reading of the plan against the same documents. Finding 22 comes from the test_mode bench run of release
 1.0 and is fixed in release 1.1. Findings 23 to 26 come from a review of release 1.2's clock gates by a reader
-who did not make the change, and from the controller bench on release 1.2's netlist. The ORXEQ specification and ORXEQ ports and registers
+who did not make the change, and from the controller bench on release 1.2's netlist. Findings 27 to 32 come from a reading of the
+plan for release 1.3. The ORXEQ specification and ORXEQ ports and registers
 carry every fix.
 
 A finding stays open until the test or run that covers it has landed and passes. The model tests, the eleven bench
@@ -216,3 +217,40 @@ P_INIT exceeds about 1e8 times R.
      - make occ-final on the final netlists of releases 1.0, 1.1 and 1.2 at seeds 1, 2 and 3, cut and whole
        (passes, 22 cases); release 1.2's fault reset_clear_from_pin, with the hold flops cleared from the
        reset pin alone, fails the case in every run
+   * - 27
+     - A register on the write path into the shadow registers would land a write to the pending context,
+       granted in the cycle after the flagged sample enters, after the swap.
+     - high
+     - Release 1.3 adds no register on that path. The coefficient register loads the shadow's next value.
+     - lockstep simulation against release 1.2 (make lockstep), writes to the pending context at every offset
+       from the announcement to the swap
+   * - 28
+     - The limits let the latency grow to 9 cycles, while the chip's alignment is fixed at 7.
+     - high
+     - The FIR keeps 7 stages. The bench fails on any other latency and the own latency check reads the netlist.
+     - bench run latency, own latency check on release 1.3's final netlist (7 cycles)
+   * - 29
+     - A register on the tap SRAM read data lets a read word overwrite a write that lost arbitration to it, and
+       moves the swap and the rise of eq_valid after a reset or a bin write.
+     - high
+     - Release 1.3 adds no register on the read data.
+     - lockstep simulation with writes behind the prefetch of their context, bin writes and resets; its fault
+       lockstep_stale_read_word fails it
+   * - 30
+     - The setup budgets stop at zero slack, so a stage built to 700 ps at placement routes short of +10 ps.
+     - medium
+     - At most 680 ps of data per FIR stage at placement, with setup repaired to 80 ps there; every clk_obs group
+       has at least +94.8 ps at placement.
+     - run record Release 1.3 retiming and placement margin (make RELEASE=1.3 placed_headroom)
+   * - 31
+     - A coefficient register loaded from the shadow's old value misses a write landing in the cycle before the
+       swap.
+     - medium
+     - The coefficient register loads the shadow's next value.
+     - lockstep simulation with a write landing in the cycle before the swap
+   * - 32
+     - A check of no pulse under 416 ps for both controllers would pass a 500 ps clk_kal pulse.
+     - low
+     - Each controller is held to the shorter phase of its own clock: 416 ps for clk_obs at 0.833 ns, 625 ps
+       for clk_kal.
+     - make signoff-1.3, the controller bench with +period_ns=0.833 on the RTL and on the cut and whole netlist

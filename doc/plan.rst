@@ -884,6 +884,72 @@ six times and 981 twice (7,854 flops). The chain order differs from release 1.1'
 generated again. The non-SRAM power is held to at most 90% of release 1.1's 21.19 mW by a
 goal of release 1.2's sign-off (run records Power breakdown of release 1.1 and Power levers for release 1.2).
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 GHz speed grade of release 1.2: clk_obs runs at 0.833 ns in func, shift and capture,
+and ports, pins, pin order, outline, macros, register map, function and the latency of 7 clk_obs cycles stay as
+in release 1.2. clk_kal, pclk and scan_clk keep their periods, and port delays stay in absolute time (375 ps in
+and 470 ps out leave 458 ps and 363 ps inside the block).
+
+The constraints of every release are written from templates in constraints/src with the clock periods in
+constraints/periods.toml. Each bound is a clock period or a sum with one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Derived as
+     - Releases 1.0 to 1.2
+     - Release 1.3
+   * - clk_obs period, resets into clk_obs, synchronizers, held words, bank muxes, lockup latches
+     - clk_obs period
+     - 941 ps
+     - 833 ps
+   * - rst_kal_n, request words into clk_kal, clk_kal scan gate
+     - clk_kal period
+     - 1,250 ps
+     - 1,250 ps
+   * - rst_apb_n, pclk test gate
+     - pclk period
+     - 10,000 ps
+     - 10,000 ps
+   * - test_occ_sel, scan ports in capture mode
+     - 4,000 ps test pin budget plus the clk_obs period
+     - 4,941 ps
+     - 4,833 ps
+   * - scan_en in the flow's constraints
+     - half the scan_clk period
+     - 5,000 ps
+     - 5,000 ps
+
+The FIR stages of release 1.3 differ from release 1.2's only at I2 and M1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.2
+     - Release 1.3
+   * - I2
+     - operand registers (sample and enable)
+     - Booth digits of the sample (negative, single, double), zero while the enable is low
+   * - M1
+     - Booth encoding, coefficient select in the swap cycle, partial products and a 13-row carry-save tree
+     - partial products from the digit and coefficient registers and the 13-row carry-save tree
+   * - coefficients
+     - shadow and active sets, with the shadow selected in the swap cycle
+     - shadow set and one coefficient register that loads the shadow's next value at the edge that starts
+       the swap cycle, so that a write landing at that edge is used
+   * - M2, A1, R1, O1
+     - unchanged
+     - unchanged
+
+No register is added on the write path into the shadow registers or on the tap SRAM read data, so every
+outcome where requests meet is release 1.2's. The flow places the eq_ and obs_gain port registers beside their
+pins, stitches the chains by domain and then by clock gate bank, and repairs setup to 80 ps at placement,
+which leaves each FIR stage at most 680 ps of data there (run record Release 1.3 retiming and placement margin).
+
 Sizes and margins
 -----------------
 
