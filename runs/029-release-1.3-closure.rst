@@ -36,4 +36,32 @@ under 12 ps; it found none, and was taken out again. The difference between the 
 extraction at these SRAM data pins is the cause that remains. The next attempt is an ECO round on sign-off's own
 parasitics (parasitics/FF.spef), which was not made in this session.
 
+Sign-off report of build 3 (excerpt)
+-----------------------------------
+
+::
+
+   PASS  rebuilt      11 of 11 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  design       14 of 14 items passed
+   PASS  electrical   19 of 19 items passed
+   FAIL  slack        56 of 57 items passed
+   PASS  crossings    12 of 12 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  goals        14 of 15 items passed
+           fail hold_slack_shift_FF_ns: -0.000657 (at least 0.006)
+
+The faults and record groups had not reported when the run was stopped at the end of the session, so the run has
+no verdict line. make worst_paths RELEASE=1.3 WORST_SIGNOFF=build/signoff/orxeq_1_3, on the run's own extraction,
+gives +50.6 ps of func setup at SS (FIR taps, M1) and the same -0.7 ps of shift hold at FF
+(029-release-1.3-worst-paths.txt). The layout picture of build 3 is 029-release-1.3-layout.png (placed cells by
+unit; the eq_ registers stand at the east pins).
+
 Other figures of build 3 are in the README's release 1.3 column. Release 1.3 is not signed off.

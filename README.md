@@ -18,7 +18,7 @@ Release 1.1 is commit 7bf4f7e, a functional ECO on release 1.0's routed database
 every access (run 019, SIGNOFF PASS with the release bars for releases 1.0 and 1.1). Release 1.2 is
 commit b282348, built anew from release 1.1's RTL with clock gates on register banks: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars (run 024, 31 passed, record and faults included). Release 1.2.1 is commit 6f03a39: release 1.2's design and views, with the benches mended so
 that every own check passes on every release (runs 026 and 027). Release 1.3, the 1.2 GHz speed grade of release 1.2 (clk_obs at 0.833 ns), is laid out and its sign-off runs,
-but it is not signed off: run 029 leaves one failing item (hold in shift mode at FF, -0.66 ps on three SRAM data
+but it is not signed off: run 029 (the build of commit 38c28a6) leaves one failing item (hold in shift mode at FF, -0.66 ps on three SRAM data
 pins), see Closed and open. Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
 the content of commit 4f61ac5; releases 1.1 and 1.2 add the patches in eco/ to a copy of it. The SRAM views are
 typical only, so slack on paths through the SRAMs and the macros' share of power and drop are estimates.
@@ -29,9 +29,9 @@ Release 1.2 figures come from run 022 (commit 3c79a89); its coverage and placed 
 Release 1.2.1 has release 1.2's design, so only its verification figures differ (mutants and controllers, run 026
 and run 027).
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (run 029, not signed off) |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (run 029 on commit 38c28a6, not signed off) |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, every mode | slack >= 0 (1.2: +10 ps in func and capture) | +19.9 ps func and capture, +581.9 ps shift | +19.9 ps func and capture, +581.9 ps shift | +38.7 ps func and capture, +526.7 ps shift (goal met) | setup passes in every mode; goal of +10 ps in func and capture met (run 029) |
+| Setup at SS, 5% OCV, every mode | slack >= 0 (1.2: +10 ps in func and capture) | +19.9 ps func and capture, +581.9 ps shift | +19.9 ps func and capture, +581.9 ps shift | +38.7 ps func and capture, +526.7 ps shift (goal met) | +50.6 ps func at SS on run 029's extraction (goal +10 ps met) |
 | Hold at SS and FF, every mode | slack >= 0 (1.2: +6 ps) | +10.0 ps (shift, FF), +14.8 ps (func and capture, FF) | +10.2 ps (shift, FF), +14.8 ps (func and capture, FF) | +16.7 ps (func, FF), +17.8 ps (shift, FF) (goal met) | -0.66 ps (shift, FF, three SRAM data pins; goal missed) |
 | Power outside the SRAMs, typical corner, bench workload | 1.2: <= 90% of 1.1's 21.19 mW (19.07 mW) | 21.19 mW (55.67 mW in all) | 21.19 mW (55.67 mW in all) | 18.44 mW (52.91 mW in all), 87.0% of 1.1's (goal met) | at most 20.83 mW (goal met, run 029) |
 | FIR throughput | >= 1062.5 MS/s | 1062.7 MS/s (bench run test=workload) | 1062.7 MS/s | 1062.7 MS/s | bench passes at 0.833 ns (18 of 18) (goal 1,200) |
