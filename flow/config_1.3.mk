@@ -26,5 +26,5 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
 # in every mode, so the ECO repairs both wherever the flow's extraction comes close.
 export ECO_MAX_SLEW = 320
 export ECO_HOLD_TRIGGER = 12
-# Every mode's constraints hold these ports low outside test, so their nets get no slew from the timer.
+# The modes hold these ports by case analysis, so their nets get no slew from the timer.
 export ECO_CONSTANT_PORTS = test_mode scan_en test_occ_sel

@@ -28,22 +28,34 @@ set hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 # The timer gives a net held by case analysis no slew, while sign-off checks every net. A release may
-# name such ports, whose case is lifted while slew and load are counted and repaired.
-proc constant_ports {value} {
-    if {[info exists ::env(ECO_CONSTANT_PORTS)]} {
-        foreach port $::env(ECO_CONSTANT_PORTS) {
-            if {$value eq ""} {
-                unset_case_analysis [get_ports $port]
-            } else {
-                set_case_analysis $value [get_ports $port]
-            }
+# name such ports: where this mode's constraints hold one, its case is lifted while slew and load are
+# counted and repaired, and then set again to the mode's own value.
+set port_cases [dict create]
+if {[info exists ::env(ECO_CONSTANT_PORTS)]} {
+    set stream [open $::env(ECO_SDC)]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^set_case_analysis ([01]) \[get_ports (\S+)\]$} $line -> value port]
+                && $port in $::env(ECO_CONSTANT_PORTS)} {
+            dict set port_cases $port $value
+        }
+    }
+    close $stream
+}
+
+proc lift_port_cases {lift} {
+    dict for {port value} $::port_cases {
+        if {$lift} {
+            unset_case_analysis [get_ports $port]
+        } else {
+            set_case_analysis $value [get_ports $port]
         }
     }
 }
-constant_ports ""
+
+lift_port_cases 1
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
-constant_ports 0
+lift_port_cases 0
 puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     $mode $setup $hold $slews $loads]
 set repair_setup [expr {"setup" in $::env(ECO_REPAIR) && $setup < 0}]
@@ -70,9 +82,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {$repair_rules} {
-    constant_ports ""
+    lift_port_cases 1
     repair_design
-    constant_ports 0
+    lift_port_cases 0
 }
 if {$repair_setup} {
     repair_timing -setup -repair_tns 100

@@ -73,35 +73,35 @@ set_load 10 [get_ports eq_*]
 # The clk_obs budgets count from the mean clk_obs arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_wl_fir.g_tap[5].u_tap.shadow[43]$_DFF_P_/CLK, early 189.565, late 223.208 (mean of the registers 206.387)
-#   fast: u_wl_fir.g_tap[5].u_tap.m1_q_from_q_sum[12]$_DFF_P_/CLK, early 124.378, late 143.631 (mean of the registers 134.004)
+#   slow: u_wl_fir.g_tap[0].u_tap.shadow[17]$_DFF_P_/CLK, early 189.429, late 223.379 (mean of the registers 206.404)
+#   fast: u_wl_fir.g_tap[2].u_tap.m1_q_from_q_carry[18]$_DFF_P_/CLK, early 124.391, late 143.636 (mean of the registers 134.014)
 set west_inputs [get_ports {obs_* ref_*}]
-set_input_delay -clock clk_obs -max [dict get {slow 598.208 fast 518.631} $::orxeq_corner] $west_inputs
-set_input_delay -clock clk_obs -min [dict get {slow 189.565 fast 124.378} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -max [dict get {slow 598.379 fast 518.636} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -min [dict get {slow 189.429 fast 124.391} $::orxeq_corner] $west_inputs
 
 # EAST, EQUALIZED SAMPLES
-set_output_delay -clock clk_obs -max [dict get {slow 246.792 fast 326.369} $::orxeq_corner] [get_ports eq_*]
-set_output_delay -clock clk_obs -min [dict get {slow -189.565 fast -124.378} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -max [dict get {slow 246.621 fast 326.364} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -min [dict get {slow -189.429 fast -124.391} $::orxeq_corner] [get_ports eq_*]
 
 # SOUTH, APB ON SCAN_CLK
 # The scan_clk budgets count from the mean scan_clk arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_apb_regs.prdata[0]$_DFFE_PP_/CLK, early 229.560, late 262.230 (mean of the registers 245.887)
-#   fast: u_apb_regs.u_bank_done_event.u_toggle_sync.sync_stage2$_DFF_P_/CLK, early 141.416, late 160.408 (mean of the registers 150.910)
+#   slow: u_apb_regs.prdata[0]$_DFFE_PP_/CLK, early 229.579, late 262.250 (mean of the registers 245.914)
+#   fast: u_apb_regs.u_bank_done_event.u_toggle_sync.sync_stage2$_DFF_P_/CLK, early 141.426, late 160.419 (mean of the registers 150.925)
 set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock scan_clk -max [dict get {slow 4262.230 fast 4160.408} $::orxeq_corner] $apb_inputs
-set_input_delay -clock scan_clk -min [dict get {slow 229.560 fast 141.416} $::orxeq_corner] $apb_inputs
-set_output_delay -clock scan_clk -max [dict get {slow 4237.770 fast 4339.592} $::orxeq_corner] $apb_outputs
-set_output_delay -clock scan_clk -min [dict get {slow -229.560 fast -141.416} $::orxeq_corner] $apb_outputs
+set_input_delay -clock scan_clk -max [dict get {slow 4262.250 fast 4160.419} $::orxeq_corner] $apb_inputs
+set_input_delay -clock scan_clk -min [dict get {slow 229.579 fast 141.426} $::orxeq_corner] $apb_inputs
+set_output_delay -clock scan_clk -max [dict get {slow 4237.750 fast 4339.581} $::orxeq_corner] $apb_outputs
+set_output_delay -clock scan_clk -min [dict get {slow -229.579 fast -141.426} $::orxeq_corner] $apb_outputs
 
 # SOUTH, TEST
 set test_inputs [get_ports {scan_en test_mode test_occ_sel scan_in*}]
-set_input_delay -clock scan_clk -max [dict get {slow 4262.230 fast 4160.408} $::orxeq_corner] $test_inputs
-set_input_delay -clock scan_clk -min [dict get {slow 229.560 fast 141.416} $::orxeq_corner] $test_inputs
-set_output_delay -clock scan_clk -max [dict get {slow 3737.770 fast 3839.592} $::orxeq_corner] [get_ports scan_out*]
-set_output_delay -clock scan_clk -min [dict get {slow -229.560 fast -141.416} $::orxeq_corner] [get_ports scan_out*]
+set_input_delay -clock scan_clk -max [dict get {slow 4262.250 fast 4160.419} $::orxeq_corner] $test_inputs
+set_input_delay -clock scan_clk -min [dict get {slow 229.579 fast 141.426} $::orxeq_corner] $test_inputs
+set_output_delay -clock scan_clk -max [dict get {slow 3737.750 fast 3839.581} $::orxeq_corner] [get_ports scan_out*]
+set_output_delay -clock scan_clk -min [dict get {slow -229.579 fast -141.426} $::orxeq_corner] [get_ports scan_out*]
 
 # CROSSINGS
 set sync_inputs [get_pins -hierarchical *sync_stage1*/D]
@@ -210,7 +210,7 @@ if {[llength $scan_flops]} {
 
     # The tester strobes scan_out a full scan_clk period after the burst, bounded as scan_in is.
     # 4833 ps less the late scan_clk arrival at the reference, as the output delay of [get_ports scan_out*] holds it.
-    set_max_delay [dict get {slow 4570.770 fast 4672.592} $::orxeq_corner] -ignore_clock_latency -from [get_clocks {clk_obs clk_kal}] -to [get_ports scan_out*]
+    set_max_delay [dict get {slow 4570.750 fast 4672.581} $::orxeq_corner] -ignore_clock_latency -from [get_clocks {clk_obs clk_kal}] -to [get_ports scan_out*]
     # The last flop of a chain changes only on a capture pulse, long before the strobe, so no hold relation.
     set_false_path -hold -from [get_clocks {clk_obs clk_kal}] -to [get_ports scan_out*]
 }

@@ -73,28 +73,28 @@ set_load 10 [get_ports eq_*]
 # The clk_obs budgets count from the mean clk_obs arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_wl_fir.g_tap[5].u_tap.shadow[43]$_DFF_P_/CLK, early 189.565, late 223.208 (mean of the registers 206.387)
-#   fast: u_wl_fir.g_tap[5].u_tap.m1_q_from_q_sum[12]$_DFF_P_/CLK, early 124.378, late 143.631 (mean of the registers 134.004)
+#   slow: u_wl_fir.g_tap[0].u_tap.shadow[17]$_DFF_P_/CLK, early 189.429, late 223.379 (mean of the registers 206.404)
+#   fast: u_wl_fir.g_tap[2].u_tap.m1_q_from_q_carry[18]$_DFF_P_/CLK, early 124.391, late 143.636 (mean of the registers 134.014)
 set west_inputs [get_ports {obs_* ref_*}]
-set_input_delay -clock clk_obs -max [dict get {slow 598.208 fast 518.631} $::orxeq_corner] $west_inputs
-set_input_delay -clock clk_obs -min [dict get {slow 189.565 fast 124.378} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -max [dict get {slow 598.379 fast 518.636} $::orxeq_corner] $west_inputs
+set_input_delay -clock clk_obs -min [dict get {slow 189.429 fast 124.391} $::orxeq_corner] $west_inputs
 
 # EAST, EQUALIZED SAMPLES
-set_output_delay -clock clk_obs -max [dict get {slow 246.792 fast 326.369} $::orxeq_corner] [get_ports eq_*]
-set_output_delay -clock clk_obs -min [dict get {slow -189.565 fast -124.378} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -max [dict get {slow 246.621 fast 326.364} $::orxeq_corner] [get_ports eq_*]
+set_output_delay -clock clk_obs -min [dict get {slow -189.429 fast -124.391} $::orxeq_corner] [get_ports eq_*]
 
 # SOUTH, APB
 # The pclk budgets count from the mean pclk arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_apb_regs.irq_status[3]$_DFF_P_/CLK, early 95.383, late 112.268 (mean of the registers 103.830)
-#   fast: u_apb_regs.u_cap_discard_event.u_toggle_sync.sync_stage2$_DFF_P_/CLK, early 60.506, late 69.860 (mean of the registers 65.183)
+#   slow: u_apb_regs.irq_status[3]$_DFF_P_/CLK, early 95.409, late 112.296 (mean of the registers 103.855)
+#   fast: u_apb_regs.u_obs_link.held_request[6]$_DFFE_PP_/CLK, early 60.236, late 70.153 (mean of the registers 65.197)
 set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock pclk -max [dict get {slow 4112.268 fast 4069.860} $::orxeq_corner] $apb_inputs
-set_input_delay -clock pclk -min [dict get {slow 95.383 fast 60.506} $::orxeq_corner] $apb_inputs
-set_output_delay -clock pclk -max [dict get {slow 4387.732 fast 4430.140} $::orxeq_corner] $apb_outputs
-set_output_delay -clock pclk -min [dict get {slow -95.383 fast -60.506} $::orxeq_corner] $apb_outputs
+set_input_delay -clock pclk -max [dict get {slow 4112.296 fast 4070.153} $::orxeq_corner] $apb_inputs
+set_input_delay -clock pclk -min [dict get {slow 95.409 fast 60.236} $::orxeq_corner] $apb_inputs
+set_output_delay -clock pclk -max [dict get {slow 4387.704 fast 4429.847} $::orxeq_corner] $apb_outputs
+set_output_delay -clock pclk -min [dict get {slow -95.409 fast -60.236} $::orxeq_corner] $apb_outputs
 
 # RESETS
 set_input_delay 0 -clock clk_obs [get_ports rst_obs_n]

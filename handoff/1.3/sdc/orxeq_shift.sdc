@@ -66,13 +66,13 @@ set_load 10 [get_ports eq_*]
 # The scan_clk budgets count from the mean scan_clk arrival at the block's registers. Each delay below
 # is written out from the register nearest that mean, at its late arrival for -max and its early one for
 # -min (ps, derates included):
-#   slow: u_kalman.u_datapath.u_regfile.entry[2].value[14]$_DFFE_PP_/CLK, early 205.405, late 244.190 (mean of the registers 224.798)
-#   fast: u_kalman.u_regs.r[30]$_DFFE_PP_/CLK, early 126.572, late 147.658 (mean of the registers 137.114)
+#   slow: u_kalman.u_regs.update_count[5]$_DFFE_PP_/CLK, early 206.791, late 242.828 (mean of the registers 224.809)
+#   fast: u_kalman.u_former.values[92]$_DFFE_PP_/CLK, early 126.248, late 147.992 (mean of the registers 137.120)
 set data_inputs [all_inputs -no_clocks]
-set_input_delay -clock scan_clk -max [dict get {slow 4244.190 fast 4147.658} $::orxeq_corner] $data_inputs
-set_input_delay -clock scan_clk -min [dict get {slow 205.405 fast 126.572} $::orxeq_corner] $data_inputs
-set_output_delay -clock scan_clk -max [dict get {slow 3755.810 fast 3852.342} $::orxeq_corner] [all_outputs]
-set_output_delay -clock scan_clk -min [dict get {slow -205.405 fast -126.572} $::orxeq_corner] [all_outputs]
+set_input_delay -clock scan_clk -max [dict get {slow 4242.828 fast 4147.992} $::orxeq_corner] $data_inputs
+set_input_delay -clock scan_clk -min [dict get {slow 206.791 fast 126.248} $::orxeq_corner] $data_inputs
+set_output_delay -clock scan_clk -max [dict get {slow 3757.172 fast 3852.008} $::orxeq_corner] [all_outputs]
+set_output_delay -clock scan_clk -min [dict get {slow -206.791 fast -126.248} $::orxeq_corner] [all_outputs]
 
 # CROSSINGS
 # test_occ_sel is static for a whole pattern and each controller synchronizes it into its fast clock, so
