@@ -58,7 +58,9 @@ needs = ["$flow/results/asap7/orxeq/eco/6_final.def"]
 # each SRAM's clock pin back through the tree in the DEF, which picks exactly the five that the fault
 # of releases 1.0 and 1.1 names and the eight of release 1.2's. Every pin shape stays where it was, so
 # the routing still reaches the pins and is extracted again for the planted design. The report reads
-# the mode constraints in constraints/, at release 1.2's periods, which do not move the skew.
+# the mode constraints in constraints/, at release 1.2's periods, which do not move the clock arrivals.
+# On release 1.3's tree the slower branch leaves the skew under its bound, and the report fails on the
+# shift-mode registers that it moves more than 30 ps from the mean.
 [[fault]]
 name = "clock_skewed"
 build = '''f=$flow/results/asap7/orxeq/eco/6_final; python3 - $f.def <<'TRACE' && EXTRACT_DEF=$f.def EXTRACT_SPEF=$f.spef openroad -no_init -no_splash -exit scripts/extract_spef.tcl
@@ -115,7 +117,7 @@ with open(path, "w") as design:
 TRACE
 '''
 command = "CLOCK_DEF=$flow/results/asap7/orxeq/eco/6_final.def CLOCK_SPEF_SS=$flow/results/asap7/orxeq/eco/6_final.spef CLOCK_SPEF_FF=$flow/results/asap7/orxeq/eco/6_final.spef openroad -no_init -no_splash -exit scripts/clock_report.tcl"
-says = "FAIL shift SS scan_clk: skew"
+says = "FAIL shift SS scan_clk: port register"
 needs = ["$flow/results/asap7/orxeq/eco/6_final.def", "$flow/results/asap7/orxeq/eco/6_final.spef"]
 
 [[fault]]
