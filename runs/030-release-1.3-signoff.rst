@@ -37,7 +37,9 @@ Every goal passes (15 of 15), and every check group passes but two:
 - faults: 11 of 12. The clock fault still fails the clock report, but on release 1.3's tree the slower SRAM
   branch leaves the skew under 80 ps and moves shift-mode registers over 30 ps from the mean, so the report
   printed ``FAIL shift SS scan_clk: port register ...`` and not the skew line that the configuration expected.
-  The configuration now expects that line (commit bb93a19); @FAULTS@
+  The configuration now expects that line (commit bb93a19), and
+  ``signoff run signoff/orxeq_1_3.toml --only faults --out build/signoff/orxeq_1_3_faults`` on the same design
+  then passed 12 of 12 faults (SIGNOFF PARTIAL, as for any --only run).
 - record: runs/signoff.csv has no row for orxeq_1_3 yet. A run with --record was not made in this session.
 
 make worst_paths RELEASE=1.3 WORST_SIGNOFF=build/signoff/orxeq_1_3 on the run's own extraction
