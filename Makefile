@@ -106,8 +106,9 @@ model:
 	python3 model/gen_cases.py
 
 # The mutant check joined the bench check once every run passed, and coverage at RTL freeze.
+BENCH_THREADS ?= 8
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(BENCH_THREADS)
 
 # SYNTHESIS
 # The flow takes a flat netlist, whose register names the equivalence check pairs with the
@@ -379,10 +380,12 @@ check_floorplan_bad:
 	! CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_bad/outline.def $(CHECK) > $(BUILD)/check_floorplan_outline.log 2>&1
 	grep "FAIL: die is 191.520 x 136.800 um, not the fixed 190.512 x 136.080 um" $(BUILD)/check_floorplan_outline.log
 
-# CI checks release 1.2, the design under work. Releases 1.0 and 1.1 are covered by make signoff.
+# CI checks release 1.3, the design under work. Releases 1.0 to 1.2 are covered by make signoff.
+# The bench checks (mostly mutants) run beside the flow to placement and the checks on it: 11 threads
+# for the first, 4 for the second, each count fixed.
 .PHONY: ci-checks release-1.2 release-1.2-views
-ci: eco_src
-	$(MAKE) --no-print-directory RELEASE=1.2 ci-checks
+ci: src-1.3
+	$(MAKE) --no-print-directory -j 2 --output-sync=target RELEASE=1.3 BENCH_THREADS=11 THREADS=4 ci-checks
 
 ci-checks: bench place equivalence early check_floorplan check_floorplan_bad sdc_check sdc_check_bad
 
