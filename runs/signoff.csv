@@ -32,6 +32,23 @@ orxeq_1_2,setup_slack_ns,0.03874
 orxeq_1_2,synth_cells,45742
 orxeq_1_2,timed_endpoints,49321
 orxeq_1_2,wire_length_um,317961
+orxeq_1_3,bench_eq_msps,1200.48
+orxeq_1_3,bench_kalman_update_cycles,81
+orxeq_1_3,bench_latency_cycles,7
+orxeq_1_3,cell_area_um2,7754.66
+orxeq_1_3,core_area_um2,24532.7
+orxeq_1_3,die_area_um2,25924.9
+orxeq_1_3,excepted_endpoints,5590
+orxeq_1_3,exceptions,83
+orxeq_1_3,hold_slack_ns,0.017033
+orxeq_1_3,logic_power_mw,20.2163
+orxeq_1_3,max_delays_ns,16.916
+orxeq_1_3,period_ns,0.833
+orxeq_1_3,power_mw,55.4576
+orxeq_1_3,setup_slack_ns,0.050643
+orxeq_1_3,synth_cells,46685
+orxeq_1_3,timed_endpoints,49717
+orxeq_1_3,wire_length_um,312107
 orxeq_eco,bench_eq_msps,1062.7
 orxeq_eco,bench_kalman_update_cycles,81
 orxeq_eco,bench_latency_cycles,7
