@@ -13,28 +13,28 @@ in the west half beside its inputs and the tap SRAMs, the capture SRAMs in the n
 the east with its state SRAMs in the north-east, and the APB block at its south-east pins. Releases 1.0 and 1.1
 have the same floorplan.
 
-**Status: four releases.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
+**Status: five releases.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
 Release 1.1 is commit 7bf4f7e, a functional ECO on release 1.0's routed database so that the APB slave answers
 every access (run 019, SIGNOFF PASS with the release bars for releases 1.0 and 1.1). Release 1.2 is
 commit b282348, built anew from release 1.1's RTL with clock gates on register banks: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars (run 024, 31 passed, record and faults included). Release 1.2.1 is commit 6f03a39: release 1.2's design and views, with the benches mended so
-that every own check passes on every release (runs 026 and 027). Release 1.3, the 1.2 GHz speed grade of release 1.2 (clk_obs at 0.833 ns), is laid out and meets every
-goal and limit (run 030, the build of commit 417b2b1), but it is not signed off: its sign-off still fails the
-record (no row in runs/signoff.csv until a run with --record) and one fault whose expected message was then
-corrected, see Closed and open. Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
-the content of commit 4f61ac5; releases 1.1 and 1.2 add the patches in eco/ to a copy of it. The SRAM views are
+that every own check passes on every release (runs 026 and 027). Release 1.3, the 1.2 GHz speed grade of release 1.2 (clk_obs at 0.833 ns), is the build of commit 417b2b1:
+make signoff-1.3 with --record gave SIGNOFF PASS (run 031, 31 passed, faults 12 of 12, goals 15 of 15) with
+every own check passing, and its figures are in runs/signoff.csv (commit 7ba5286). Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
+the content of commit 4f61ac5; releases 1.1 to 1.3 add the patches in eco/ to a copy of it. The SRAM views are
 typical only, so slack on paths through the SRAMs and the macros' share of power and drop are estimates.
 
 Release 1.0 figures come from the full sign-off of commit fbaf176 (run 015), whose design runs 016, 018, 019 and
 run 023 (commit ae7204f, SIGNOFF PASS with the release bars for releases 1.0 and 1.1) rebuilt with the same netlist checksum. Release 1.1 figures come from run 018 (commit f7c9078).
 Release 1.2 figures come from run 022 (commit 3c79a89); its coverage and placed cells from runs 025 and 026.
 Release 1.2.1 has release 1.2's design, so only its verification figures differ (mutants and controllers, run 026
-and run 027).
+and run 027). Release 1.3 figures come from run 030 (the build of commit 417b2b1) and run 031 (commit 3575570,
+the same design, recorded), which give the same figures.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (run 030 on commit 417b2b1, not signed off) |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (runs 030 and 031, the build of commit 417b2b1) |
 |---|---|---|---|---|---|
 | Setup at SS, 5% OCV, every mode | slack >= 0 (1.2: +10 ps in func and capture) | +19.9 ps func and capture, +581.9 ps shift | +19.9 ps func and capture, +581.9 ps shift | +38.7 ps func and capture, +526.7 ps shift (goal met) | +50.6 ps func and capture, +464.2 ps shift (goal met) |
 | Hold at SS and FF, every mode | slack >= 0 (1.2: +6 ps) | +10.0 ps (shift, FF), +14.8 ps (func and capture, FF) | +10.2 ps (shift, FF), +14.8 ps (func and capture, FF) | +16.7 ps (func, FF), +17.8 ps (shift, FF) (goal met) | +17.0 ps (shift, FF), +17.5 ps (func and capture, FF) (goal met) |
-| Power outside the SRAMs, typical corner, bench workload | 1.2: <= 90% of 1.1's 21.19 mW (19.07 mW) | 21.19 mW (55.67 mW in all) | 21.19 mW (55.67 mW in all) | 18.44 mW (52.91 mW in all), 87.0% of 1.1's (goal met) | 20.22 mW (55.46 mW in all), goal 20.83 mW met |
+| Power outside the SRAMs, typical corner, bench workload | 1.2: <= 90% of 1.1's 21.19 mW (19.07 mW) | 21.19 mW (55.67 mW in all) | 21.19 mW (55.67 mW in all) | 18.44 mW (52.91 mW in all), 87.0% of 1.1's (goal met) | 20.22 mW (55.46 mW in all), goal 20.83 mW met; 0.61 mW under release 1.2 at the same energy per sample (run 031) |
 | FIR throughput | >= 1062.5 MS/s | 1062.7 MS/s (bench run test=workload) | 1062.7 MS/s | 1062.7 MS/s | 1,200.5 MS/s (goal 1,200) |
 | Latency, observed pin to equalized pin | <= 9 cycles, constant | 7 cycles, constant (bench, own latency check) | 7 cycles, constant | 7 cycles, constant | 7 cycles, constant (bench at 0.833 ns, own latency check) |
 | One Kalman update | <= 96 clk_kal cycles | 81 cycles | 81 cycles | 81 cycles | 81 cycles |
@@ -58,8 +58,7 @@ and run 027).
 ## What changed from 1.2.1 to 1.3
 
 Release 1.3 is the 1.2 GHz speed grade of release 1.2: clk_obs at 0.833 ns in every mode, with release 1.2's
-ports, pins, pin order, outline, macros, register map, function and latency of 7 cycles. It is work in
-progress and is not signed off (see Closed and open).
+ports, pins, pin order, outline, macros, register map, function and latency of 7 cycles (runs 028 to 031).
 
 - The constraints of every release are written from templates in constraints/src with the clock periods in
   constraints/periods.toml (`make sdc`, checked by `make sdc_check` in CI). Every period and bound follows from
@@ -82,6 +81,10 @@ progress and is not signed off (see Closed and open).
   with 484 buffers and 6,942 inside banks with 640; release 1.3 has 288 links between banks with 180 buffers and
   7,325 inside banks with 1,465 (builds of commits 38c28a6 and 417b2b1).
 - The hand-off views are in handoff/1.3; the LEF equals release 1.2's.
+- Power outside the SRAMs is 20.22 mW, against release 1.2's 18.44 mW, which is 20.83 mW at 1.2 GS/s with the
+  same energy per sample (scripts/power_compare.py, run 031): the FIR taps 13.04 mW (13.35 scaled), the Kalman
+  engine 2.46 (2.69), the clock tree 3.56 (3.53), repair buffers 0.36 mW more than release 1.2.
+- CI checks release 1.3.
 
 ## What changed from 1.2 to 1.2.1
 
@@ -177,18 +180,16 @@ Closed:
 - The gates with two inputs on one net are gone from release 1.2 (7,840 after the clock gates, 0 now).
 - The GDS of release 1.2 is written without dates; its checksum is in the release record.
 
-Release 1.3 (work in progress, runs 028 to 030):
+Release 1.3 (runs 028 to 031):
 
 - Closed: the constraints of every release derive from the clock periods, and releases 1.0 to 1.2 rebuild with
   run 027's checksums; the RTL change, the lockstep simulation against release 1.2 (seeds 1 to 4, both planted
   faults caught), the layout with every clk_obs group at least +94.8 ps at placement, the hand-off views, the
-  specification's section and review rows 27 to 32. Run 030 meets every goal, and the own checks pass on its design.
-- Open: run 030 ends SIGNOFF FAIL on two groups. The record needs a run with --record, which was not made. The
-  clock fault failed the clock report as it must, but on a port-register line rather than the skew line that the
-  configuration expected; the configuration now expects that line (commit bb93a19), and a faults-only run
-  on the same design then passed 12 of 12. make signoff-1.3 has not run
-  as one target (its parts were run by hand, run 030), the power breakdown by unit against release 1.2 and the
-  release run with four releases from a fresh clone have not been made, and CI still checks release 1.2.
+  specification's section and review rows 27 to 32. make signoff-1.3 with --record passes the sign-off (31
+  passed, faults and goals included) and every own check on the design of commit 417b2b1 (run 031), and its
+  figures are recorded. The power by unit against release 1.2 is in run 031. CI checks release 1.3 (626 s on
+  a clean clone, run 031).
+- Open: the release run of all four releases with the release bars from a fresh clone (run 032).
 
 Open: signoff/pending holds no row, and no bench miss is listed. These are the limits and findings outside the
 sign-off's checks:
@@ -218,22 +219,23 @@ sign-off's checks:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It checks release 1.2, the design under work: the sign-off
-command's lock, design, bench, coverage and mutant checks on its configuration, its flow through global
-placement with the floorplan check and its failing cases, the equivalence proof of the placed netlist against
-its RTL, and the early sign-off on the placed DEF.
+The test command is `make ci` (run by `.ci/run`). It checks release 1.3, the design under work: the sign-off
+command's lock, design, bench, coverage and mutant checks on its configuration, and beside them its flow through
+global placement with the floorplan check and its failing cases, the equivalence proof of the placed netlist
+against its RTL, the early sign-off on the placed DEF, and the constraints against their templates. It takes
+about 11 minutes on 15 cores (run 031).
 
 `make release-1.3` builds release 1.3 (build/flow-1.3) from release 1.2's RTL with the patch in eco/1.3 (`make
 src-1.3`), `make release-1.3-views` writes its views, `make RELEASE=1.3 placed_headroom` gives the headroom of
 each path group at placement, `make lockstep` runs release 1.3's RTL beside release 1.2's, and `make signoff-1.3`
-signs it off with its own checks. `make sdc` writes the constraints of every release from constraints/src and
+signs it off with its own checks. `python3 scripts/power_compare.py` sets two power breakdowns side by side. `make sdc` writes the constraints of every release from constraints/src and
 constraints/periods.toml.
 
-`make -j 3 signoff SIGNOFF_THREADS=5` rebuilds release 1.0 to GDS, ECO and views included, makes the release 1.1
+`make -j 4 signoff SIGNOFF_THREADS=3` rebuilds release 1.0 to GDS, ECO and views included, makes the release 1.1
 ECO on its routed database (`make apb_eco`, views by `make apb_eco_views`), builds release 1.2 (`make
-release-1.2`, views by `make release-1.2-views`), and signs off all three side by side (signoff/orxeq.toml,
-signoff/orxeq_eco.toml, signoff/orxeq_1_2.toml), each followed by the project's own checks, and release 1.3
-(`make signoff-1.3`, signoff/orxeq_1_3.toml), which does not pass yet. `SIGNOFF_ARGS` is
+release-1.2`, views by `make release-1.2-views`) and release 1.3 (`make release-1.3`, views by `make
+release-1.3-views`), and signs off all four side by side (signoff/orxeq.toml, signoff/orxeq_eco.toml,
+signoff/orxeq_1_2.toml, signoff/orxeq_1_3.toml), each followed by the project's own checks. `SIGNOFF_ARGS` is
 passed to the sign-off runs (`--release` for the release bars; `--record` renews runs/signoff.csv, and must run
 apart from a release run). `make RELEASE=1.2 <target>` runs any flow target on release 1.2 (for example `eco`,
 `views`, `equivalence`, `worst_paths`, `unit_image`); `make eco_src` writes the patched copy of the RTL and bench
@@ -250,15 +252,15 @@ versions and which step each runs are described in tools/README.rst.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | sram/ | behavioural models of the three SRAM macros |
-| tb/ | the top-level testbench and the controller testbench |
+| tb/ | the top-level testbench, the controller testbench and the lockstep bench of release 1.3 against release 1.2 |
 | model/ | the bit-exact reference model and the vector generator |
 | tests/ | vectors (cases/), unit benches (unit/), scan flush (scan/), four-state (fourstate/), controller (occ/), hand-off check top (top/) and planted faults (faults/) |
-| constraints/ | the func, shift and capture constraints, and the flow's constraints |
-| flow/ | flow configuration (release 1.2's in config_1.2.mk) and the floorplan, pin, grid, scan, clock tree, timing ECO, release 1.1 ECO and view scripts |
-| scripts/ | own checks and reports: floorplan, clock report, SLVT share, latency, scan flush, pin table, worst paths, unit picture, power breakdown, GDS dates |
-| handoff/ | the committed hand-off views of release 1.0, of release 1.1 in handoff/1.1 and of release 1.2 in handoff/1.2: LEF, six Liberty models and three stand-alone SDCs |
-| eco/ | the release 1.1 patches to the RTL and the bench, which release 1.2 keeps |
-| signoff/ | sign-off configurations of release 1.0 (orxeq.toml), release 1.1 (orxeq_eco.toml) and release 1.2 (orxeq_1_2.toml), the part they share (orxeq.common.toml) and the specification's limits |
+| constraints/ | the func, shift and capture constraints and the flow's constraints of releases 1.0 to 1.2, those of release 1.3 in constraints/1.3, all written by scripts/make_sdc.py from the templates in constraints/src and the periods in constraints/periods.toml |
+| flow/ | flow configuration (release 1.2's in config_1.2.mk, release 1.3's in config_1.3.mk) and the floorplan, pin, grid, scan, clock tree, timing ECO, release 1.1 ECO and view scripts |
+| scripts/ | own checks and reports: floorplan, clock report, SLVT share, latency, scan flush, pin table, worst paths, unit picture, power breakdown and comparison, scan links, constraint writer, lockstep sources, GDS dates |
+| handoff/ | the committed hand-off views of release 1.0, of release 1.1 in handoff/1.1, of release 1.2 in handoff/1.2 and of release 1.3 in handoff/1.3: LEF, six Liberty models and three stand-alone SDCs |
+| eco/ | the release 1.1 patches to the RTL and the bench, which releases 1.2 and 1.3 keep, and release 1.3's patch to the FIR tap in eco/1.3 |
+| signoff/ | sign-off configurations of release 1.0 (orxeq.toml), release 1.1 (orxeq_eco.toml), release 1.2 (orxeq_1_2.toml) and release 1.3 (orxeq_1_3.toml), the parts they share (orxeq.common.toml, orxeq.implementation.toml) and the specification's limits for releases 1.0 to 1.2 and for release 1.3 |
 | doc/ | specification, ports and registers, design review, integration notes, controller report |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | tool-specific scripts and notes |
