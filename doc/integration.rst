@@ -69,6 +69,30 @@ for the chip:
   for release 1.1, of which 34.47 mW are the SRAMs' budgets and models (an estimate). At 0.7 V that is
   75.6 mA on each rail, against 79.5 mA. The block's drop at the chip's M8 landings is 0.72% (run 022).
 
+Release 1.3 against 1.2
+-----------------------
+
+Release 1.3 is the 1.2 GHz speed grade of release 1.2: clk_obs runs at 0.833 ns in func, shift and capture, and
+clk_kal (1.25 ns), pclk and scan_clk (10 ns) keep their periods. Function, register map and the latency of 7
+clk_obs cycles are release 1.2's, so the DPD alignment in cycles and the software stay as they are; in time the
+latency is now 5.83 ns. It was laid out anew, so for the chip:
+
+- The LEF is equal to release 1.2's, and the sign-off's frozen check holds ports, pins, pin order and outline to
+  release 1.2's final design. Macros stand in release 1.2's places.
+- The timing models and hand-off SDCs are new (handoff/1.3), at the new clk_obs period. The port delays stay in
+  absolute time, 375 ps in and 470 ps out against clk_obs, which leaves the block 458 ps and 363 ps. The eq_*
+  output registers and obs_gain's announce register now stand beside their pins.
+- Hold inside the block is met with +17.0 ps at FF in shift mode and +17.5 ps in func and capture mode, and
+  setup with +50.6 ps at SS in func and capture (sign-off, runs 030 and 031).
+- The chains hold 990 flops each (7,920 flops), stitched by clock domain and clock gate bank, in a new order, so
+  the chip's patterns must be generated again from the release 1.3 netlist. Chains 3 and 7 have one lockup latch
+  each, and no chain ends inverted (scan flush on the final netlist, run 031).
+- The block draws 55.46 mW at the typical corner on the bench's workload at 1.2 GS/s (run 031), against
+  52.91 mW for release 1.2 at 1.0625 GS/s, of which 35.24 mW are the SRAMs' budgets and models (an estimate).
+  At 0.7 V that is 79.2 mA on each rail. The block's drop at the chip's M8 landings is 0.72% (run 031).
+- With clk_obs at 0.833 ns the clk_obs controller's burst ends 9.6 ns after scan_en falls (controller bench on
+  the RTL, run 031), within the 15 ns for which the test procedure below holds scan_en low.
+
 
 Pins are on M4 on the west and east edges and on M5 on the north and south edges. Positions are from the
 south-west corner of the die at R0, along the edge, as scripts/pin_table.py prints them from the final DEF.
@@ -350,7 +374,8 @@ test_occ_sel and scan_in as 0, so the top must hold them low outside test.
      - one
 
 Chain 7 ends inverted against its scan input in release 1.0, the others are not (scan flush on the final netlist,
-7,855 flops, run 015). In release 1.1 it holds 980 flops, 7,854 in all. The removed register inverted, so no
+7,855 flops, run 015). In release 1.1 it holds 980 flops, 7,854 in all. Release 1.2's chains hold 982 flops six
+times and 981 twice, and release 1.3's 990 each (7,920), with one lockup latch in chain 3 and one in chain 7. The removed register inverted, so no
 chain of release 1.1 ends inverted, and the scan flush on the ECO's netlist passes through all eight chains. The OCC flops and the asynchronous flops of the reset synchronizers are not in a chain. The SRAMs are
 disabled while test_mode is high, so the patterns do not test them.
 
