@@ -30,3 +30,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 029-release-1.3-closure,2026-12-24,38c28a6,signoff,,,-0.001,0,,
 030-release-1.3-signoff,2026-12-24,417b2b1,signoff,0.051,0.000,0.017,0,0,13716
 031-release-1.3-record,2026-12-24,3575570,signoff,0.051,0.000,0.017,0,0,13716
+032-release-1.3,2026-12-24,7ba5286,signoff,0.051,0.000,0.017,0,0,13716

@@ -17,9 +17,10 @@ have the same floorplan.
 Release 1.1 is commit 7bf4f7e, a functional ECO on release 1.0's routed database so that the APB slave answers
 every access (run 019, SIGNOFF PASS with the release bars for releases 1.0 and 1.1). Release 1.2 is
 commit b282348, built anew from release 1.1's RTL with clock gates on register banks: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars (run 024, 31 passed, record and faults included). Release 1.2.1 is commit 6f03a39: release 1.2's design and views, with the benches mended so
-that every own check passes on every release (runs 026 and 027). Release 1.3, the 1.2 GHz speed grade of release 1.2 (clk_obs at 0.833 ns), is the build of commit 417b2b1:
-make signoff-1.3 with --record gave SIGNOFF PASS (run 031, 31 passed, faults 12 of 12, goals 15 of 15) with
-every own check passing, and its figures are in runs/signoff.csv (commit 7ba5286). Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
+that every own check passes on every release (runs 026 and 027). Release 1.3, the 1.2 GHz speed grade of release 1.2 (clk_obs at 0.833 ns), is commit 7ba5286: a fresh clone
+with an empty build folder gave SIGNOFF PASS with the release bars on the configurations of releases 1.0 to 1.3, every
+own check passing and make signoff ending with status 0 (run 032); its design is the build of commit 417b2b1
+(same netlist and GDS checksums), whose figures run 031 recorded. Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
 the content of commit 4f61ac5; releases 1.1 to 1.3 add the patches in eco/ to a copy of it. The SRAM views are
 typical only, so slack on paths through the SRAMs and the macros' share of power and drop are estimates.
 
@@ -30,7 +31,7 @@ Release 1.2.1 has release 1.2's design, so only its verification figures differ 
 and run 027). Release 1.3 figures come from run 030 (the build of commit 417b2b1) and run 031 (commit 3575570,
 the same design, recorded), which give the same figures.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (runs 030 and 031, the build of commit 417b2b1) |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (runs 030 to 032, the build of commit 417b2b1) |
 |---|---|---|---|---|---|
 | Setup at SS, 5% OCV, every mode | slack >= 0 (1.2: +10 ps in func and capture) | +19.9 ps func and capture, +581.9 ps shift | +19.9 ps func and capture, +581.9 ps shift | +38.7 ps func and capture, +526.7 ps shift (goal met) | +50.6 ps func and capture, +464.2 ps shift (goal met) |
 | Hold at SS and FF, every mode | slack >= 0 (1.2: +6 ps) | +10.0 ps (shift, FF), +14.8 ps (func and capture, FF) | +10.2 ps (shift, FF), +14.8 ps (func and capture, FF) | +16.7 ps (func, FF), +17.8 ps (shift, FF) (goal met) | +17.0 ps (shift, FF), +17.5 ps (func and capture, FF) (goal met) |
@@ -180,7 +181,7 @@ Closed:
 - The gates with two inputs on one net are gone from release 1.2 (7,840 after the clock gates, 0 now).
 - The GDS of release 1.2 is written without dates; its checksum is in the release record.
 
-Release 1.3 (runs 028 to 031):
+Release 1.3 (runs 028 to 032):
 
 - Closed: the constraints of every release derive from the clock periods, and releases 1.0 to 1.2 rebuild with
   run 027's checksums; the RTL change, the lockstep simulation against release 1.2 (seeds 1 to 4, both planted
@@ -189,7 +190,10 @@ Release 1.3 (runs 028 to 031):
   passed, faults and goals included) and every own check on the design of commit 417b2b1 (run 031), and its
   figures are recorded. The power by unit against release 1.2 is in run 031. CI checks release 1.3 (626 s on
   a clean clone, run 031).
-- Open: the release run of all four releases with the release bars from a fresh clone (run 032).
+- Closed: run 032, a fresh clone of 7ba5286, passes the sign-off with the release bars on releases 1.0, 1.1, 1.2
+  and 1.3 (faults and record included) and every own check on every release, make signoff ends with status 0,
+  and the netlist and GDS checksums of releases 1.0, 1.2 and 1.3 equal their earlier builds'.
+- Open: nothing of release 1.3's own; the limits and findings below hold for it as for release 1.2.
 
 Open: signoff/pending holds no row, and no bench miss is listed. These are the limits and findings outside the
 sign-off's checks:
