@@ -527,9 +527,9 @@ define own_checks
 	else echo "FAIL four-state: tools/fourstate.sh is missing"; status=1; fi
 endef
 
-# make signoff signs off releases 1.0, 1.1 and 1.2, each followed by the own checks on its design.
-# With make -j 3 the three run side by side, each sign-off on SIGNOFF_THREADS. The controller checks
-# run on the RTL and the final netlist for 1.0, and on the final netlist for 1.1 and 1.2. A step
+# make signoff signs off releases 1.0, 1.1, 1.2 and 1.3, each followed by the own checks on its design.
+# With make -j 4 the four run side by side, each sign-off on SIGNOFF_THREADS. The controller checks
+# run on the RTL and the final netlist for 1.0 and 1.3, and on the final netlist for 1.1 and 1.2. A step
 # that fails leaves a mark, and the last line of the target fails on it. Each call of make stands
 # on a line of its own, so that make -n prints the sign-off's commands and runs none of them.
 APB_ECO_SIGNOFF_OUT := build/signoff/apb_eco
