@@ -74,25 +74,25 @@ energy per sample, as the goal on logic power takes it (18.44 mW x 1200 / 1062.5
 are estimates on typical-only models, and the SRAM budget is a fixed figure of the limits, which does not
 scale with the clock.
 
-==================================  =========  =========  ======  ==========  ======  ============
-unit                                1.2 cells  1.3 cells  1.2     1.2 scaled  1.3     new - scaled
-==================================  =========  =========  ======  ==========  ======  ============
-ingress                                   333        292   0.234       0.264   0.228        -0.036
-FIR taps                                22441      23961  11.824      13.354  13.037        -0.317
-FIR sum and output                        229        258   0.250       0.282   0.242        -0.040
-tap manager                              1656       1469   0.037       0.042   0.042        +0.000
-capture                                  1059       1023   0.099       0.112   0.127        +0.015
-Kalman engine                           21710      21227   2.379       2.687   2.455        -0.232
-APB (apb_regs, obs_regs, tap_link)       3788       3665   0.409       0.462   0.432        -0.030
-clock control                             175        186   0.080       0.090   0.091        +0.001
-clock tree                                856        945   3.123       3.527   3.561        +0.034
-scan chain ports and lockups               42         42   0.004       0.005   0.000        -0.005
-no unit                                     8          8   0.000       0.000   0.000        +0.000
-SRAMs, models                               8          8  14.471      16.344  15.241        -1.103
-SRAMs, budget                               8          8  20.000      22.588  20.000        -2.588
-outside the SRAMs                                         18.439      20.825  20.215        -0.610
-total                                                     52.908      59.755  55.458        -4.297
-==================================  =========  =========  ======  ==========  ======  ============
+==================================  =========  =========  =======  ==========  =======  ============
+unit                                1.2 cells  1.3 cells  1.2      1.2 scaled  1.3      new - scaled
+==================================  =========  =========  =======  ==========  =======  ============
+ingress                             333        292          0.234    0.264       0.228   -0.036
+FIR taps                            22441      23961       11.824   13.354      13.037   -0.317
+FIR sum and output                  229        258          0.250    0.282       0.242   -0.040
+tap manager                         1656       1469         0.037    0.042       0.042   +0.000
+capture                             1059       1023         0.099    0.112       0.127   +0.015
+Kalman engine                       21710      21227        2.379    2.687       2.455   -0.232
+APB (apb_regs, obs_regs, tap_link)  3788       3665         0.409    0.462       0.432   -0.030
+clock control                       175        186          0.080    0.090       0.091   +0.001
+clock tree                          856        945          3.123    3.527       3.561   +0.034
+scan chain ports and lockups        42         42           0.004    0.005       0.000   -0.005
+no unit                             8          8            0.000    0.000       0.000   +0.000
+SRAMs, models                       8          8           14.471   16.344      15.241   -1.103
+SRAMs, budget                       8          8           20.000   22.588      20.000   -2.588
+outside the SRAMs                                          18.439   20.825      20.215   -0.610
+total                                                      52.908   59.755      55.458   -4.297
+==================================  =========  =========  =======  ==========  =======  ============
 
 Power by group, mW (power_breakdown.py):
 

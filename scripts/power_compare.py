@@ -6,8 +6,12 @@ release at a faster clock is judged by its energy per sample. The script fails i
 does not parse, the two tables do not name the same units, or a table's rows do not add up to its total.
 """
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from power_breakdown import print_table  # noqa: E402
 
 
 class CompareError(Exception):
@@ -65,30 +69,22 @@ def main():
         print(f"FAIL power compare: the tables name different units: {sorted(set(old) ^ set(new))}")
         return 1
     scale = args.new_msps / args.old_msps
-    print(f"Power by unit, mW; '{args.old_name} scaled' is {args.old_name} x {args.new_msps:g} / {args.old_msps:g}"
-          f" = x {scale:.4f}, its power at {args.new_name}'s sample rate with the same energy per sample")
     columns = ["unit", f"{args.old_name} cells", f"{args.new_name} cells", args.old_name,
                f"{args.old_name} scaled", args.new_name, "new - scaled"]
     rows = []
     for name in old:
         a, b = old[name], new[name]
-        rows.append([name, str(a["cells"]), str(b["cells"]), f"{a['mw']:.3f}", f"{a['mw'] * scale:.3f}",
-                     f"{b['mw']:.3f}", f"{b['mw'] - a['mw'] * scale:+.3f}"])
+        rows.append([name, a["cells"], b["cells"], f"{a['mw']:7.3f}", f"{a['mw'] * scale:7.3f}",
+                     f"{b['mw']:7.3f}", f"{b['mw'] - a['mw'] * scale:+7.3f}"])
     logic_old = sum(row["mw"] for name, row in old.items() if not name.startswith("SRAMs"))
     logic_new = sum(row["mw"] for name, row in new.items() if not name.startswith("SRAMs"))
-    rows.append(["outside the SRAMs", "", "", f"{logic_old:.3f}", f"{logic_old * scale:.3f}", f"{logic_new:.3f}",
-                 f"{logic_new - logic_old * scale:+.3f}"])
-    rows.append(["total", "", "", f"{old_total:.3f}", f"{old_total * scale:.3f}", f"{new_total:.3f}",
-                 f"{new_total - old_total * scale:+.3f}"])
-    widths = [max(len(row[i]) for row in rows + [columns]) for i in range(len(columns))]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(column.ljust(width) for column, width in zip(columns, widths)))
-    print(rule)
-    for row in rows:
-        print("  ".join(cell.ljust(width) if i == 0 else cell.rjust(width) for i, (cell, width) in
-                        enumerate(zip(row, widths))))
-    print(rule)
+    rows.append(["outside the SRAMs", "", "", f"{logic_old:7.3f}", f"{logic_old * scale:7.3f}", f"{logic_new:7.3f}",
+                 f"{logic_new - logic_old * scale:+7.3f}"])
+    rows.append(["total", "", "", f"{old_total:7.3f}", f"{old_total * scale:7.3f}", f"{new_total:7.3f}",
+                 f"{new_total - old_total * scale:+7.3f}"])
+    print_table(f"Power by unit, mW; '{args.old_name} scaled' is {args.old_name} x {args.new_msps:g} / "
+                f"{args.old_msps:g} = x {scale:.4f}, its power at {args.new_name}'s sample rate with the same "
+                "energy per sample", columns, rows)
     return 0
 
 
