@@ -75,5 +75,7 @@ cut and whole netlist of each release; for release 1.3 with clk_obs at 0.833 ns 
 netlist, and the lockstep against release 1.2 at seeds 1 to 4 (0 mismatches) with both planted faults failing
 (7,828 and 7,694 differing edges).
 
-Release 1.3 is commit 7ba5286. Its views are in handoff/1.3 (rebuilt equal, rebuilt 11 of 11), its worst paths
-in 030-release-1.3-worst-paths.txt (the same design) and its layout picture in 030-release-1.3-layout.png.
+Release 1.3 is commit 7ba5286. Its views are in handoff/1.3 (rebuilt equal, rebuilt 11 of 11). In the run's
+clone, make RELEASE=1.3 worst_paths WORST_SIGNOFF=build/signoff/orxeq_1_3 timed the final design on this run's
+own extraction, and its output is byte for byte the committed 030-release-1.3-worst-paths.txt (cmp). The layout
+picture is 030-release-1.3-layout.png, drawn from the same design (equal GDS checksum).

@@ -193,7 +193,9 @@ Release 1.3 (runs 028 to 032):
 - Closed: run 032, a fresh clone of 7ba5286, passes the sign-off with the release bars on releases 1.0, 1.1, 1.2
   and 1.3 (faults and record included) and every own check on every release, make signoff ends with status 0,
   and the netlist and GDS checksums of releases 1.0, 1.2 and 1.3 equal their earlier builds'.
-- Open: nothing of release 1.3's own; the limits and findings below hold for it as for release 1.2.
+- Open: release 1.3's hold buffers for scan shift draw 0.125 mW in the functional workload, against 0.023 mW in
+  release 1.2, and which scan links the added ones sit on was not traced (run 031). The limits and findings
+  below hold for release 1.3 as for release 1.2.
 
 Open: signoff/pending holds no row, and no bench miss is listed. These are the limits and findings outside the
 sign-off's checks:
