@@ -408,12 +408,7 @@ R13_SRC_KEY := $(call key,$(R13_PATCHES),$(ECO_SRC_KEY)-$(R13_CLK_OBS_NS))
 src-1.3: $(R13_SRC)/stamp-$(R13_SRC_KEY)
 
 $(R13_SRC)/stamp-$(R13_SRC_KEY): | eco_src
-	rm -rf $(R13_SRC)
-	mkdir -p $(R13_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(R13_SRC)/
-	for patch in $(R13_PATCHES); do \
-	    patch -d $(R13_SRC) -p1 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done
+	$(call patched_copy,$(ECO_SRC),$(R13_SRC),$(R13_PATCHES))
 	python3 -c 'import json, sys; old, new, period = sys.argv[1:]; d = json.load(open(old + "/design.json")); \
 	    move = lambda f: new + f[len(old):] if f.startswith(old + "/") else f; \
 	    d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; \
@@ -903,13 +898,18 @@ ECO_SRC_KEY := $(call key,$(RTL_SOURCES) $(wildcard tb/*.sv) design.json $(ECO_P
 .PHONY: eco_src
 eco_src: $(ECO_SRC)/stamp-$(ECO_SRC_KEY)
 
-$(ECO_SRC)/stamp-$(ECO_SRC_KEY):
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+# patched_copy FROM TO PATCHES copies rtl/ and tb/ of FROM into a new folder TO and applies PATCHES there.
+define patched_copy
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r $(1)/rtl $(1)/tb $(2)/
+	for patch in $(3); do \
+	    patch -d $(2) -p1 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	done
+endef
+
+$(ECO_SRC)/stamp-$(ECO_SRC_KEY):
+	$(call patched_copy,.,$(ECO_SRC),$(ECO_PATCHES))
 	python3 -c 'import json, sys; d = json.load(open("design.json")); s = sys.argv[1]; \
 	    d["files"] = [s + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
 	    d["bench"]["files"] = [s + "/" + f if f.startswith("tb/") else f for f in d["bench"]["files"]]; \

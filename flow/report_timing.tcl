@@ -10,9 +10,7 @@ read_sdc $::env(TIMING_SDC)
 if {[info exists ::env(TIMING_SPEF)]} {
     read_spef $::env(TIMING_SPEF)
 } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
+    source [file join [file dirname [info script]] placed_wires.tcl]
 }
 
 # SLACK PER CLOCK

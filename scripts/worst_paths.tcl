@@ -20,9 +20,7 @@ if {$::env(WORST_SPEF) ne ""} {
 } else {
     set ::clock_tree_built 0
     read_sdc $::env(WORST_SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
+    source [file join $script_dir .. flow placed_wires.tcl]
 }
 
 # WORST PATHS
