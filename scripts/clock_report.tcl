@@ -54,7 +54,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
             }
             set rows_found 0
             foreach line [split $output "\n"] {
-                if {[regexp {^(ROW|LEFT|SRAM|FAIL) } $line]} {
+                if {[regexp {^(ROW|LEFT|SRAM|FAIL|NOTE) } $line]} {
                     lappend rows $line
                     incr rows_found
                 }
@@ -74,7 +74,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
     }
     puts ""
     foreach row $rows {
-        if {[regexp {^(LEFT|SRAM) } $row]} { puts $row }
+        if {[regexp {^(LEFT|SRAM|NOTE) } $row]} { puts $row }
     }
     foreach row $rows {
         if {[string match "FAIL *" $row]} {
@@ -263,10 +263,21 @@ dict for {domain values} $figures {
     puts [format "ROW %-8s %-3s %-9s %6d %10.1f %10.1f %8.1f %s" $mode $corner $domain $count $latest $earliest $skew $port]
 }
 
-# Every register must reach a figure, or a trap in the clock network has hidden it.
+# Every register must reach a figure, or a trap in the clock network has hidden it. The spare flops are
+# allowed none: their gate's enable is tied low, which the timer takes as a constant that stops the clock
+# in every mode, although scan_en opens the gate in shift mode. Sign-off times them.
 set unclocked 0
+set spares 0
 dict for {name pin} $register_clock_pins {
-    if {![dict exists $clocked $name] && ![matches $name $infrastructure]} { incr unclocked }
+    if {[dict exists $clocked $name] || [matches $name $infrastructure]} { continue }
+    if {[string match spare_*_flop_* $name]} {
+        incr spares
+    } else {
+        incr unclocked
+    }
+}
+if {$spares} {
+    puts "NOTE $mode $corner: $spares spare flops behind gates with a tied-low enable have no figure"
 }
 if {$unclocked} {
     puts "FAIL $mode $corner: $unclocked registers outside the infrastructure reach none of [dict get $domains $mode]"

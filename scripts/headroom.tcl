@@ -60,8 +60,10 @@ foreach {group rules} $headroom_groups {
 }
 
 set worst {}
+# A path whose end has no clock, such as a spare flop behind its held gate, is listed under none.
 foreach path $paths {
-    set key [list [get_name [get_property $path endpoint_clock]] [headroom_group $path $headroom_groups]]
+    set clock [get_property $path endpoint_clock]
+    set key [list [expr {$clock eq "" ? "none" : [get_name $clock]}] [headroom_group $path $headroom_groups]]
     if {![dict exists $worst $key] || [get_property $path slack] < [get_property [dict get $worst $key] slack]} {
         dict set worst $key $path
     }
@@ -93,4 +95,10 @@ set report [open $::env(WORST_HEADROOM) w]
 puts $report "$::env(WORST_MODE) $check at $::env(WORST_CORNER), headroom by clock and group"
 write_table $report $rows
 puts $report "   a path under a set_max_delay bound gives the bound for the period, and the shortest bound that it meets"
+dict for {key path} $worst {
+    if {[lindex $key 0] eq "none"} {
+        puts $report [format "   no clock at the end, %s: slack %.1f ps, %s -> %s" [lindex $key 1] [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
 close $report

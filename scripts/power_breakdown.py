@@ -277,6 +277,7 @@ UNIT_PREFIXES = [
     (r"u_kalman\.", "Kalman engine"),
     (r"u_(apb_regs|obs_regs|tap_link)\.", "APB (apb_regs, obs_regs, tap_link)"),
     (r"u_clock_ctrl\.", "clock control"),
+    (r"spare_", "spare cells"),
     (r"scan_", "scan chain ports and lockups"),
 ]
 UNIT_ORDER = [unit for _, unit in UNIT_PREFIXES[:-1]] + ["clock tree", UNIT_PREFIXES[-1][1]]
@@ -346,7 +347,9 @@ def roles(design, kinds, network, power):
     role = {}
     for name, (cell_type, _) in design.cells.items():
         kind = kinds[name]
-        if kind == "filler":
+        if name.startswith("spare_"):
+            role[name] = "spare cell"
+        elif kind == "filler":
             role[name] = "filler, decap and tap"
         elif kind == "sram":
             role[name] = "SRAM model"

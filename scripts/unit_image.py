@@ -188,6 +188,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--spares", action="store_true", help="draw the spare clusters (instances spare_*)")
     arguments = parser.parse_args()
 
     lefs = sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -208,6 +209,11 @@ def main():
             macros[name] = (master, x, y, orient)
         elif not any(word in kind for word in PHYSICAL):
             logic[name] = (master, x, y, orient)
+    spares = {}
+    if arguments.spares:
+        spares = {name: logic.pop(name) for name in list(logic) if name.startswith("spare_")}
+        if not spares:
+            raise SystemExit(f"unit_image: no spare cells in {arguments.def_file}")
     unit, passes = assign_units(logic, design["nets"])
     count = collections.Counter(unit.values())
     print(f"unit_image: {len(logic)} cells, {len(macros)} macros, {passes} passes, "
@@ -226,6 +232,7 @@ def main():
     macro_layer = layout.layer(21, 0)
     pin_layer = layout.layer(22, 0)
     text_layer = layout.layer(23, 0)
+    spare_layers = {"full": layout.layer(24, 0), "FIR": layout.layer(25, 0)}
 
     def box(name):
         master, x, y, orient = design["cells"][name]
@@ -239,6 +246,18 @@ def main():
         regions[unit[name] or OTHER].insert(box(name))
     for name, region in regions.items():
         top.shapes(layers[name]).insert(region.merged())
+
+    # SPARES
+    # Each cluster is drawn as a square mark 3 um wide around the middle of its cells.
+    clusters = collections.defaultdict(list)
+    for name in spares:
+        kind = "FIR" if name.startswith("spare_fir_") else "full"
+        clusters[kind, re.match(r"spare_(fir_)?\d+", name).group(0)].append(box(name).center())
+    half = round(1.5 * scale)
+    for (kind, _), centres in clusters.items():
+        x = round(sum(point.x for point in centres) / len(centres))
+        y = round(sum(point.y for point in centres) / len(centres))
+        top.shapes(spare_layers[kind]).insert(db.Box(x - half, y - half, x + half, y + half))
 
     die = design["die"]
     top.shapes(outline_layer).insert(db.Box(*die))
@@ -281,13 +300,15 @@ def main():
 
     # LEGEND
     # Two rows under the die, four entries a row.
-    entries = [name for _, name, _ in UNITS] + [OTHER]
+    entries = [(name, layers[name]) for _, name, _ in UNITS] + [(OTHER, layers[OTHER])]
+    if spares:
+        entries += [("spare cluster", spare_layers["full"]), ("FIR spare gates", spare_layers["FIR"])]
     column = (die[2] - die[0]) / 4
     swatch = round(3 * scale)
-    for index, name in enumerate(entries):
+    for index, (name, layer) in enumerate(entries):
         x = die[0] + round((index % 4) * column)
         y = die[1] - round((13 + 7 * (index // 4)) * scale)
-        top.shapes(layers[name]).insert(db.Box(x, y, x + swatch, y + swatch))
+        top.shapes(layer).insert(db.Box(x, y, x + swatch, y + swatch))
         label = db.Text(name, db.Trans(db.Point(x + swatch + round(1.5 * scale), y + swatch // 2)))
         label.valign = db.VAlign.VAlignCenter
         top.shapes(text_layer).insert(label)
@@ -316,6 +337,8 @@ def main():
 
     for name in [OTHER] + [name for _, name, _ in UNITS]:
         show(layers[name], colors[name], colors[name], 0)
+    show(spare_layers["full"], 0xE0002A, 0x000000, 0, width=2)
+    show(spare_layers["FIR"], 0x00C8FF, 0x000000, 0, width=2)
     show(outline_layer, 0x000000, 0x606060, 1)
     show(macro_layer, 0xF4F4F4, 0x303030, 0, width=2)
     show(pin_layer, 0x000000, 0x202020, 1)
@@ -323,7 +346,7 @@ def main():
     view.max_hier()
 
     margin_x = round(24 * scale)
-    margin_bottom = round(27 * scale)
+    margin_bottom = round((20 + 7 * ((len(entries) - 1) // 4)) * scale)
     margin_top = round(8 * scale)
     target = db.DBox((die[0] - margin_x) / scale, (die[1] - margin_bottom) / scale,
                      (die[2] + margin_x) / scale, (die[3] + margin_top) / scale)
