@@ -17,12 +17,13 @@ set output $::env(ECO_OUTPUT)
 set mode [file rootname [file tail $::env(ECO_SDC)]]
 
 # RELEASE LIMITS
-# A release may bound slew below the kit's tables, as sign-off does, and repair hold wherever it is under a
-# positive figure rather than only where it fails.
+# A release may bound slew below the kit's tables, as sign-off does, and repair setup and hold wherever they
+# are under a positive figure rather than only where they fail.
 if {[info exists ::env(ECO_MAX_SLEW)]} {
     set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 }
 set hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : 0}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 
 # VIOLATIONS
 set setup [sta::worst_slack -max]
@@ -58,7 +59,7 @@ set loads [sta::max_capacitance_violation_count]
 lift_port_cases 0
 puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     $mode $setup $hold $slews $loads]
-set repair_setup [expr {"setup" in $::env(ECO_REPAIR) && $setup < 0}]
+set repair_setup [expr {"setup" in $::env(ECO_REPAIR) && $setup < $setup_margin}]
 set repair_hold [expr {"hold" in $::env(ECO_REPAIR) && $hold < $hold_trigger}]
 set repair_rules [expr {$slews > 0 || $loads > 0}]
 if {!$repair_setup && !$repair_hold && !$repair_rules} {
@@ -86,7 +87,9 @@ if {$repair_rules} {
     repair_design
     lift_port_cases 0
 }
-if {$repair_setup} {
+if {$repair_setup && $setup_margin > 0} {
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+} elseif {$repair_setup} {
     repair_timing -setup -repair_tns 100
 }
 if {$repair_hold} {

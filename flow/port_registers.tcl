@@ -1,12 +1,12 @@
 # PORT REGISTERS
-# Each register that a listed port reaches through at most three gates is moved to the core's
-# edge beside the pin, at the pin's height.
-proc port_registers {bterm} {
+# Each register that a listed port reaches through at most three gates (or PORT_REGISTER_GATES) is
+# moved to the core's edge beside the pin, at the pin's height.
+proc port_registers {bterm gates} {
     set found {}
     set nets [list [$bterm getNet]]
     set seen [dict create]
     set input [expr {[$bterm getIoType] eq "INPUT"}]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth <= $gates && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
@@ -39,6 +39,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set inset [expr {int(1.0 * $units)}]
+set gates [expr {[info exists ::env(PORT_REGISTER_GATES)] ? $::env(PORT_REGISTER_GATES) : 3}]
 set moved 0
 foreach bterm [$block getBTerms] {
     set listed 0
@@ -51,7 +52,7 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach inst [port_registers $bterm] {
+    foreach inst [port_registers $bterm $gates] {
         set width [[$inst getMaster] getWidth]
         set height [[$inst getMaster] getHeight]
         if {abs($pin_x - [$core xMin]) < abs($pin_x - [$core xMax])} {

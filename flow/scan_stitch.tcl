@@ -165,7 +165,14 @@ for {set chain 0} {$chain < $count} {incr chain} {
             $latch setLocation {*}[$previous_inst getLocation]
             $latch setPlacementStatus PLACED
             [$latch findITerm D] connect $net
-            [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+            # A spare flop's gate is held off outside shift, and a metal-only change may turn it into a
+            # functional clock, so a lockup latch after a spare flop takes the clock ahead of the gate.
+            set clock_net [[$previous_inst findITerm CLK] getNet]
+            set clock_driver [$clock_net getFirstOutput]
+            if {$clock_driver ne "NULL" && [string match spare_*_gate [[$clock_driver getInst] getName]]} {
+                set clock_net [[[$clock_driver getInst] findITerm CLK] getNet]
+            }
+            [$latch findITerm CLK] connect $clock_net
             set net [odb::dbNet_create $block "scan_lockup_net_${chain}_$latches"]
             [$latch findITerm Q] connect $net
             incr latches
