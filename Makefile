@@ -37,6 +37,20 @@ TIED_INPUT_CELLS := $(shell sed -n 's/^export TIED_INPUT_CELLS = //p' flow/confi
 SYNTH_DONT_USE += $(TIED_INPUT_CELLS)
 SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL = //p' flow/config_1.2.mk)
 MODE_DIR := constraints/1.3
+else ifeq ($(RELEASE),1.4)
+BUILD := build/flow-1.4
+RTL_FILES := $(patsubst rtl/%,$(R13_SRC)/rtl/%,$(RTL_SOURCES))
+FLOW_CONFIG := flow/config_1.4.mk
+SYNTH_GATES := $(shell sed -n 's/^export CLOCK_GATE_CELL = //p' flow/config_1.2.mk)
+GDS_NODATE := scripts/gds_nodate.py
+FLOORPLAN_FILES := flow/pins_fixed.tcl handoff/1.3/orxeq.lef flow/port_registers.tcl flow/place_1.4.tcl flow/spares.tcl
+CTS_FILES := flow/cts_finish_1.4.tcl flow/scan_reorder.tcl
+SPARE_LIST := scripts/spare_list.py
+SIGNOFF_CONFIG := signoff/orxeq_1_4.toml
+TIED_INPUT_CELLS := $(shell sed -n 's/^export TIED_INPUT_CELLS = //p' flow/config_1.2.mk)
+SYNTH_DONT_USE += $(TIED_INPUT_CELLS)
+SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL = //p' flow/config_1.2.mk)
+MODE_DIR := constraints/1.3
 else
 BUILD := build/flow
 RTL_FILES := $(RTL_SOURCES)
@@ -67,7 +81,7 @@ FAST_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(
 MACRO_LIBS := $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOW SETTINGS USED OUTSIDE THE FLOW
-FLOW_CONFIGS := $(sort flow/config.mk $(if $(filter 1.3,$(RELEASE)),flow/config_1.2.mk) $(FLOW_CONFIG))
+FLOW_CONFIGS := $(sort flow/config.mk $(if $(filter 1.3 1.4,$(RELEASE)),flow/config_1.2.mk) $(if $(filter 1.4,$(RELEASE)),flow/config_1.3.mk) $(FLOW_CONFIG))
 SCAN_EXCLUDE := $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk)
 SHIFT_GATES := $(shell sed -n 's/^export SHIFT_GATES = //p' flow/config.mk)
 
@@ -80,12 +94,12 @@ COUNT_KEY := $(call key,flow/count_cells.tcl,$(SYNTH_KEY))
 FLOORPLAN_KEY := $(call key,$(FLOW_CONFIGS) $(FLOORPLAN_FILES) flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/controllers.tcl flow/pdn.tcl,$(SYNTH_KEY))
 PLACE_KEY := $(call key,flow/pins.tcl flow/scan_stitch.tcl flow/export.tcl $(wildcard flow/place_repair.tcl),$(FLOORPLAN_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh tools/equivalence.yaml,$(PLACE_KEY))
-CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl flow/balance_shift.tcl $(MODE_DIR)/shift.sdc,$(PLACE_KEY))
+CTS_KEY := $(call key,flow/cts_setup.tcl flow/cts_finish.tcl flow/balance_shift.tcl $(MODE_DIR)/shift.sdc $(CTS_FILES),$(PLACE_KEY))
 GRT_KEY := $(call key,$(FLOW_CONFIGS),grt-$(CTS_KEY))
 ROUTE_KEY := $(call key,$(FLOW_CONFIGS),route-$(GRT_KEY))
 FINAL_KEY := $(call key,flow/export.tcl,final-$(ROUTE_KEY))
 ECO_KEY := $(call key,flow/eco.tcl $(GDS_NODATE),$(FINAL_KEY))
-VIEWS_KEY := $(call key,flow/views.tcl tools/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(wildcard $(MODE_DIR)/*.sdc),$(ECO_KEY))
+VIEWS_KEY := $(call key,flow/views.tcl tools/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(wildcard $(MODE_DIR)/*.sdc) $(if $(SPARE_LIST),$(SPARE_LIST) scripts/spare_check.py),$(ECO_KEY))
 
 # FLOW
 # The stock flow runs one stage at a time, from the netlist that synthesis left in its results, and
@@ -282,6 +296,7 @@ endef
 
 $(STAMPS)/views-$(VIEWS_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	$(call write_views,$(ECO_RESULTS),$(VIEWS))
+	$(if $(SPARE_LIST),python3 $(SPARE_LIST) --def $(ECO_RESULTS)/6_final.def --platform $(PLATFORM_DIR) --csv $(VIEWS)/spares.csv)
 	touch $@
 
 # Insertion and skew per domain, in every mode at both corners.
@@ -423,6 +438,15 @@ release-1.3: src-1.3
 release-1.3-views: src-1.3
 	$(MAKE) --no-print-directory RELEASE=1.3 views
 
+# RELEASE 1.4
+# Release 1.4 is release 1.3's RTL laid out again with spare cells, in a make of its own.
+.PHONY: release-1.4 release-1.4-views
+release-1.4: src-1.3
+	$(MAKE) --no-print-directory RELEASE=1.4 eco
+
+release-1.4-views: src-1.3
+	$(MAKE) --no-print-directory RELEASE=1.4 views
+
 # LOCKSTEP OF RELEASE 1.3 AGAINST RELEASE 1.2
 # Release 1.2's RTL (the eco_src copy) runs with its modules renamed beside the RTL in LOCKSTEP_RTL,
 # and the bench compares every output port at every rising edge of clk_obs, clk_kal and pclk.
@@ -536,7 +560,7 @@ R13_SIGNOFF_OUT := build/signoff/orxeq_1_3
 R13_RESULTS := build/flow-1.3/results/asap7/orxeq/eco
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 
 signoff-1.0: eco views
 	@rm -f $(BUILD)/signoff-1.0.failed
@@ -595,6 +619,69 @@ signoff-1.3: release-1.3-views
 	$(MAKE) --no-print-directory lockstep || touch $(BUILD)/signoff-1.3.failed
 	$(MAKE) --no-print-directory lockstep_bad || touch $(BUILD)/signoff-1.3.failed
 	@! test -f $(BUILD)/signoff-1.3.failed
+
+# Release 1.4 adds to release 1.3's own checks the spare check, the count of buffers on scan links (at most
+# release 1.2's 1,124), the worst paths on the sign-off's own extraction, and the power by unit against
+# release 1.3, whose power is taken again for it.
+R14_SIGNOFF_OUT := build/signoff/orxeq_1_4
+R14_RESULTS := build/flow-1.4/results/asap7/orxeq/eco
+R14_POWER := build/power-1.4
+R13_POWER_OUT := build/signoff/orxeq_1_3_power
+SPARE_SETTINGS = $(foreach name,SPARE_PITCH_UM SPARE_MERGE_UM,$(shell sed -n 's/^export $(name) = //p' flow/config_1.4.mk))
+SPARE_CHECK = python3 scripts/spare_check.py --def $(1) --platform $(PLATFORM_DIR) \
+    --pitch $(word 1,$(SPARE_SETTINGS)) --merge $(word 2,$(SPARE_SETTINGS)) \
+    --halo $(shell sed -n 's/^export MACRO_ROWS_HALO_X = //p' flow/config.mk)
+TT_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2[0-9]*.lib*)))
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py $(1) $(2) --limits signoff/orxeq_1_3.limits.toml \
+    --liberty $(TT_LIBS) $(1)/power/macro0.lib $(1)/power/macro1.lib $(1)/power/macro2.lib
+
+.PHONY: signoff-1.4 spare_check spare_check_bad
+signoff-1.4: release-1.4-views release-1.3-views
+	@rm -f $(BUILD)/signoff-1.4.failed
+	@echo "== release 1.4 sign-off"; \
+	signoff run signoff/orxeq_1_4.toml --out $(R14_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	    || touch $(BUILD)/signoff-1.4.failed
+	@status=0; export CLOCK_CONSTRAINTS=constraints/1.3; $(call own_checks,$(R14_RESULTS),release_1.4,$(R13_SRC)/rtl); \
+	[ $$status = 0 ] || touch $(BUILD)/signoff-1.4.failed
+	@echo "== spare cells"
+	$(call SPARE_CHECK,$(R14_RESULTS)/6_final.def) || touch $(BUILD)/signoff-1.4.failed
+	@echo "== buffers on scan links"
+	python3 scripts/scan_links.py $(R14_RESULTS)/6_final.v --max-buffers 1124 || touch $(BUILD)/signoff-1.4.failed
+	@echo "== OCC at $(R13_CLK_OBS_NS) ns"
+	$(MAKE) --no-print-directory occ OCC_WORK=build/occ-report-1.4/rtl OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) \
+	    || touch $(BUILD)/signoff-1.4.failed
+	@echo "== OCC on the netlist at $(R13_CLK_OBS_NS) ns"
+	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(R14_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.4 \
+	    OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) || touch $(BUILD)/signoff-1.4.failed
+	@echo "== worst paths"
+	$(MAKE) --no-print-directory RELEASE=1.4 worst_paths WORST_SIGNOFF=$(R14_SIGNOFF_OUT) || touch $(BUILD)/signoff-1.4.failed
+	@echo "== power by unit against release 1.3"
+	rm -rf $(R14_POWER)
+	mkdir -p $(R14_POWER)
+	signoff run signoff/orxeq_1_3.toml --only power --out $(R13_POWER_OUT) -j $(SIGNOFF_THREADS) > $(R14_POWER)/power_1.3.log 2>&1 \
+	    || { tail -5 $(R14_POWER)/power_1.3.log; touch $(BUILD)/signoff-1.4.failed; }
+	$(call POWER_BREAKDOWN,$(R13_POWER_OUT),$(R13_RESULTS)/6_final.v) > $(R14_POWER)/units_1.3.txt \
+	    && $(call POWER_BREAKDOWN,$(R14_SIGNOFF_OUT),$(R14_RESULTS)/6_final.v) > $(R14_POWER)/units_1.4.txt \
+	    && python3 scripts/power_compare.py $(R14_POWER)/units_1.3.txt $(R14_POWER)/units_1.4.txt \
+	        --old-msps 1200 --new-msps 1200 --old-name 1.3 --new-name 1.4 \
+	    || touch $(BUILD)/signoff-1.4.failed
+	@! test -f $(BUILD)/signoff-1.4.failed
+
+# The spare check on the final design. Its bad cases take out the cluster of the grid point (4, 3), in the
+# middle of the core, and one spare cell, and each must fail on its own line.
+SPARE_BAD := $(BUILD)/spare_bad
+spare_check: eco
+	$(call SPARE_CHECK,$(ECO_RESULTS)/6_final.def)
+
+spare_check_bad: eco
+	rm -rf $(SPARE_BAD)
+	mkdir -p $(SPARE_BAD)
+	python3 tests/faults/remove_spare.py $(ECO_RESULTS)/6_final.def $(SPARE_BAD)/cluster.def --cluster 22
+	! $(call SPARE_CHECK,$(SPARE_BAD)/cluster.def) > $(SPARE_BAD)/cluster.log 2>&1
+	grep "FAIL rule 1: grid point (4, 3)" $(SPARE_BAD)/cluster.log
+	python3 tests/faults/remove_spare.py $(ECO_RESULTS)/6_final.def $(SPARE_BAD)/cell.def --instance spare_30_xor
+	! $(call SPARE_CHECK,$(SPARE_BAD)/cell.def) > $(SPARE_BAD)/cell.log 2>&1
+	grep "FAIL rule 2: full spares hold 61 XOR2x1" $(SPARE_BAD)/cell.log
 
 clean:
 	rm -rf $(BUILD)
