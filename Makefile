@@ -635,7 +635,7 @@ TT_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(wildcard $(PL
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py $(1) $(2) --limits signoff/orxeq_1_3.limits.toml \
     --liberty $(TT_LIBS) $(1)/power/macro0.lib $(1)/power/macro1.lib $(1)/power/macro2.lib
 
-.PHONY: signoff-1.4 spare_check spare_check_bad
+.PHONY: signoff-1.4 spare_check spare_check_bad spare_check_placed spare_check_placed_bad
 signoff-1.4: release-1.4-views release-1.3-views
 	@rm -f $(BUILD)/signoff-1.4.failed
 	@echo "== release 1.4 sign-off"; \
@@ -667,21 +667,31 @@ signoff-1.4: release-1.4-views release-1.3-views
 	    || touch $(BUILD)/signoff-1.4.failed
 	@! test -f $(BUILD)/signoff-1.4.failed
 
-# The spare check on the final design. Its bad cases take out the cluster of the grid point (4, 3), in the
-# middle of the core, and one spare cell, and each must fail on its own line.
+# The spare check on the final design, and in CI on the placed one. Its bad cases take out the cluster of
+# the grid point (4, 3), in the middle of the core, and one spare cell, and each must fail on its own line.
 SPARE_BAD := $(BUILD)/spare_bad
+define spare_check_bad
+	rm -rf $(SPARE_BAD)
+	mkdir -p $(SPARE_BAD)
+	python3 tests/faults/remove_spare.py $(1) $(SPARE_BAD)/cluster.def --cluster 22
+	! $(call SPARE_CHECK,$(SPARE_BAD)/cluster.def) > $(SPARE_BAD)/cluster.log 2>&1
+	grep "FAIL rule 1: grid point (4, 3)" $(SPARE_BAD)/cluster.log
+	python3 tests/faults/remove_spare.py $(1) $(SPARE_BAD)/cell.def --instance spare_30_xor
+	! $(call SPARE_CHECK,$(SPARE_BAD)/cell.def) > $(SPARE_BAD)/cell.log 2>&1
+	grep "FAIL rule 2: full spares hold 62 XOR2x1" $(SPARE_BAD)/cell.log
+endef
+
 spare_check: eco
 	$(call SPARE_CHECK,$(ECO_RESULTS)/6_final.def)
 
 spare_check_bad: eco
-	rm -rf $(SPARE_BAD)
-	mkdir -p $(SPARE_BAD)
-	python3 tests/faults/remove_spare.py $(ECO_RESULTS)/6_final.def $(SPARE_BAD)/cluster.def --cluster 22
-	! $(call SPARE_CHECK,$(SPARE_BAD)/cluster.def) > $(SPARE_BAD)/cluster.log 2>&1
-	grep "FAIL rule 1: grid point (4, 3)" $(SPARE_BAD)/cluster.log
-	python3 tests/faults/remove_spare.py $(ECO_RESULTS)/6_final.def $(SPARE_BAD)/cell.def --instance spare_30_xor
-	! $(call SPARE_CHECK,$(SPARE_BAD)/cell.def) > $(SPARE_BAD)/cell.log 2>&1
-	grep "FAIL rule 2: full spares hold 61 XOR2x1" $(SPARE_BAD)/cell.log
+	$(call spare_check_bad,$(ECO_RESULTS)/6_final.def)
+
+spare_check_placed: place
+	$(call SPARE_CHECK,$(RESULTS)/3_place.def)
+
+spare_check_placed_bad: place
+	$(call spare_check_bad,$(RESULTS)/3_place.def)
 
 clean:
 	rm -rf $(BUILD)

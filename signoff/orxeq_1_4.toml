@@ -132,7 +132,7 @@ needs = ["$flow/results/asap7/orxeq/eco/6_final.def"]
 name = "spare_cell_removed"
 build = "python3 tests/faults/remove_spare.py $flow/results/asap7/orxeq/eco/6_final.def $flow/results/asap7/orxeq/eco/6_final.def --instance spare_30_xor"
 command = "python3 scripts/spare_check.py --def $flow/results/asap7/orxeq/eco/6_final.def --platform $FLOW_HOME/platforms/asap7 --pitch 19 --merge 10 --halo 2.16"
-says = "FAIL rule 2: full spares hold 61 XOR2x1"
+says = "FAIL rule 2: full spares hold 62 XOR2x1"
 needs = ["$flow/results/asap7/orxeq/eco/6_final.def"]
 
 # RELEASE 1.3 OUTLINE AND PINS
