@@ -199,6 +199,11 @@ foreach members $chains chain [lsearch -all $chains *] {
         set old [lrange $members $index $last]
         set after [lindex $members [expr {$last + 1}]]
         set order [leaf_order $old [$previous getLocation]]
+        # A lockup latch keeps the flop that feeds it, so the latch reads the same data in every mode.
+        if {[string match DLL* [[$after getMaster] getName]]} {
+            set keep [lindex $old end]
+            set order [concat [lsearch -all -inline -not -exact $order $keep] [list $keep]]
+        }
         if {[string match scan_out_gate_* [$after getName]] && [avoided [lindex $order end]]} {
             for {set keep [expr {[llength $order] - 2}]} {$keep >= 0 && [avoided [lindex $order $keep]]} {incr keep -1} {}
             if {$keep >= 0} {

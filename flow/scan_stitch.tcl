@@ -43,6 +43,45 @@ proc bank_order {keyed band} {
     return $result
 }
 
+# SPARES INSIDE A DOMAIN
+# A spare flop's gate is held off outside shift, so a spare flop at either end of a domain's run would leave
+# the lockup latch between two domains with no path in func and capture. Spare flops at the ends of the run
+# move inside it, past the first or last bank of functional flops.
+proc is_spare {member} {
+    string match spare_* [[lindex $member 0] getName]
+}
+
+proc bank_of {member} {
+    [[lindex $member 0] findITerm CLK] getNet
+}
+
+proc spares_inside {members} {
+    set head {}
+    while {[llength $members] && [is_spare [lindex $members 0]]} {
+        lappend head [lindex $members 0]
+        set members [lrange $members 1 end]
+    }
+    set tail {}
+    while {[llength $members] && [is_spare [lindex $members end]]} {
+        set tail [linsert $tail 0 [lindex $members end]]
+        set members [lrange $members 0 end-1]
+    }
+    if {![llength $head] && ![llength $tail] || ![llength $members]} {
+        return [concat $head $members $tail]
+    }
+    set first 1
+    while {$first < [llength $members] && [bank_of [lindex $members $first]] eq [bank_of [lindex $members 0]]} {
+        incr first
+    }
+    set last [expr {[llength $members] - 1}]
+    while {$last > $first && [bank_of [lindex $members [expr {$last - 1}]]] eq [bank_of [lindex $members end]]} {
+        incr last -1
+    }
+    set last [expr {max($last, $first)}]
+    concat [lrange $members 0 [expr {$first - 1}]] $head [lrange $members $first [expr {$last - 1}]] $tail \
+        [lrange $members $last end]
+}
+
 # SCAN FLOPS BY DOMAIN
 # Flops are taken domain by domain in the order of SCAN_CLOCKS, each domain in a snake
 # over bands of the placement, and the list is cut into chains of equal length. With
@@ -83,9 +122,11 @@ foreach clock [concat $::env(SCAN_CLOCKS) none] {
     if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "bank"} {
         set keyed [bank_order $keyed $band]
     }
+    set members {}
     foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-        lappend ordered [lrange $entry 2 3]
+        lappend members [lrange $entry 2 3]
     }
+    lappend ordered {*}[spares_inside $members]
 }
 
 # CHAINS
