@@ -6,7 +6,7 @@ import re
 import sys
 
 ROOT = ("u_clock_ctrl.u_occ_obs.u_clock_or", "Y")
-RESISTANCE_SCALE = 8.0
+RESISTANCE_SCALE = 20.0
 
 
 def main():
@@ -40,19 +40,30 @@ def main():
                 output_net[instance] = name
 
     # DEEPEST BRANCH
-    if ROOT[0] not in output_net:
-        sys.exit(f"clock_branch_delay: {ROOT[0]} drives no net")
+    # The tree's buffers below the root, each with the buffers it drives.
+    children = {}
+    stack = [ROOT[0]]
+    while stack:
+        driver = stack.pop()
+        children[driver] = [instance for instance, pin in pins_of[output_net[driver]]
+                            if pin == "A" and instance.startswith("clkbuf_") and instance in output_net]
+        stack.extend(children[driver])
+    leaves = {}
+    for driver in reversed(list(children)):
+        leaves[driver] = sum(leaves[child] for child in children[driver]) or 1
     best = []
     stack = [(ROOT[0], [])]
     while stack:
         driver, branch = stack.pop()
-        buffers = [instance for instance, pin in pins_of[output_net[driver]]
-                   if pin == "A" and instance.startswith("clkbuf_") and instance in output_net]
-        if not buffers and len(branch) > len(best):
+        if not children[driver] and len(branch) > len(best):
             best = branch
-        stack.extend((buffer, branch + [buffer]) for buffer in buffers)
-    if len(best) < 3:
-        sys.exit(f"clock_branch_delay: the deepest branch of clk_obs has {len(best)} buffers")
+        stack.extend((child, branch + [child]) for child in children[driver])
+
+    # Only the part of the branch that drives at most a quarter of the tree's leaves is slowed, so that the trunk
+    # and the rest of the tree keep their delays.
+    best = [name for name in best if leaves[name] * 4 <= leaves[ROOT[0]]]
+    if not best:
+        sys.exit("clock_branch_delay: no branch of clk_obs drives a quarter of the leaves or fewer")
 
     # RESISTANCE
     nets = {output_net[name] for name in best}
