@@ -50,7 +50,7 @@ SIGNOFF_CONFIG := signoff/orxeq_1_4.toml
 TIED_INPUT_CELLS := $(shell sed -n 's/^export TIED_INPUT_CELLS = //p' flow/config_1.2.mk)
 SYNTH_DONT_USE += $(TIED_INPUT_CELLS)
 SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL = //p' flow/config_1.2.mk)
-MODE_DIR := constraints/1.3
+MODE_DIR := constraints/1.4
 else
 BUILD := build/flow
 RTL_FILES := $(RTL_SOURCES)
@@ -641,7 +641,7 @@ signoff-1.4: release-1.4-views release-1.3-views
 	@echo "== release 1.4 sign-off"; \
 	signoff run signoff/orxeq_1_4.toml --out $(R14_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    || touch $(BUILD)/signoff-1.4.failed
-	@status=0; export CLOCK_CONSTRAINTS=constraints/1.3; $(call own_checks,$(R14_RESULTS),release_1.4,$(R13_SRC)/rtl); \
+	@status=0; export CLOCK_CONSTRAINTS=constraints/1.4; $(call own_checks,$(R14_RESULTS),release_1.4,$(R13_SRC)/rtl); \
 	[ $$status = 0 ] || touch $(BUILD)/signoff-1.4.failed
 	@echo "== spare cells"
 	$(call SPARE_CHECK,$(R14_RESULTS)/6_final.def) || touch $(BUILD)/signoff-1.4.failed
@@ -768,11 +768,12 @@ placed_headroom: place
 	cat $(PLACED_HEADROOM)/func_setup.txt $(PLACED_HEADROOM)/headroom.txt
 
 # UNIT PICTURE
-# The placed cells of the final design coloured by unit, over the macros and pins, for the README.
+# The placed cells of the final design coloured by unit, over the macros and pins, with release 1.4's spare
+# clusters, for the README.
 .PHONY: unit_image
 unit_image: eco
 	mkdir -p $(BUILD)/unit_image
-	python3 scripts/unit_image.py --def $(ECO_RESULTS)/6_final.def --platform $(PLATFORM_DIR) --png $(BUILD)/unit_image/layout.png
+	python3 scripts/unit_image.py --def $(ECO_RESULTS)/6_final.def --platform $(PLATFORM_DIR) --png $(BUILD)/unit_image/layout.png $(if $(SPARE_LIST),--spares)
 	cp $(BUILD)/unit_image/layout.png doc/layout.png
 
 # CONTROLLER REPORT
@@ -858,7 +859,7 @@ occ-report: occ-bad
 # differs, or if a release folder holds a file that the templates no longer make.
 SDC_CHECK := build/sdcgen/check
 SDC_COMMITTED ?= .
-SDC_FOLDERS := constraints constraints/1.3
+SDC_FOLDERS := constraints constraints/1.3 constraints/1.4
 
 .PHONY: sdc sdc_check sdc_check_bad
 sdc:

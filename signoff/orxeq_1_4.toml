@@ -1,5 +1,6 @@
 # Release 1.4: release 1.3 laid out again with spare cells for metal-only changes (make release-1.4). The RTL,
-# modes, macros, power feeds and crossings are release 1.3's, timed with the mode constraints in constraints/1.3.
+# modes, macros, power feeds and crossings are release 1.3's. The mode constraints in constraints/1.4 are release
+# 1.3's with the spare flops' constraints added.
 include = ["signoff/orxeq_1_3.limits.toml", "signoff/orxeq.implementation.toml"]
 design = "$eco_src/design.json"
 patience = 3
@@ -7,10 +8,12 @@ patience = 3
 [vars]
 eco_src = "build/eco/src-1.3"
 flow = "build/flow-1.4"
-constraints = "constraints/1.3"
+constraints = "constraints/1.4"
 
+# The spare cells and the chains are made in the layout after synthesis, so the final netlist is compared with the
+# placed one, which holds them. make equivalence proves the placed netlist, spares included, equal to the RTL.
 [files]
-synth = "$flow/results/asap7/orxeq/base/1_synth.v"
+synth = "$flow/results/asap7/orxeq/base/3_place.v"
 def = "$flow/results/asap7/orxeq/eco/6_final.def"
 gds = "$flow/results/asap7/orxeq/eco/6_final.gds"
 
@@ -52,8 +55,9 @@ says = "FAIL SLVT share"
 needs = ["$flow/results/asap7/orxeq/eco/6_final.def"]
 
 # The clock report times the final design on its own extraction, as make signoff does. The fault plants a
-# delay on one branch of clk_obs's tree: the nets from below the root down to the deepest leaf get eight times
-# their extracted resistance in the SPEF, which moves that leaf's flops well past the 80 ps skew bound.
+# delay on one branch of clk_obs's tree: the nets of the deepest branch that drive at most a quarter of the
+# tree's leaves get twenty times their extracted resistance in the SPEF, which moves that branch's flops past
+# the 80 ps skew bound while the rest of the tree keeps its delays.
 [[fault]]
 name = "clock_branch_delay"
 build = "python3 tests/faults/clock_branch_delay.py $flow/results/asap7/orxeq/eco/6_final.def $flow/results/asap7/orxeq/eco/6_final.spef"
