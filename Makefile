@@ -395,14 +395,16 @@ check_floorplan_bad:
 	! CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_bad/outline.def $(CHECK) > $(BUILD)/check_floorplan_outline.log 2>&1
 	grep "FAIL: die is 191.520 x 136.800 um, not the fixed 190.512 x 136.080 um" $(BUILD)/check_floorplan_outline.log
 
-# CI checks release 1.3, the design under work. Releases 1.0 to 1.2 are covered by make signoff.
+# CI checks release 1.4, the design under work. Releases 1.0 to 1.3 are covered by make signoff.
 # The bench checks (mostly mutants) run beside the flow to placement and the checks on it: 11 threads
-# for the first, 4 for the second, each count fixed.
+# for the first, 4 for the second, each count fixed. A release with spares adds the spare check on the
+# placed design and its bad cases.
 .PHONY: ci-checks release-1.2 release-1.2-views
 ci: src-1.3
-	$(MAKE) --no-print-directory -j 2 --output-sync=target RELEASE=1.3 BENCH_THREADS=11 THREADS=4 ci-checks
+	$(MAKE) --no-print-directory -j 2 --output-sync=target RELEASE=1.4 BENCH_THREADS=11 THREADS=4 ci-checks
 
-ci-checks: bench place equivalence early check_floorplan check_floorplan_bad sdc_check sdc_check_bad
+ci-checks: bench place equivalence early check_floorplan check_floorplan_bad sdc_check sdc_check_bad \
+    $(if $(SPARE_LIST),spare_check_placed spare_check_placed_bad)
 
 # RELEASE 1.2
 # The flow of release 1.2 runs in a make of its own, once the patched RTL is in place.
@@ -526,6 +528,7 @@ SIGNOFF_ARGS ?=
 # status to 1 if any fails or cannot run.
 define own_checks
 	echo "== clock report"; \
+	mkdir -p $(BUILD); \
 	CLOCK_DEF=$(1)/6_final.def CLOCK_SPEF_SS=$(1)/6_final.spef CLOCK_SPEF_FF=$(1)/6_final.spef \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(BUILD)/$(2)_clock_report.txt 2>&1 || status=1; \
 	grep -v "^SRAM\|^LEFT" $(BUILD)/$(2)_clock_report.txt; \
@@ -546,9 +549,10 @@ define own_checks
 	else echo "FAIL four-state: tools/fourstate.sh is missing"; status=1; fi
 endef
 
-# make signoff signs off releases 1.0, 1.1, 1.2 and 1.3, each followed by the own checks on its design.
-# With make -j 4 the four run side by side, each sign-off on SIGNOFF_THREADS. The controller checks
-# run on the RTL and the final netlist for 1.0 and 1.3, and on the final netlist for 1.1 and 1.2. A step
+# make signoff signs off releases 1.0 to 1.4, each followed by the own checks on its design. With
+# make -j 5 the five run side by side, each sign-off on SIGNOFF_THREADS. The controller checks run on
+# the RTL and the final netlist for 1.0, 1.3 and 1.4, and on the final netlist for 1.1 and 1.2. The own
+# checks write into the release's build folder, which they make when it is missing. A step
 # that fails leaves a mark, and the last line of the target fails on it. Each call of make stands
 # on a line of its own, so that make -n prints the sign-off's commands and runs none of them.
 APB_ECO_SIGNOFF_OUT := build/signoff/apb_eco
@@ -563,7 +567,7 @@ R13_RESULTS := build/flow-1.3/results/asap7/orxeq/eco
 signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 
 signoff-1.0: eco views
-	@rm -f $(BUILD)/signoff-1.0.failed
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.0.failed
 	@echo "== release 1.0 sign-off"; \
 	signoff run signoff/orxeq.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    || touch $(BUILD)/signoff-1.0.failed
@@ -577,7 +581,7 @@ signoff-1.0: eco views
 	@! test -f $(BUILD)/signoff-1.0.failed
 
 signoff-1.1: eco_src apb_eco apb_eco_views
-	@rm -f $(BUILD)/signoff-1.1.failed
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.1.failed
 	@echo "== release 1.1 sign-off"; \
 	signoff run signoff/orxeq_eco.toml --out $(APB_ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    || touch $(BUILD)/signoff-1.1.failed
@@ -589,7 +593,7 @@ signoff-1.1: eco_src apb_eco apb_eco_views
 	@! test -f $(BUILD)/signoff-1.1.failed
 
 signoff-1.2: release-1.2-views
-	@rm -f $(BUILD)/signoff-1.2.failed
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.2.failed
 	@echo "== release 1.2 sign-off"; \
 	signoff run signoff/orxeq_1_2.toml --out $(R12_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    || touch $(BUILD)/signoff-1.2.failed
@@ -603,7 +607,7 @@ signoff-1.2: release-1.2-views
 # Release 1.3 runs its clock report on its own constraints, and the controller bench with clk_obs at its
 # period on the RTL and on the final netlist.
 signoff-1.3: release-1.3-views
-	@rm -f $(BUILD)/signoff-1.3.failed
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.3.failed
 	@echo "== release 1.3 sign-off"; \
 	signoff run signoff/orxeq_1_3.toml --out $(R13_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    || touch $(BUILD)/signoff-1.3.failed
@@ -637,7 +641,7 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py $(1) $(2) --limits signoff/
 
 .PHONY: signoff-1.4 spare_check spare_check_bad spare_check_placed spare_check_placed_bad
 signoff-1.4: release-1.4-views release-1.3-views
-	@rm -f $(BUILD)/signoff-1.4.failed
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.4.failed
 	@echo "== release 1.4 sign-off"; \
 	signoff run signoff/orxeq_1_4.toml --out $(R14_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    || touch $(BUILD)/signoff-1.4.failed
@@ -715,6 +719,23 @@ fourstate: synth
 # because with both loaded the generated clocks' latencies mix the corners. Each session also
 # writes the worst path of every port group, and func setup at SS the headroom of each clock and
 # path group.
+# SCAN LINK TRACE
+# Every scan link of the final design timed in shift mode at FF on its own extraction (scripts/scan_link_trace.tcl),
+# summed up by scripts/scan_links.py --trace into $(SCAN_TRACE)/summary.txt. It is a record's measurement, not a
+# check: the bound on buffers on scan links is make signoff-1.4's.
+SCAN_TRACE := $(BUILD)/scan_link_trace
+
+.PHONY: scan_link_trace
+scan_link_trace: eco
+	rm -rf $(SCAN_TRACE)
+	mkdir -p $(SCAN_TRACE)
+	TRACE_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' TRACE_ODB=$(ECO_RESULTS)/6_final.odb TRACE_SPEF=$(ECO_RESULTS)/6_final.spef \
+	TRACE_SDC=$(MODE_DIR)/shift.sdc TRACE_OUT=$(SCAN_TRACE)/links.tsv \
+	$(ROUTER_EXE) -no_init -threads 3 -exit scripts/scan_link_trace.tcl > $(SCAN_TRACE)/trace.log 2>&1 \
+	    || { tail -20 $(SCAN_TRACE)/trace.log; exit 1; }
+	python3 scripts/scan_links.py --trace $(SCAN_TRACE)/links.tsv > $(SCAN_TRACE)/summary.txt
+	cat $(SCAN_TRACE)/summary.txt
+
 WORST_PATHS := $(BUILD)/worst_paths
 WORST_RECORD := $(BUILD)/worst_paths.txt
 # With WORST_SIGNOFF set to a sign-off output folder, the paths are timed on that run's own extraction
@@ -885,9 +906,10 @@ SDC_BAD := build/sdcgen/bad
 
 sdc_check_bad:
 	rm -rf $(SDC_BAD)
-	mkdir -p $(SDC_BAD)/constraints/1.3
+	mkdir -p $(SDC_BAD)/constraints/1.3 $(SDC_BAD)/constraints/1.4
 	cp constraints/*.sdc $(SDC_BAD)/constraints/
 	cp constraints/1.3/*.sdc $(SDC_BAD)/constraints/1.3/
+	cp constraints/1.4/*.sdc $(SDC_BAD)/constraints/1.4/
 	sed -i '0,/^set_max_delay 4833 /s//set_max_delay 4933 /' $(SDC_BAD)/constraints/1.3/capture.sdc
 	! cmp -s constraints/1.3/capture.sdc $(SDC_BAD)/constraints/1.3/capture.sdc
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sdc_check SDC_COMMITTED=$(SDC_BAD) \
