@@ -49,6 +49,23 @@ orxeq_1_3,setup_slack_ns,0.050643
 orxeq_1_3,synth_cells,46685
 orxeq_1_3,timed_endpoints,49717
 orxeq_1_3,wire_length_um,312107
+orxeq_1_4,bench_eq_msps,1200.48
+orxeq_1_4,bench_kalman_update_cycles,81
+orxeq_1_4,bench_latency_cycles,7
+orxeq_1_4,cell_area_um2,7835.32
+orxeq_1_4,core_area_um2,24532.7
+orxeq_1_4,die_area_um2,25924.9
+orxeq_1_4,excepted_endpoints,5590
+orxeq_1_4,exceptions,86
+orxeq_1_4,hold_slack_ns,0.014007
+orxeq_1_4,logic_power_mw,20.534
+orxeq_1_4,max_delays_ns,16.916
+orxeq_1_4,period_ns,0.833
+orxeq_1_4,power_mw,55.7753
+orxeq_1_4,setup_slack_ns,0.058625
+orxeq_1_4,synth_cells,51215
+orxeq_1_4,timed_endpoints,49758
+orxeq_1_4,wire_length_um,314527
 orxeq_eco,bench_eq_msps,1062.7
 orxeq_eco,bench_kalman_update_cycles,81
 orxeq_eco,bench_latency_cycles,7
