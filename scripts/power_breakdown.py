@@ -554,7 +554,9 @@ def main():
         entry[0] += 1
         for index in range(4):
             entry[index + 1] += power[name][index + 1]
-    order = UNIT_ORDER + (["no unit"] if "no unit" in table else [])
+    # The row of cells without a unit stands in every table, with 0 cells where there are none, so that two
+    # releases' tables name the same units for scripts/power_compare.py.
+    order = UNIT_ORDER + ["no unit"]
     check = 0.0
     for unit in order:
         count, internal, switching, leakage, total = table.get(unit, [0, 0.0, 0.0, 0.0, 0.0])
