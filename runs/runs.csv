@@ -31,3 +31,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 030-release-1.3-signoff,2026-12-24,417b2b1,signoff,0.051,0.000,0.017,0,0,13716
 031-release-1.3-record,2026-12-24,3575570,signoff,0.051,0.000,0.017,0,0,13716
 032-release-1.3,2026-12-24,7ba5286,signoff,0.051,0.000,0.017,0,0,13716
+033-scan-link-trace,2026-12-25,62fed8a,trace,,,,,,
+034-spare-base,2026-12-25,62fed8a,route,,,,,,13893
+035-release-1.4-signoff,2026-12-25,62fed8a,signoff,0.059,0.000,0.014,0,0,13893
