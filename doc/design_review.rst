@@ -7,7 +7,7 @@ from that review, grouped by ordinary operation, limits and errors, and budgets.
 second reading of the plan against the same documents. Finding 22 comes from the test_mode bench run of release
 1.0 and is fixed in release 1.1. Findings 23 to 26 come from a review of release 1.2's clock gates by a reader
 who did not make the change, and from the controller bench on release 1.2's netlist. Findings 27 to 32 come from a reading of the
-plan for release 1.3. The ORXEQ specification and ORXEQ ports and registers
+plan for release 1.3, and findings 33 to 37 from a reading of the plan for release 1.4. The ORXEQ specification and ORXEQ ports and registers
 carry every fix.
 
 A finding stays open until the test or run that covers it has landed and passes. The model tests, the eleven bench
@@ -254,3 +254,45 @@ P_INIT exceeds about 1e8 times R.
      - Each controller is held to the shorter phase of its own clock: 416 ps for clk_obs at 0.833 ns, 625 ps
        for clk_kal.
      - make signoff-1.3, the controller bench with +period_ns=0.833 on the RTL and on the cut and whole netlist
+   * - 33
+     - Inverting a clk_obs control signal in the FIR through a spare inverter up to 25 um away adds about 50 um
+       of wire and one stage, 20 to 40 ps at SS, against +10 ps of routed setup on the worst paths.
+     - high
+     - Release 1.4 keeps +40 ps of routed setup at SS in func and capture, and the FIR's area has SLVT logic
+       clusters that bring every FIR cell within 10 um of each of their kinds.
+     - the release 1.4 sign-off goals on setup in func and capture; the spare check's 10 um bound on FIR cells
+       (make spare_check RELEASE=1.4)
+   * - 34
+     - A spare flop for a new status bit near the APB pins needs a clock from the nearest leaf and a place in a
+       chain made in metal: the chain grows by two, a link into a clk_obs chain needs a lockup latch, and the
+       leaf link needs hold buffers.
+     - medium
+     - The spare flops are live in the base, clocked through their cluster's gate from their domain's clock
+       and stitched into their domain's chains. Each domain has at least two clusters, pclk's APB corner
+       included.
+     - the scan flush through all eight chains with the 126 spare flops, the sign-off's clocks and slack groups
+       (the spare flops are timed in shift; the own clock report gives them no figure), the spare check's
+       domain rule (run 035)
+   * - 35
+     - With grid points inside macros and halos dropped, a cell beside a halo is about 29 um from a cluster
+       and a channel between capture SRAMs gets none.
+     - medium
+     - A point on a macro or halo moves to the nearest side or corner of the box outside it, unless a kept point
+       stands within 10 um.
+     - the spare check on the final DEF: a complete cluster at every kept point and every functional cell
+       within 25 um of each kind
+   * - 36
+     - The spare check's failing case cannot fail: with one interior cluster removed every cell is still within
+       25 um of a neighbour, and a missing kind is only reported.
+     - medium
+     - The check requires a complete cluster within 5 um of every kept grid point and each kind's total equal
+       to the clusters times the mix.
+     - the faults spare_cluster_removed and spare_cell_removed of the release 1.4 sign-off, and make
+       spare_check_bad
+   * - 37
+     - The chains are stitched after global placement, when there are no leaves to follow, so an order by
+       leaf inside a bank cannot be made there.
+     - low
+     - The leaf order is made after the clock tree and before hold repair (flow/scan_reorder.tcl).
+     - the scan-link counts before and after in the run record Scan-link trace and leaf order, and make
+       signoff-1.4's bound of 1,124 buffers on scan links

@@ -94,6 +94,58 @@ latency is now 5.83 ns. It was laid out anew, so for the chip:
   the RTL, run 031), within the 15 ns for which the test procedure below holds scan_en low.
 
 
+Release 1.4 against 1.3
+-----------------------
+
+Release 1.4 is release 1.3 laid out again with spare cells for metal-only changes. Function, register map,
+clocks and the latency of 7 clk_obs cycles are release 1.3's, and so are the pins. For the chip:
+
+- The LEF is equal to release 1.3's (handoff/1.4/orxeq.lef), and the sign-off's frozen check holds ports, pins,
+  pin order and outline to release 1.3's final design. Macros stand in release 1.3's places.
+- The GDS, timing models and hand-off SDCs are new (handoff/1.4). The obs_ port registers now stand at their
+  pins, the gain announcement register included, which in release 1.3 stood 77 um from them.
+- The timing models must replace release 1.3's in the chip's timing, since the port registers of obs_ and the
+  clock tree moved. The block's sign-off of run 035 gives +58.6 ps of setup at SS in func and capture (release
+  1.3: +50.6 ps) and +14.0 ps of hold at FF in every mode (release 1.3: +17.0 ps). In capture mode scan_out[7]
+  has no timing arc: chain 7 ends at the spare flop spare_51_flop_0, whose clock gate is off outside shift, so
+  the output holds still there (constraints/1.4, capture mode).
+- The chains hold 8,046 (1,006 six times and 1,005 twice) flops, the 126 spare flops included, in a new order, so the chip's patterns must be
+  generated again from the release 1.4 netlist. Two lockup latches join domains, in chains 3 and 7 (scan flush of run 035).
+- Power at the bench workload is 55.78 mW in all and 20.534 mW outside the SRAMs (release 1.3: 55.46 and
+  20.216 mW; run 035, typical corner, SRAM models typical only, so an estimate).
+- handoff/1.4/spares.csv lists the 1,645 spare cells (instance, cell, cluster, domain, place), written from the
+  final DEF by scripts/spare_list.py.
+
+Metal-only changes on release 1.4
+---------------------------------
+
+Release 1.4 is the base for changes made in the metal layers alone. The next release's sign-off keeps the base
+layers frozen against release 1.4's routed database, so a change may only reconnect cells that are already
+placed. The spares stand in 63 full clusters on a grid of about 19 um, each of two SDFHx1 flops, an ICGx2 clock
+gate, two NAND2x1, two NOR2x1, AOI22x1, OAI22x1, XOR2x1, two INVx2, BUFx2, HB1xp67, TIELOx1 and TIEHIx1, and in
+91 SLVT logic clusters in the FIR (two INVx2, NAND2x1, NOR2x1, XOR2x1, BUFx2, TIELOx1). Every cell is within
+25 um of a spare of each kind of the full cluster, and every FIR cell within 10 um of each kind of the logic
+cluster.
+
+A spare register takes a cluster of its clock domain (the domain column of the list):
+
+- The cluster's clock gate already hangs on the domain's clock tree, with ENA on the cluster's tie-low net and SE
+  on scan_en, and clocks both flops. Move ENA to the new register's load enable, or to the cluster's tie-high
+  net for a register that loads every cycle.
+- Move the flop's D from the tie-low net to the new next-state logic. SDFHx1 has only QN, so the register's
+  output is inverted. Take it from the QN net, which also feeds the next flop's SI in the chain, and keep that
+  connection.
+- The flops are already in their domain's chains, between the neighbours that the netlist shows, so the chain
+  lengths and lockup latches do not change. Generate the patterns again from the changed netlist.
+- A cluster's two flops share the gate and so the load enable. A second register with another enable takes
+  another cluster.
+
+For gates, move the inputs off the tie nets onto the signals and connect the output, which is open. Keep the
+unused inputs of a gate on its tie nets. In the FIR take the SLVT logic cluster nearest the cells that change.
+The base keeps at least 40 ps of setup at SS in func and capture, which covers one spare gate and about 20 um of
+detour each way, and HB1xp67 is there for a hold fix, since no cell can be added or resized.
+
+
 Pins are on M4 on the west and east edges and on M5 on the north and south edges. Positions are from the
 south-west corner of the die at R0, along the edge, as scripts/pin_table.py prints them from the final DEF.
 

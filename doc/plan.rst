@@ -950,6 +950,86 @@ outcome where requests meet is release 1.2's. The flow places the eq_ and obs_ga
 pins, stitches the chains by domain and then by clock gate bank, and repairs setup to 80 ps at placement,
 which leaves each FIR stage at most 680 ps of data there (run record Release 1.3 retiming and placement margin).
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 laid out again with spare cells, so that a later change of a few registers and gates
+can be made in the metal layers alone. RTL, ports, pins, pin order, outline, macros and their places, register
+map, function, the latency of 7 cycles, clk_obs at 0.833 ns and every limit stay as in release 1.3. The chip
+takes new GDS, timing models and SDCs with the same LEF.
+
+Spare clusters stand on a grid of 10 x 7 points over the core (18.62 x 18.82 um, the pitch of 19 um rounded to
+whole cells of the core). A point on a macro or its 2.16 um halo moves to the nearest side or corner of that box
+that lies in the core and on no other macro, and is dropped only where a kept point stands within 10 um
+(Manhattan). Each cluster holds 16 cells on the legal sites nearest its point, fixed there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use in a metal-only change
+   * - SDFHx1 (the chain's scan flop)
+     - 2
+     - new register
+   * - ICGx2 (the design's clock gate)
+     - 1
+     - clock of the two flops, its enable the new register's load enable
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - decode and next-state logic
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - select between two sources
+   * - XOR2x1
+     - 1
+     - compare, parity, polarity
+   * - INVx2
+     - 2
+     - polarity
+   * - BUFx2, HB1xp67
+     - 1 each
+     - drive a longer wire, fix hold
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - tie the spares' inputs, constants for the change
+
+The spare flops are live. A cluster belongs to the clock domain of most of the 16 scan flops nearest its point.
+Its clock gate hangs on that domain's clock net ahead of the tree, with its enable tied low and its test enable
+on scan_en, and clocks the two flops, whose D is tied low. The flops are stitched into their domain's chains
+with the rest, so they shift in shift mode, hold still in func and capture, and are balanced by the tree and
+repaired for hold like any flop. pclk's APB corner holds one grid cluster, so the flow adds one more cluster at
+the pclk flop with the most pclk flops among its 16 nearest. The combinational spares take every input from
+their cluster's tie cells (at most 16 pins a tie cell), leave their outputs open and are dont_touch.
+
+A metal-only change on a clk_obs path adds a spare gate and up to 20 um of detour, 20 to 40 ps at SS, so the
+FIR's area also gets SLVT logic clusters of seven cells (two INVx2, NAND2x1, NOR2x1, XOR2x1, BUFx2, TIELOx1):
+halfway between each pair of neighbouring full clusters with a FIR square on either side (a square of the grid
+where at least 30% of the registers are the FIR's), and next to any FIR register still more than 9 um from every
+cluster. That keeps every FIR cell within 10 um of each logic kind, and every cell within 25 um of each kind of
+the full cluster.
+
+The spares are made after global placement, before the chains are stitched. With every pin fixed, the flow
+skips the first global placement, so in releases 1.2 and 1.3 the chains were stitched before any cell had a
+place. Release 1.4 stitches after global placement, by domain and bank as in release 1.3, and orders each bank's
+run of a chain again once the tree is built: leaf by leaf, leaves under one tree buffer together, and from each
+flop to the nearest one left. A flop with a fast clock to QN (any but RVT x1) takes a successor at least 5 um
+away where its leaf has one. A link inside one leaf keeps its whole clock path in common, which the hold check
+gives back in full (run record Scan-link trace and leaf order).
+
+Release 1.4's mode constraints (constraints/1.4) are release 1.3's with two additions. In func and capture
+the spare flops' outputs are held constant, since their gates are closed there and the scan input after each has
+no path. In shift the spare gates' enables are taken as open, since scan_en opens them through the test enable,
+so the spare flops are timed with their chains. A lockup latch keeps the flop that feeds it when the chains are
+ordered again, and sign-off compares the final netlist with the placed one, which already holds the spares and
+is proved equal to the RTL.
+
+The setup reserve is kept at +40 ps at SS in func and capture. The ECO repairs setup to 45 ps on the flow's
+extraction, which has read about 10 ps less than sign-off's. The tree's hold repair keeps the ECO's 12 ps instead
+of 20 ps, because the scan links' hold at FF moved by under 2.2 ps (95% of links) from estimated to extracted
+wires. Every register of an obs_ or eq_ port is moved to its pins after global placement, the gain
+announcement included, which is six gates behind obs_gain counting its input buffer.
+
 Sizes and margins
 -----------------
 
