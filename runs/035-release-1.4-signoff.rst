@@ -12,6 +12,14 @@ final design), the flows on their default 8 threads, then ran the sign-off on si
 project's own checks on the same design. Release 1.3's rebuilt netlist and GDS keep run 032's checksums
 (ad6a32aa9200, 1df79b5115c4, sha256). Release 1.4's final netlist is 0d942364e0de and its GDS 471369e3ac23.
 
+Placement
+---------
+
+The headroom table at placement (make RELEASE=1.4 placed_headroom, func at SS on placed wires, on this run's
+3_place.odb) gives every clk_obs group +99.2 ps or more, against the +50 ps the layout is judged by before
+detailed routing (the FIR taps +99.2 ps, ports +150.9 ps, other logic +195.1 ps, the rest over +220 ps), and
+every clk_kal group +210.9 ps or more.
+
 Sign-off
 --------
 
