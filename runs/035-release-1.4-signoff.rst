@@ -66,7 +66,7 @@ Commit c6be795 makes the sign-off targets create that folder. The rest of the ta
 again in the same tree, on the same design and the run's sign-off folder, with the same commands (a make file
 that includes the project's and holds the target's remaining lines), and the power split by unit failed once
 more: scripts/power_compare.py found a row 'no unit' in release 1.3's table (8 cells) that release 1.4's
-(0 cells) left out. scripts/power_breakdown.py now writes that row in every table (commit of this record), and
+(0 cells) left out. scripts/power_breakdown.py now writes that row in every table (commit 85be4da), and
 the split and the comparison were run again. Results, on build/flow-1.4's final design:
 
 - clock report on constraints/1.4: PASS, insertion at most 264.6 ps (shift, SS), skew at most 22.9 ps (shift,
