@@ -34,3 +34,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 033-scan-link-trace,2026-12-25,62fed8a,trace,,,,,,
 034-spare-base,2026-12-25,62fed8a,route,,,,,,13893
 035-release-1.4-signoff,2026-12-25,62fed8a,signoff,0.059,0.000,0.014,0,0,13893
+036-release-1.4,2026-12-25,85be4da,signoff,0.059,0.000,0.014,0,0,13893
