@@ -8,19 +8,21 @@ ASAP7 with eight SRAMs, taken to GDS and signed off in the func, shift and captu
 
 ![Placed ORXEQ cells coloured by unit, with the macros and pins](doc/layout.png)
 
-The picture shows the placed cells of release 1.2's final design by unit (make unit_image RELEASE=1.2): the FIR
-in the west half beside its inputs and the tap SRAMs, the capture SRAMs in the north-west, the Kalman engine in
-the east with its state SRAMs in the north-east, and the APB block at its south-east pins. Releases 1.0 and 1.1
-have the same floorplan.
+The picture shows the placed cells of release 1.4's final design by unit, with its spare clusters (make
+unit_image RELEASE=1.4): the FIR across the middle on both sides of the two tap SRAMs in the south, its
+inputs at the west pins and its outputs at the east pins, the capture SRAMs in the north-west, the Kalman
+engine in the north with its state SRAMs in the north-east, and the APB block at its south-east pins. Red marks are the 63 full spare clusters, blue ones the FIR's 91 SLVT logic clusters. Releases
+1.0 to 1.3 have the same floorplan without spares.
 
-**Status: five releases.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
+**Status: six releases.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
 Release 1.1 is commit 7bf4f7e, a functional ECO on release 1.0's routed database so that the APB slave answers
 every access (run 019, SIGNOFF PASS with the release bars for releases 1.0 and 1.1). Release 1.2 is
 commit b282348, built anew from release 1.1's RTL with clock gates on register banks: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars (run 024, 31 passed, record and faults included). Release 1.2.1 is commit 6f03a39: release 1.2's design and views, with the benches mended so
 that every own check passes on every release (runs 026 and 027). Release 1.3, the 1.2 GHz speed grade of release 1.2 (clk_obs at 0.833 ns), is commit 7ba5286: a fresh clone
 with an empty build folder gave SIGNOFF PASS with the release bars on the configurations of releases 1.0 to 1.3, every
 own check passing and make signoff ending with status 0 (run 032); its design is the build of commit 417b2b1
-(same netlist and GDS checksums), whose figures run 031 recorded. Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
+(same netlist and GDS checksums), whose figures run 031 recorded. Release 1.4, release 1.3 laid out again with
+spare cells for metal-only changes, is commit 85be4da: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars on releases 1.0 to 1.4, every own check passing and make signoff ending with status 0 (run 036), with the netlist and GDS checksums of run 035's design, whose figures run 035 recorded. Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
 the content of commit 4f61ac5; releases 1.1 to 1.3 add the patches in eco/ to a copy of it. The SRAM views are
 typical only, so slack on paths through the SRAMs and the macros' share of power and drop are estimates.
 
@@ -29,32 +31,65 @@ run 023 (commit ae7204f, SIGNOFF PASS with the release bars for releases 1.0 and
 Release 1.2 figures come from run 022 (commit 3c79a89); its coverage and placed cells from runs 025 and 026.
 Release 1.2.1 has release 1.2's design, so only its verification figures differ (mutants and controllers, run 026
 and run 027). Release 1.3 figures come from run 030 (the build of commit 417b2b1) and run 031 (commit 3575570,
-the same design, recorded), which give the same figures.
+the same design, recorded), which give the same figures. Release 1.4 figures come from run 035 (commit
+62fed8a, recorded), with the spare base in run 034 and the scan links in run 033.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (runs 030 to 032, the build of commit 417b2b1) |
-|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, every mode | slack >= 0 (1.2: +10 ps in func and capture) | +19.9 ps func and capture, +581.9 ps shift | +19.9 ps func and capture, +581.9 ps shift | +38.7 ps func and capture, +526.7 ps shift (goal met) | +50.6 ps func and capture, +464.2 ps shift (goal met) |
-| Hold at SS and FF, every mode | slack >= 0 (1.2: +6 ps) | +10.0 ps (shift, FF), +14.8 ps (func and capture, FF) | +10.2 ps (shift, FF), +14.8 ps (func and capture, FF) | +16.7 ps (func, FF), +17.8 ps (shift, FF) (goal met) | +17.0 ps (shift, FF), +17.5 ps (func and capture, FF) (goal met) |
-| Power outside the SRAMs, typical corner, bench workload | 1.2: <= 90% of 1.1's 21.19 mW (19.07 mW) | 21.19 mW (55.67 mW in all) | 21.19 mW (55.67 mW in all) | 18.44 mW (52.91 mW in all), 87.0% of 1.1's (goal met) | 20.22 mW (55.46 mW in all), goal 20.83 mW met; 0.61 mW under release 1.2 at the same energy per sample (run 031) |
-| FIR throughput | >= 1062.5 MS/s | 1062.7 MS/s (bench run test=workload) | 1062.7 MS/s | 1062.7 MS/s | 1,200.5 MS/s (goal 1,200) |
-| Latency, observed pin to equalized pin | <= 9 cycles, constant | 7 cycles, constant (bench, own latency check) | 7 cycles, constant | 7 cycles, constant | 7 cycles, constant (bench at 0.833 ns, own latency check) |
-| One Kalman update | <= 96 clk_kal cycles | 81 cycles | 81 cycles | 81 cycles | 81 cycles |
-| Cells | about 50,000 | 46,533 at synthesis (TAPS = 6), 53,861 placed | 46,692 at synthesis of the patched RTL, 53,858 placed | 45,742 at synthesis, 52,297 placed (run 026) | 46,685 at synthesis, 53,076 placed |
-| SRAMs | eight | eight, 5,961 um² | unchanged | unchanged, in release 1.1's places | unchanged, in release 1.2's places |
-| SLVT share | <= 25% of cells | 3.94% (own SLVT check) | 3.94% | 4.21% | 6.21% |
-| Clock insertion, controller included, every mode | <= 350 ps | <= 261.4 ps (own clock report) | <= 261.4 ps | <= 306 ps | <= 263.5 ps (own clock report) |
-| Clock skew per domain, every mode | <= 80 ps | <= 44.8 ps | <= 44.8 ps | <= 57 ps | <= 36.3 ps |
-| Port registers against mean arrival | <= 30 ps | <= 22.7 ps | <= 22.7 ps | <= 16 ps | <= 22.2 ps (sign-off 21.3 ps) |
-| Static IR drop per rail | <= 2% (block's share 0.8%) | 0.72% VDD, 0.59% VSS at the chip's M8 landings | 0.72% VDD, 0.59% VSS | 0.72% (sign-off) | 0.72% |
-| Outline 1.4:1, 54% start, fixed at freeze | 1.4:1, 54%, die <= 25,925 um² | die 190.51 x 136.08 um (25,925 um²), 54.2% at the floorplan | unchanged (frozen outline) | unchanged; ports, pins, pin order and outline frozen to 1.1's | unchanged; ports, pins, pin order and outline frozen to 1.2's |
-| Signals on M1 to M7, M8 and M9 free | | signals on M2 to M7 | unchanged | signals on M2 to M7 | signals on M2 to M7 |
-| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes | same | same | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% (1.2.1 bench: 93.3% and 90%, run 026) | 96.7% and 90% (1.2.1 bench: 100% and 90%, run 026) | 96.7% and 90%; release 1.2.1: 100% and 95% (run 027) | 100% and 95% |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 99.5% of lines, 98.7% of branches | 99.5% of lines (1,326 of 1,333), 98.7% of branches (806 of 817) (run 025, release 1.2's bench; the same in run 026) | 99.5% of lines, 98.8% of branches |
-| Controllers: two pulses per trigger, none short | pass | pass on the RTL and the final netlist's cells, shortest pulse 470 ps (clk_obs) | pass on the ECO's netlist, cut and whole | 1.2: cut 22 of 22, whole netlist 21 of 22; 1.2.1 bench: 22 of 22 on the RTL and on cut and whole netlist of every release, seeds 1 to 3 (runs 025, 026) | 22 of 22 at 0.833 ns on the RTL, cut and whole netlist; shortest pulses 416 ps (clk_obs), 625 ps (clk_kal) |
-| Scan chains | 8, equal within one (1.1: none over 982) | 982 x 7 and 981, 7,855 flops, flush passes | 982 x 7 and 980, 7,854 flops, flush passes | 982 x 6 and 981 x 2, 7,854 flops, flush passes | 990 x 8, 7,920 flops, stitched by bank, flush passes |
-| ECO bounds | plan: 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack within 2 ps of 1.0 | | 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack as 1.0's or better | |  |
-| Hand-off views | rebuilt equal to committed | LEF, six models, three SDCs in handoff/ | handoff/1.1 | handoff/1.2, LEF equal to 1.1's | handoff/1.3, LEF equal to 1.2's |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (runs 030 to 032, the build of commit 417b2b1) | Release 1.4 (run 035, spares in) |
+|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, every mode | slack >= 0 (1.2: +10 ps in func and capture) | +19.9 ps func and capture, +581.9 ps shift | +19.9 ps func and capture, +581.9 ps shift | +38.7 ps func and capture, +526.7 ps shift (goal met) | +50.6 ps func and capture, +464.2 ps shift (goal met) | +58.6 ps func and capture, +461.1 ps shift (goal +40 ps met) |
+| Hold at SS and FF, every mode | slack >= 0 (1.2: +6 ps) | +10.0 ps (shift, FF), +14.8 ps (func and capture, FF) | +10.2 ps (shift, FF), +14.8 ps (func and capture, FF) | +16.7 ps (func, FF), +17.8 ps (shift, FF) (goal met) | +17.0 ps (shift, FF), +17.5 ps (func and capture, FF) (goal met) | +14.0 ps at FF in every mode (goal met) |
+| Power outside the SRAMs, typical corner, bench workload | 1.2: <= 90% of 1.1's 21.19 mW (19.07 mW) | 21.19 mW (55.67 mW in all) | 21.19 mW (55.67 mW in all) | 18.44 mW (52.91 mW in all), 87.0% of 1.1's (goal met) | 20.22 mW (55.46 mW in all), goal 20.83 mW met; 0.61 mW under release 1.2 at the same energy per sample (run 031) | 20.53 mW (55.78 mW in all), goal 20.83 mW met; 0.32 mW over release 1.3, in the clock tree |
+| FIR throughput | >= 1062.5 MS/s | 1062.7 MS/s (bench run test=workload) | 1062.7 MS/s | 1062.7 MS/s | 1,200.5 MS/s (goal 1,200) | 1,200.5 MS/s |
+| Latency, observed pin to equalized pin | <= 9 cycles, constant | 7 cycles, constant (bench, own latency check) | 7 cycles, constant | 7 cycles, constant | 7 cycles, constant (bench at 0.833 ns, own latency check) | 7 cycles, constant |
+| One Kalman update | <= 96 clk_kal cycles | 81 cycles | 81 cycles | 81 cycles | 81 cycles | 81 cycles |
+| Cells | about 50,000 | 46,533 at synthesis (TAPS = 6), 53,861 placed | 46,692 at synthesis of the patched RTL, 53,858 placed | 45,742 at synthesis, 52,297 placed (run 026) | 46,685 at synthesis, 53,076 placed | 46,685 at synthesis, 51,470 placed and 1,645 spare cells (runs 034, 035) |
+| SRAMs | eight | eight, 5,961 um² | unchanged | unchanged, in release 1.1's places | unchanged, in release 1.2's places | unchanged, in release 1.3's places |
+| SLVT share | <= 25% of cells | 3.94% (own SLVT check) | 3.94% | 4.21% | 6.21% | 6.16% (own SLVT check, run 035), of which the FIR's spare cells 1.2 points |
+| Clock insertion, controller included, every mode | <= 350 ps | <= 261.4 ps (own clock report) | <= 261.4 ps | <= 306 ps | <= 263.5 ps (own clock report) | <= 264.6 ps (own clock report) |
+| Clock skew per domain, every mode | <= 80 ps | <= 44.8 ps | <= 44.8 ps | <= 57 ps | <= 36.3 ps | <= 22.9 ps |
+| Port registers against mean arrival | <= 30 ps | <= 22.7 ps | <= 22.7 ps | <= 16 ps | <= 22.2 ps (sign-off 21.3 ps) | <= 13.8 ps (sign-off 9.6 ps); every obs_ and eq_ register within 7.4 um of its pins |
+| Static IR drop per rail | <= 2% (block's share 0.8%) | 0.72% VDD, 0.59% VSS at the chip's M8 landings | 0.72% VDD, 0.59% VSS | 0.72% (sign-off) | 0.72% | 0.72% VDD, 0.59% VSS |
+| Outline 1.4:1, 54% start, fixed at freeze | 1.4:1, 54%, die <= 25,925 um² | die 190.51 x 136.08 um (25,925 um²), 54.2% at the floorplan | unchanged (frozen outline) | unchanged; ports, pins, pin order and outline frozen to 1.1's | unchanged; ports, pins, pin order and outline frozen to 1.2's | unchanged; ports, pins, pin order and outline frozen to 1.3's |
+| Signals on M1 to M7, M8 and M9 free | | signals on M2 to M7 | unchanged | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 |
+| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes | same | same | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% (1.2.1 bench: 93.3% and 90%, run 026) | 96.7% and 90% (1.2.1 bench: 100% and 90%, run 026) | 96.7% and 90%; release 1.2.1: 100% and 95% (run 027) | 100% and 95% | 100% and 95% |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 99.5% of lines, 98.7% of branches | 99.5% of lines (1,326 of 1,333), 98.7% of branches (806 of 817) (run 025, release 1.2's bench; the same in run 026) | 99.5% of lines, 98.8% of branches | 99.5% of lines, 98.8% of branches |
+| Controllers: two pulses per trigger, none short | pass | pass on the RTL and the final netlist's cells, shortest pulse 470 ps (clk_obs) | pass on the ECO's netlist, cut and whole | 1.2: cut 22 of 22, whole netlist 21 of 22; 1.2.1 bench: 22 of 22 on the RTL and on cut and whole netlist of every release, seeds 1 to 3 (runs 025, 026) | 22 of 22 at 0.833 ns on the RTL, cut and whole netlist; shortest pulses 416 ps (clk_obs), 625 ps (clk_kal) | 22 of 22 at 0.833 ns on the RTL, cut and whole netlist |
+| Scan chains | 8, equal within one (1.1: none over 982) | 982 x 7 and 981, 7,855 flops, flush passes | 982 x 7 and 980, 7,854 flops, flush passes | 982 x 6 and 981 x 2, 7,854 flops, flush passes | 990 x 8, 7,920 flops, stitched by bank, flush passes | 1,006 x 6 and 1,005 x 2, 8,046 flops with the 126 spare flops, stitched by bank and ordered by leaf, flush passes; 438 buffers on scan links (1.3: 1,731) |
+| ECO bounds | plan: 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack within 2 ps of 1.0 | | 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack as 1.0's or better | |  |  |
+| Hand-off views | rebuilt equal to committed | LEF, six models, three SDCs in handoff/ | handoff/1.1 | handoff/1.2, LEF equal to 1.1's | handoff/1.3, LEF equal to 1.2's | handoff/1.4, LEF equal to 1.3's, and the list of spares |
+
+## What changed from 1.3 to 1.4
+
+Release 1.4 is release 1.3 laid out again with spare cells, so that a later functional change can be made in the
+metal layers alone (runs 033 to 036). RTL, ports, pins, pin order, outline, macros, register map, function,
+latency and clk_obs at 0.833 ns are release 1.3's, and the LEF is equal to release 1.3's.
+
+- Spares (flow/spares.tcl, run 034): 63 full clusters of 16 cells (two live scan flops behind a clock gate with
+  its enable tied low and its test enable on scan_en, two NAND2, two NOR2, AOI22, OAI22, XOR2, two inverters, a
+  buffer, a hold buffer and two tie cells) on a 10 x 7 grid of 18.6 x 18.8 um, points on macros moved to the
+  nearest side of the box, one more cluster in pclk's APB corner, and 91 SLVT logic clusters of seven cells in
+  the FIR. 1,645 cells, 189.0 um², fixed in place. Every cell is within 19.6 um of each full-cluster kind and
+  every FIR cell within 9.78 um of each logic kind (Manhattan). scripts/spare_check.py checks the base, and
+  handoff/1.4/spares.csv lists the spares for a metal-only change (integration notes, section Metal-only
+  changes on release 1.4).
+- Scan links (run 033): the trace found that the extra buffers of release 1.3 sat on links between clock leaves
+  and on links launched by fast flops, and that the chains of releases 1.2 and 1.3 were stitched before
+  placement. Release 1.4 stitches after global placement and orders each bank's run leaf by leaf once the tree
+  is built; the tree's hold margin is 12 ps, measured against the extraction. 438 buffers on scan links
+  (release 1.3: 1,731, both counted through inverter pairs), 0.020 mW for the 396 hold buffers that scan shift needs in the functional workload (release
+  1.3: 0.125 mW).
+- Every obs_ and eq_ port register stands at its pins: the gain announcement register 7.4 um from obs_gain
+  (77 um in release 1.3), the others within 5 um.
+- The ECO repairs setup to 45 ps on the flow's extraction, for the +40 ps reserve of a metal-only change.
+- constraints/1.4 is release 1.3's constraints with the spare flops held still in func and capture and their
+  gates taken as open in shift (make_sdc.py's additions). Sign-off compares the final netlist with the placed
+  one, which holds the spares and which make equivalence proves equal to the RTL.
+- Power outside the SRAMs is 20.53 mW against release 1.3's 20.22 mW (+0.32 mW: the clock tree draws 0.58 mW more with 231 BUFx12f against 107, a cause not traced, while scan-link hold buffers, repair buffers, the FIR taps and the Kalman engine draw less; the spares draw 0.028 mW (run 035)).
+- The chains hold 1,006 flops six times and 1,005 twice (8,046, the 126 spare flops included).
+- Review rows 33 to 37 and the specification's section Release 1.4.
+- make signoff signs off five releases; the repeated patch loop of the source copies and the repeated placed-wire
+  estimate of the timing scripts are one each, and releases 1.0 to 1.3 rebuild with run 032's checksums.
 
 ## What changed from 1.2.1 to 1.3
 
@@ -194,16 +229,31 @@ Release 1.3 (runs 028 to 032):
   and 1.3 (faults and record included) and every own check on every release, make signoff ends with status 0,
   and the netlist and GDS checksums of releases 1.0, 1.2 and 1.3 equal their earlier builds'.
 - Open: release 1.3's hold buffers for scan shift draw 0.125 mW in the functional workload, against 0.023 mW in
-  release 1.2, and which scan links the added ones sit on was not traced (run 031). The limits and findings
-  below hold for release 1.3 as for release 1.2.
+  release 1.2 (run 031). Run 033 traced them to links between clock leaves and links launched by fast flops;
+  release 1.3 keeps its chains as released. The limits and findings below hold for release 1.3 as for release
+  1.2.
+
+Release 1.4 (runs 033 to 036):
+
+- Closed: the scan-link trace and the leaf order (run 033, 438 buffers on scan links against 1,731), the spare
+  base with its check and bad cases (run 034), the port registers of every obs_ and eq_ port at their pins,
+  constraints/1.4, the hand-off views and the list of spares, the specification's section, the integration
+  notes' section on metal-only changes and review rows 33 to 37. Run 035 signs off release 1.4 with its goals (setup +58.6 ps in func and capture at SS, hold +14.0 ps at FF, logic power 20.53 mW with the spares in) and records its figures; its own checks and the power by unit against release 1.3 pass. Run 036, a fresh clone of 85be4da, passes the sign-off with the release bars on releases 1.0 to 1.4 and every own check, make signoff ends with status 0, and releases 1.0 to 1.3 keep run 032's netlist and GDS checksums. CI checks release 1.4 (588 s, run 036's record).
+- Open: the clock tree of release 1.4 draws 0.58 mW more than release 1.3's, with 231 BUFx12f buffers against
+  107 and the same settings, and the cause was not traced (run 035). The own clock report gives the 126 spare
+  flops no figure, since the timer takes their gates' tied-low enable as a constant; sign-off's clocks and slack
+  groups time them in shift. Two grid clusters (spare_35 and spare_57) belong to clk_obs where clk_kal holds
+  most of the 16 nearest flops (run 034). The FIR's 10 um bound holds with 0.23 um to spare. 174 buffers stay on
+  scan links inside one leaf, 154 of them launched by SLVT flops that setup repair chose (run 033). In capture
+  mode scan_out[7] has no timing arc, because chain 7 ends at a spare flop that holds still outside shift
+  (integration notes, section Release 1.4 against 1.3).
 
 Open: signoff/pending holds no row, and no bench miss is listed. These are the limits and findings outside the
 sign-off's checks:
 
-- Releases 1.0 to 1.2 keep their chains stitched by location, so many neighbours sit behind different bank gates
-  and about 1,100 more hold buffers stand on scan paths (review finding 24). Release 1.3 stitches by bank: 288
-  links between banks with 180 buffers, against 795 with 484 in release 1.2, but 1,465 buffers inside banks
-  against 640 (scripts/scan_links.py, run 030's build).
+- Releases 1.0 to 1.3 keep their chains as released: release 1.0 and 1.1 stitched by location, releases 1.2 and
+  1.3 stitched before placement in netlist order within each domain or bank (run 033), with 1,143 and 1,731
+  buffers on scan links. Release 1.4 has 438.
 - The SRAM views are typical only, so SRAM path slack, macro power and the drop are estimates. The chip grid's
   1.2% is scaled from a reference mesh, not simulated.
 - Ports bounded without clock latency (resets, test_occ_sel, scan ports in capture mode) cannot be expressed in a
@@ -225,23 +275,31 @@ sign-off's checks:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It checks release 1.3, the design under work: the sign-off
+The test command is `make ci` (run by `.ci/run`). It checks release 1.4, the design under work: the sign-off
 command's lock, design, bench, coverage and mutant checks on its configuration, and beside them its flow through
-global placement with the floorplan check and its failing cases, the equivalence proof of the placed netlist
-against its RTL, the early sign-off on the placed DEF, and the constraints against their templates. It takes
-about 11 minutes on 15 cores (run 031).
+global placement with the floorplan check and its failing cases, the spare check on the placed design and its
+bad cases, the equivalence proof of the placed netlist (spares included) against its RTL, the early sign-off on
+the placed DEF, and the constraints against their templates. It takes about 10 minutes on 15 cores
+(588 s on a clean clone with an empty HOME, run 036's record).
 
 `make release-1.3` builds release 1.3 (build/flow-1.3) from release 1.2's RTL with the patch in eco/1.3 (`make
 src-1.3`), `make release-1.3-views` writes its views, `make RELEASE=1.3 placed_headroom` gives the headroom of
 each path group at placement, `make lockstep` runs release 1.3's RTL beside release 1.2's, and `make signoff-1.3`
-signs it off with its own checks. `python3 scripts/power_compare.py` sets two power breakdowns side by side. `make sdc` writes the constraints of every release from constraints/src and
-constraints/periods.toml.
+signs it off with its own checks. `make release-1.4` builds release 1.4 (build/flow-1.4) from the same RTL with
+the spare cells, `make release-1.4-views` writes its views and handoff/1.4's list of spares, `make RELEASE=1.4
+spare_check` and `spare_check_bad` run the spare check and its bad cases on the final design, and `make
+signoff-1.4` signs it off with its own checks, the spare check, the bound on buffers on scan links, the worst
+paths and the power by unit against release 1.3. `python3 scripts/scan_links.py NETLIST` counts the buffers on
+scan links, and `make RELEASE=1.4 scan_link_trace` traces every scan link of the final design
+(scripts/scan_link_trace.tcl) and sums the trace up with `scan_links.py --trace`.
+`python3 scripts/power_compare.py` sets two power breakdowns side by side. `make sdc` writes the constraints of
+every release from constraints/src, its additions in constraints/src/spares and constraints/periods.toml.
 
-`make -j 4 signoff SIGNOFF_THREADS=3` rebuilds release 1.0 to GDS, ECO and views included, makes the release 1.1
-ECO on its routed database (`make apb_eco`, views by `make apb_eco_views`), builds release 1.2 (`make
-release-1.2`, views by `make release-1.2-views`) and release 1.3 (`make release-1.3`, views by `make
-release-1.3-views`), and signs off all four side by side (signoff/orxeq.toml, signoff/orxeq_eco.toml,
-signoff/orxeq_1_2.toml, signoff/orxeq_1_3.toml), each followed by the project's own checks. `SIGNOFF_ARGS` is
+`make -j 5 signoff SIGNOFF_THREADS=3` rebuilds release 1.0 to GDS, ECO and views included, makes the release 1.1
+ECO on its routed database (`make apb_eco`, views by `make apb_eco_views`), builds releases 1.2, 1.3 and 1.4
+(`make release-1.2`, `release-1.3`, `release-1.4`, views by the `-views` targets), and signs off all five side by
+side (signoff/orxeq.toml, signoff/orxeq_eco.toml, signoff/orxeq_1_2.toml, signoff/orxeq_1_3.toml,
+signoff/orxeq_1_4.toml), each followed by the project's own checks. `SIGNOFF_ARGS` is
 passed to the sign-off runs (`--release` for the release bars; `--record` renews runs/signoff.csv, and must run
 apart from a release run). `make RELEASE=1.2 <target>` runs any flow target on release 1.2 (for example `eco`,
 `views`, `equivalence`, `worst_paths`, `unit_image`); `make eco_src` writes the patched copy of the RTL and bench
@@ -261,12 +319,12 @@ versions and which step each runs are described in tools/README.rst.
 | tb/ | the top-level testbench, the controller testbench and the lockstep bench of release 1.3 against release 1.2 |
 | model/ | the bit-exact reference model and the vector generator |
 | tests/ | vectors (cases/), unit benches (unit/), scan flush (scan/), four-state (fourstate/), controller (occ/), hand-off check top (top/) and planted faults (faults/) |
-| constraints/ | the func, shift and capture constraints and the flow's constraints of releases 1.0 to 1.2, those of release 1.3 in constraints/1.3, all written by scripts/make_sdc.py from the templates in constraints/src and the periods in constraints/periods.toml |
-| flow/ | flow configuration (release 1.2's in config_1.2.mk, release 1.3's in config_1.3.mk) and the floorplan, pin, grid, scan, clock tree, timing ECO, release 1.1 ECO and view scripts |
-| scripts/ | own checks and reports: floorplan, clock report, SLVT share, latency, scan flush, pin table, worst paths, unit picture, power breakdown and comparison, scan links, constraint writer, lockstep sources, GDS dates |
-| handoff/ | the committed hand-off views of release 1.0, of release 1.1 in handoff/1.1, of release 1.2 in handoff/1.2 and of release 1.3 in handoff/1.3: LEF, six Liberty models and three stand-alone SDCs |
+| constraints/ | the func, shift and capture constraints and the flow's constraints of releases 1.0 to 1.2, those of release 1.3 in constraints/1.3 and of release 1.4 in constraints/1.4, all written by scripts/make_sdc.py from the templates in constraints/src (release 1.4's additions in constraints/src/spares) and the periods in constraints/periods.toml |
+| flow/ | flow configuration (release 1.2's in config_1.2.mk, release 1.3's in config_1.3.mk, release 1.4's in config_1.4.mk) and the floorplan, pin, grid, scan, spare cell, clock tree, timing ECO, release 1.1 ECO and view scripts |
+| scripts/ | own checks and reports: floorplan, clock report, SLVT share, latency, scan flush, spare check and list of spares, pin table, worst paths, unit picture, power breakdown and comparison, scan links and their trace, constraint writer, lockstep sources, GDS dates |
+| handoff/ | the committed hand-off views of release 1.0, of release 1.1 in handoff/1.1, of release 1.2 in handoff/1.2, of release 1.3 in handoff/1.3 and of release 1.4 in handoff/1.4: LEF, six Liberty models and three stand-alone SDCs, and for release 1.4 the list of spare cells |
 | eco/ | the release 1.1 patches to the RTL and the bench, which releases 1.2 and 1.3 keep, and release 1.3's patch to the FIR tap in eco/1.3 |
-| signoff/ | sign-off configurations of release 1.0 (orxeq.toml), release 1.1 (orxeq_eco.toml), release 1.2 (orxeq_1_2.toml) and release 1.3 (orxeq_1_3.toml), the parts they share (orxeq.common.toml, orxeq.implementation.toml) and the specification's limits for releases 1.0 to 1.2 and for release 1.3 |
+| signoff/ | sign-off configurations of release 1.0 (orxeq.toml), release 1.1 (orxeq_eco.toml), release 1.2 (orxeq_1_2.toml), release 1.3 (orxeq_1_3.toml) and release 1.4 (orxeq_1_4.toml), the parts they share (orxeq.common.toml, orxeq.implementation.toml) and the specification's limits for releases 1.0 to 1.2 and for releases 1.3 and 1.4 |
 | doc/ | specification, ports and registers, design review, integration notes, controller report |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | tool-specific scripts and notes |
