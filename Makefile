@@ -528,7 +528,6 @@ SIGNOFF_ARGS ?=
 # status to 1 if any fails or cannot run.
 define own_checks
 	echo "== clock report"; \
-	mkdir -p $(BUILD); \
 	CLOCK_DEF=$(1)/6_final.def CLOCK_SPEF_SS=$(1)/6_final.spef CLOCK_SPEF_FF=$(1)/6_final.spef \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(BUILD)/$(2)_clock_report.txt 2>&1 || status=1; \
 	grep -v "^SRAM\|^LEFT" $(BUILD)/$(2)_clock_report.txt; \
@@ -552,7 +551,7 @@ endef
 # make signoff signs off releases 1.0 to 1.4, each followed by the own checks on its design. With
 # make -j 5 the five run side by side, each sign-off on SIGNOFF_THREADS. The controller checks run on
 # the RTL and the final netlist for 1.0, 1.3 and 1.4, and on the final netlist for 1.1 and 1.2. The own
-# checks write into the release's build folder, which they make when it is missing. A step
+# checks write into the release's build folder, which each target makes first. A step
 # that fails leaves a mark, and the last line of the target fails on it. Each call of make stands
 # on a line of its own, so that make -n prints the sign-off's commands and runs none of them.
 APB_ECO_SIGNOFF_OUT := build/signoff/apb_eco
@@ -713,12 +712,6 @@ scan-flush-bad: place
 fourstate: synth
 	FLOW_HOME=$(FLOW_HOME) bash tools/fourstate.sh build/verify/fourstate synth=$(BUILD)/synth/orxeq.v
 
-# WORST PATHS
-# The three worst setup paths of each mode at the slow corner and the three worst hold paths at
-# the fast one, on the final design with its extracted wires. Each session loads one corner,
-# because with both loaded the generated clocks' latencies mix the corners. Each session also
-# writes the worst path of every port group, and func setup at SS the headroom of each clock and
-# path group.
 # SCAN LINK TRACE
 # Every scan link of the final design timed in shift mode at FF on its own extraction (scripts/scan_link_trace.tcl),
 # summed up by scripts/scan_links.py --trace into $(SCAN_TRACE)/summary.txt. It is a record's measurement, not a
@@ -736,6 +729,12 @@ scan_link_trace: eco
 	python3 scripts/scan_links.py --trace $(SCAN_TRACE)/links.tsv > $(SCAN_TRACE)/summary.txt
 	cat $(SCAN_TRACE)/summary.txt
 
+# WORST PATHS
+# The three worst setup paths of each mode at the slow corner and the three worst hold paths at
+# the fast one, on the final design with its extracted wires. Each session loads one corner,
+# because with both loaded the generated clocks' latencies mix the corners. Each session also
+# writes the worst path of every port group, and func setup at SS the headroom of each clock and
+# path group.
 WORST_PATHS := $(BUILD)/worst_paths
 WORST_RECORD := $(BUILD)/worst_paths.txt
 # With WORST_SIGNOFF set to a sign-off output folder, the paths are timed on that run's own extraction
