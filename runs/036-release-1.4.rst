@@ -67,6 +67,8 @@ output is byte for byte runs/035-release-1.4-worst-paths.txt (cmp), and the powe
 the same table as run 035's (20.535 against 20.215 mW outside the SRAMs).
 
 Release 1.4 is commit 85be4da. Its views are in handoff/1.4 (rebuilt 12 of 12, LEF equal to release 1.3's).
+The layout picture is 035-release-1.4-layout.png and the picture of placed cells by unit doc/layout.png, both
+drawn from run 035's design, whose GDS checksum this run's equals.
 
 CI
 --
