@@ -81,3 +81,7 @@ their bad cases failed as they must; the spare check on the placed DEF passed an
 rule 1 at grid point (4, 3) and on rule 2 with 62 XOR2x1; the constraints equal their templates and the bad
 case failed on the changed bound. CI builds release 1.4 on 4 threads, so its placement is not the release
 build's.
+
+After the Makefile's last change (commit 36afb64: the build folder made once, the trace target moved; no
+recipe of CI changed), .ci/run on a clean clone of commit 428fe9a with an empty HOME and env -i ended with
+status 0 after 660 s, with the same checks passed and the same bad cases failing.

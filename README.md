@@ -238,7 +238,7 @@ Release 1.4 (runs 033 to 036):
 - Closed: the scan-link trace and the leaf order (run 033, 438 buffers on scan links against 1,731), the spare
   base with its check and bad cases (run 034), the port registers of every obs_ and eq_ port at their pins,
   constraints/1.4, the hand-off views and the list of spares, the specification's section, the integration
-  notes' section on metal-only changes and review rows 33 to 37. Run 035 signs off release 1.4 with its goals (setup +58.6 ps in func and capture at SS, hold +14.0 ps at FF, logic power 20.53 mW with the spares in) and records its figures; its own checks and the power by unit against release 1.3 pass. Run 036, a fresh clone of 85be4da, passes the sign-off with the release bars on releases 1.0 to 1.4 and every own check, make signoff ends with status 0, and releases 1.0 to 1.3 keep run 032's netlist and GDS checksums. CI checks release 1.4 (588 s, run 036's record).
+  notes' section on metal-only changes and review rows 33 to 37. Run 035 signs off release 1.4 with its goals (setup +58.6 ps in func and capture at SS, hold +14.0 ps at FF, logic power 20.53 mW with the spares in) and records its figures; its own checks and the power by unit against release 1.3 pass. Run 036, a fresh clone of 85be4da, passes the sign-off with the release bars on releases 1.0 to 1.4 and every own check, make signoff ends with status 0, and releases 1.0 to 1.3 keep run 032's netlist and GDS checksums. CI checks release 1.4 (660 s on commit 428fe9a, run 036's record).
 - Open: the clock tree of release 1.4 draws 0.58 mW more than release 1.3's, with 231 BUFx12f buffers against
   107 and the same settings, and the cause was not traced (run 035). The own clock report gives the 126 spare
   flops no figure, since the timer takes their gates' tied-low enable as a constant; sign-off's clocks and slack
@@ -279,8 +279,8 @@ The test command is `make ci` (run by `.ci/run`). It checks release 1.4, the des
 command's lock, design, bench, coverage and mutant checks on its configuration, and beside them its flow through
 global placement with the floorplan check and its failing cases, the spare check on the placed design and its
 bad cases, the equivalence proof of the placed netlist (spares included) against its RTL, the early sign-off on
-the placed DEF, and the constraints against their templates. It takes about 10 minutes on 15 cores
-(588 s on a clean clone with an empty HOME, run 036's record).
+the placed DEF, and the constraints against their templates. It takes about 10 to 11 minutes on 15 cores
+(588 s and, after the Makefile's last change, 660 s on clean clones with an empty HOME, run 036's record).
 
 `make release-1.3` builds release 1.3 (build/flow-1.3) from release 1.2's RTL with the patch in eco/1.3 (`make
 src-1.3`), `make release-1.3-views` writes its views, `make RELEASE=1.3 placed_headroom` gives the headroom of
