@@ -268,8 +268,8 @@ pclk registers
    * - 0x004
      - CONFIG
      - RO
-     - TAPS
-     - [3:0] TAPS
+     - TAPS + 0x10
+     - [3:0] TAPS, [7:4] REVISION (release 1.5 reads 1; releases 1.0 to 1.4 read 0)
    * - 0x008
      - DOMAIN_STATUS
      - RO
@@ -279,12 +279,12 @@ pclk registers
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] tap_late, [1] cap_discard, [2] bank_done, [3] update_nonfinite
+     - [0] tap_late, [1] cap_discard, [2] bank_done, [3] update_nonfinite, [4] domain_reset (release 1.5)
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - [3:0] one enable per IRQ_STATUS bit
+     - [4:0] one enable per IRQ_STATUS bit ([4] from release 1.5)
 
 clk_obs registers
 ~~~~~~~~~~~~~~~~~
@@ -479,6 +479,16 @@ Each event sets its IRQ_STATUS bit within 4 pclk cycles. irq is high while any e
 cycle after the bit. Events of one kind that come closer together than 3 pclk cycles can set the bit once for
 all of them, and at least one of them always sets it. The counters, not IRQ_STATUS, give the number of events.
 
+From release 1.5, IRQ_STATUS[4] domain_reset is set at the pclk edge after DOMAIN_STATUS goes from showing a fast
+domain in reset (either bit set) to showing none. The pclk side keeps DOMAIN_STATUS's two bits ORed from the edge
+before in one more register for this. A reset of one domain, of both together or overlapping, of any legal
+length, sets bit 4 once, when both domains can be set up again: a long reset raises one interrupt, which a write
+of 1 to bit 4 clears while the reset still lasts. An event and a clear at one edge leave the bit set. Bit 4 does
+not say which domain was reset. Software clears it, reads DOMAIN_STATUS until it reads 0, and tells the domain by
+its settings: KAL_CTRL.enable reads 0 after a clk_kal reset and TEMP_BIN reads 0 after a clk_obs reset. Where a
+setting cannot tell (TEMP_BIN already 0), software writes both domains' settings again: TEMP_BIN, then Q, R,
+P_INIT and S_MIN, then KAL_CTRL.enable.
+
 Resets
 ------
 
@@ -502,6 +512,22 @@ each reset pin is given. At the ports this shows as follows.
 An access in the first pclk cycle after a fast domain's reset pin rises completes with pslverr, because
 DOMAIN_STATUS still shows the domain in reset. Software reads DOMAIN_STATUS before it accesses a domain after a
 reset.
+
+From release 1.5, the APB reset also clears IRQ_STATUS[4], IRQ_ENABLE[4] and the register that holds
+DOMAIN_STATUS's last value. Whether a fast reset that overlaps the APB reset sets IRQ_STATUS[4] follows from three
+edges, each the first edge after its input changes, or one edge later where the change falls within the flops'
+setup or recovery time:
+
+- E, the fifth rising pclk edge after rst_apb_n rises, the first at which the APB side acts (pready can rise);
+- R, the fourth rising edge of the fast domain's clock after its reset pin rises, at which its reset ends;
+- G, the second rising pclk edge after R, at which DOMAIN_STATUS stops showing that domain (with both domains in
+  reset, the later of the two).
+
+Bit 4 is set at edge G + 1 if G is E or later, and stays 0 if G comes before E. With P the pclk period and T the
+fast clock's: a fast reset pin rising at least 4P - 3T after rst_apb_n (37.5 ns for rst_obs_n, 36.25 ns for
+rst_kal_n) sets bit 4; one rising less than 2P - 4T after it (16.7 ns, 15 ns), or before it, leaves bit 4 at 0;
+the edges decide in between. The three pins rising together leave bit 4 at 0. A fast reset alone, with the APB
+side running, always sets bit 4 when it ends. In test mode the three registers hold what the chains loaded.
 
 Where requests meet
 -------------------
@@ -651,3 +677,7 @@ Registers with two sources
      - Never mixed, as in section Kalman engine above.
    * - domain register written from APB while its domain enters reset
      - pslverr. The write may or may not have taken effect.
+   * - IRQ_STATUS[4] written with 1 while DOMAIN_STATUS shows a domain in reset (release 1.5)
+     - The bit clears, and is set again when DOMAIN_STATUS shows none.
+   * - one domain's reset ending while the other's lasts (release 1.5)
+     - No event. Bit 4 is set once, at the edge after DOMAIN_STATUS shows neither domain in reset.

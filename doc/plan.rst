@@ -1030,6 +1030,71 @@ of 20 ps, because the scan links' hold at FF moved by under 2.2 ps (95% of links
 wires. Every register of an obs_ or eq_ port is moved to its pins after global placement, the gain
 announcement included, which is six gates behind obs_gain counting its input buffer.
 
+Release 1.5
+-----------
+
+Release 1.5 adds a sticky interrupt for a fast domain's reset and a revision field to release 1.4, and is made
+as a change in the metal layers alone on release 1.4's routed database, with its spare cells. Ports, pins, pin
+order, outline, cells and their places and sizes, fill, the other registers, the latency of 7 cycles, clk_obs at
+0.833 ns and every limit stay as in release 1.4. The chip takes new metal and via masks, timing models and SDCs,
+with the same LEF.
+
+A reset of one fast domain alone clears its settings (section Resets), and DOMAIN_STATUS, which is live, is the
+only sign of it. A reset of the minimum length between two polls of the driver left no trace in releases 1.0 to
+1.4. Release 1.5 changes three pclk registers (ORXEQ ports and registers, section Registers):
+
+- IRQ_STATUS[4] domain_reset, W1C. The pclk side holds DOMAIN_STATUS's two bits ORed as they were at the edge
+  before, in one more register. Bit 4 is set at the pclk edge after DOMAIN_STATUS goes from showing a fast domain
+  in reset to showing none, that is when both domains can be set up again. A reset of either domain, of both
+  together or overlapping, of any legal length, sets it once: DOMAIN_STATUS shows a reset for at least 7 pclk
+  cycles. A write of 1 to bit 4 clears it, and an event and a clear at one edge leave it set, as for bits 0 to 3.
+  The bit is set when a reset ends, not while it lasts, so that a long reset raises one interrupt that software
+  can clear and act on.
+- IRQ_ENABLE[4], RW, the enable of bit 4. irq is high while any of the five enabled bits is set, one pclk cycle
+  after the bit.
+- CONFIG[7:4] REVISION, RO, reads 1. Releases 1.0 to 1.4 read 0 there, so software and test can tell the metal
+  revisions apart.
+
+rst_apb_n clears IRQ_STATUS[4], IRQ_ENABLE[4] and the register that holds DOMAIN_STATUS's last value, with the
+other pclk registers. The outcome after the resets rise follows from three edges, each taken as the first edge
+after its input changes, or one edge later where the change falls within the flops' setup or recovery time:
+
+- E, the fifth rising pclk edge after rst_apb_n rises: the first edge at which the APB side acts, and at which
+  pready can rise (4 to 5 pclk cycles, section Resets of ORXEQ ports and registers).
+- R, the fourth rising edge of a fast domain's clock after its reset pin rises: the domain's reset ends.
+- G, the second rising pclk edge after R: DOMAIN_STATUS stops showing that domain (with both domains in reset,
+  the later of the two).
+
+IRQ_STATUS[4] is set at edge G + 1 if G is E or later, and stays 0 if G comes before E. In pin times, with P the
+pclk period (10 ns) and T the fast domain's clock period, a fast reset pin that rises at least 4P - 3T after
+rst_apb_n (37.5 ns for rst_obs_n with clk_obs at 0.833 ns, 36.25 ns for rst_kal_n) sets the bit, and one that
+rises less than 2P - 4T after it (16.7 ns and 15 ns), or before it, leaves it at 0. Between those the edges above
+decide. After the three pins rise together, the fast domains' resets end long before E, so IRQ_STATUS[4] is 0.
+In test mode the three registers hold what the chains loaded, as every pclk register does.
+
+Software that sees bit 4 clears it, reads DOMAIN_STATUS until it shows no domain in reset, and then tells the
+domain that was reset by its settings: KAL_CTRL.enable reads 0 after a clk_kal reset, and TEMP_BIN reads 0 after
+a clk_obs reset. Where a setting cannot tell (TEMP_BIN already 0), it writes both domains' settings again, which
+is harmless: TEMP_BIN, then Q, R, P_INIT and S_MIN, then KAL_CTRL.enable.
+
+The RTL change is the patch in eco/1.5 on release 1.3's RTL: the two new bits and the last DOMAIN_STATUS value are
+plain registers with the pclk domain's synchronous reset, the scheme of every pclk register, so the spare flops
+build them. The bench change is a patch to a copy of the locked bench that keeps every check of it and changes
+only the expected values that the new bits change.
+
+The metal change is a scripted stage on release 1.4's final database. It takes three spare flops of the two pclk
+clusters, moves each used cluster's clock gate enable from its tie-low to its tie-high net, builds the next
+state of the three registers, the irq term and the read of bit 4 from spare gates of the pclk clusters and of
+the full clusters within about 20 um of them, and routes the changed nets alone on M2 to M7. Each used flop keeps
+its QN connection to the next scan input, so chains, their lengths and the lockup latches are release 1.4's, and
+only the ATPG patterns are generated again. IRQ_ENABLE[4] takes pwdata, so it is a port register held to 30 ps
+from the mean clock arrival: before the change, each pclk cluster's offset from the mean is taken on the built
+tree (its gate's clock pin arrival plus the gate's arc), and IRQ_ENABLE[4] goes to the cluster nearer the mean.
+
+Release 1.5's mode constraints are release 1.4's with the used flops and gates taken out of the spare patterns,
+so that the new registers are timed in every mode like any other pclk register. The spare flop left free in a
+used cluster loads its tied-low D at every pclk edge, and keeps its constant in func and capture.
+
 Sizes and margins
 -----------------
 
