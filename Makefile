@@ -12,6 +12,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RELEASE ?= 1.0
 ECO_SRC ?= build/eco/src
 R13_SRC ?= build/eco/src-1.3
+R15_SRC ?= build/eco/src-1.5
 MODE_DIR := constraints
 RTL_SOURCES := $(sort $(filter-out rtl/fakeram%.v,$(wildcard rtl/*.v)))
 ifeq ($(RELEASE),1.2)
@@ -51,6 +52,19 @@ TIED_INPUT_CELLS := $(shell sed -n 's/^export TIED_INPUT_CELLS = //p' flow/confi
 SYNTH_DONT_USE += $(TIED_INPUT_CELLS)
 SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL = //p' flow/config_1.2.mk)
 MODE_DIR := constraints/1.4
+else ifeq ($(RELEASE),1.5)
+BUILD := build/flow-1.5
+RTL_FILES := $(patsubst rtl/%,$(R15_SRC)/rtl/%,$(RTL_SOURCES))
+FLOW_CONFIG := flow/config_1.4.mk
+SYNTH_GATES := $(shell sed -n 's/^export CLOCK_GATE_CELL = //p' flow/config_1.2.mk)
+GDS_NODATE := scripts/gds_nodate.py
+SPARE_LIST := scripts/spare_list.py
+SPARE_LIST_ARGS := --mark-used
+SIGNOFF_CONFIG := signoff/orxeq_1_5.toml
+TIED_INPUT_CELLS := $(shell sed -n 's/^export TIED_INPUT_CELLS = //p' flow/config_1.2.mk)
+SYNTH_DONT_USE += $(TIED_INPUT_CELLS)
+SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL = //p' flow/config_1.2.mk)
+MODE_DIR := constraints/1.5
 else
 BUILD := build/flow
 RTL_FILES := $(RTL_SOURCES)
@@ -81,7 +95,7 @@ FAST_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(
 MACRO_LIBS := $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOW SETTINGS USED OUTSIDE THE FLOW
-FLOW_CONFIGS := $(sort flow/config.mk $(if $(filter 1.3 1.4,$(RELEASE)),flow/config_1.2.mk) $(if $(filter 1.4,$(RELEASE)),flow/config_1.3.mk) $(FLOW_CONFIG))
+FLOW_CONFIGS := $(sort flow/config.mk $(if $(filter 1.3 1.4 1.5,$(RELEASE)),flow/config_1.2.mk) $(if $(filter 1.4 1.5,$(RELEASE)),flow/config_1.3.mk) $(FLOW_CONFIG))
 SCAN_EXCLUDE := $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk)
 SHIFT_GATES := $(shell sed -n 's/^export SHIFT_GATES = //p' flow/config.mk)
 
@@ -99,6 +113,10 @@ GRT_KEY := $(call key,$(FLOW_CONFIGS),grt-$(CTS_KEY))
 ROUTE_KEY := $(call key,$(FLOW_CONFIGS),route-$(GRT_KEY))
 FINAL_KEY := $(call key,flow/export.tcl,final-$(ROUTE_KEY))
 ECO_KEY := $(call key,flow/eco.tcl $(GDS_NODATE),$(FINAL_KEY))
+ifeq ($(RELEASE),1.5)
+R14_FINAL := build/flow-1.4/results/asap7/orxeq/eco/6_final
+ECO_KEY := $(call key,flow/spare_offsets.tcl flow/spare_eco.tcl scripts/equiv_reference.py $(GDS_NODATE) constraints/1.4/func.sdc $(wildcard $(R14_FINAL).odb $(R14_FINAL).spef),spare-eco-$(SYNTH_KEY))
+endif
 VIEWS_KEY := $(call key,flow/views.tcl tools/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(wildcard $(MODE_DIR)/*.sdc) $(if $(SPARE_LIST),$(SPARE_LIST) scripts/spare_check.py),$(ECO_KEY))
 
 # FLOW
@@ -231,6 +249,37 @@ ECO_PASSES := $(FLOW_SDC):setup,hold $(MODE_DIR)/shift.sdc:hold
 
 eco: $(STAMPS)/eco-$(ECO_KEY)
 
+ifeq ($(RELEASE),1.5)
+# RELEASE 1.5 ECO
+# The change is made in the metal layers on release 1.4's final database (make release-1.4 builds it). Each pclk
+# spare cluster's clock offset from the mean arrival is taken first, at SS in func, and the port register goes
+# to the nearer cluster. The edit stage rewires the spares and routes the changed nets alone, and the result is
+# finished as release 1.4's was. The reference of the equivalence check is the patched RTL synthesized again, with
+# the spare flops that the change left unused.
+SPARE_ECO_REACH_UM := 20
+
+$(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
+	@test -f $(R14_FINAL).odb || { echo "release 1.4's final database $(R14_FINAL).odb is missing: make release-1.4"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(BUILD)/logs/asap7/orxeq/eco $(BUILD)/reports/asap7/orxeq/eco
+	mkdir -p $(ECO_RESULTS) $(STAMPS)
+	OFFSET_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' OFFSET_ODB=$(R14_FINAL).odb OFFSET_SDC=constraints/1.4/func.sdc \
+	OFFSET_SPEF=$(R14_FINAL).spef OFFSET_OUT=$(ECO_RESULTS)/offsets.txt \
+	    $(ROUTER) flow/spare_offsets.tcl > $(ECO_RESULTS)/6_spare_offsets.log 2>&1 || { tail -20 $(ECO_RESULTS)/6_spare_offsets.log; exit 1; }
+	grep "^SPARE OFFSETS" $(ECO_RESULTS)/6_spare_offsets.log
+	cp $(R14_FINAL).odb $(ECO_RESULTS)/6_spare_eco_0.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spare_eco.tcl) RUN_LOG_NAME_STEM=6_spare_eco_1 \
+	    SPARE_ECO_INPUT=$(abspath $(ECO_RESULTS))/6_spare_eco_0 SPARE_ECO_OUTPUT=$(abspath $(ECO_RESULTS))/6_1_fill \
+	    SPARE_ECO_OFFSETS=$(abspath $(ECO_RESULTS))/offsets.txt SPARE_ECO_REACH_UM=$(SPARE_ECO_REACH_UM) \
+	    > $(ECO_RESULTS)/6_spare_eco_1.log 2>&1 || { tail -20 $(ECO_RESULTS)/6_spare_eco_1.log; exit 1; }
+	grep "^SPARE ECO" $(ECO_RESULTS)/6_spare_eco_1.log
+	cp build/flow-1.4/results/asap7/orxeq/eco/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	python3 $(GDS_NODATE) $(ECO_RESULTS)/6_final.gds
+	python3 scripts/equiv_reference.py $(BUILD)/synth/orxeq.v $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/reference.v \
+	    > $(ECO_RESULTS)/reference.log
+	tail -1 $(ECO_RESULTS)/reference.log
+	touch $@
+else
 $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
@@ -250,6 +299,7 @@ $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(if $(GDS_NODATE),python3 $(GDS_NODATE) $(ECO_RESULTS)/6_final.gds)
 	touch $@
+endif
 
 # VIEWS
 # The hand-off views of the final design: GDS, LEF, a Liberty view for every mode and corner,
@@ -296,7 +346,7 @@ endef
 
 $(STAMPS)/views-$(VIEWS_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	$(call write_views,$(ECO_RESULTS),$(VIEWS))
-	$(if $(SPARE_LIST),python3 $(SPARE_LIST) --def $(ECO_RESULTS)/6_final.def --platform $(PLATFORM_DIR) --csv $(VIEWS)/spares.csv)
+	$(if $(SPARE_LIST),python3 $(SPARE_LIST) --def $(ECO_RESULTS)/6_final.def --platform $(PLATFORM_DIR) --csv $(VIEWS)/spares.csv $(SPARE_LIST_ARGS))
 	touch $@
 
 # Insertion and skew per domain, in every mode at both corners.
@@ -449,6 +499,36 @@ release-1.4: src-1.3
 release-1.4-views: src-1.3
 	$(MAKE) --no-print-directory RELEASE=1.4 views
 
+# RELEASE 1.5
+# Release 1.5 is made in the metal layers on release 1.4's final database, in a make of its own once that is built.
+# The patched RTL is synthesized again as the reference of the equivalence check.
+.PHONY: release-1.5 release-1.5-views
+release-1.5: src-1.5 release-1.4
+	$(MAKE) --no-print-directory RELEASE=1.5 synth eco
+
+release-1.5-views: src-1.5 release-1.4
+	$(MAKE) --no-print-directory RELEASE=1.5 synth views
+
+# RELEASE 1.5 SOURCES
+# Release 1.5 is release 1.3's RTL and bench with the patches in eco/1.5 (the domain reset interrupt and the
+# revision field), in a copy of its own whose design description names that copy's files.
+R15_SRC ?= build/eco/src-1.5
+R15_PATCHES := $(sort $(wildcard eco/1.5/*.patch))
+R15_RUNS := eco/1.5/bench_runs.txt
+R15_SRC_KEY := $(call key,$(R15_PATCHES) $(R15_RUNS),$(R13_SRC_KEY))
+
+.PHONY: src-1.5
+src-1.5: $(R15_SRC)/stamp-$(R15_SRC_KEY)
+
+$(R15_SRC)/stamp-$(R15_SRC_KEY): | src-1.3
+	$(call patched_copy,$(R13_SRC),$(R15_SRC),$(R15_PATCHES))
+	python3 -c 'import json, sys; old, new, runs = sys.argv[1:]; d = json.load(open(old + "/design.json")); \
+	    move = lambda f: new + f[len(old):] if f.startswith(old + "/") else f; \
+	    d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; \
+	    d["bench"]["plusargs"] += [line.strip() for line in open(runs) if line.strip() and not line.startswith("#")]; \
+	    json.dump(d, open(new + "/design.json", "w"), indent=2)' $(R13_SRC) $(R15_SRC) $(R15_RUNS)
+	touch $@
+
 # LOCKSTEP OF RELEASE 1.3 AGAINST RELEASE 1.2
 # Release 1.2's RTL (the eco_src copy) runs with its modules renamed beside the RTL in LOCKSTEP_RTL,
 # and the bench compares every output port at every rising edge of clk_obs, clk_kal and pclk.
@@ -563,7 +643,7 @@ R13_SIGNOFF_OUT := build/signoff/orxeq_1_3
 R13_RESULTS := build/flow-1.3/results/asap7/orxeq/eco
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
 
 signoff-1.0: eco views
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.0.failed
@@ -669,6 +749,51 @@ signoff-1.4: release-1.4-views release-1.3-views
 	        --old-msps 1200 --new-msps 1200 --old-name 1.3 --new-name 1.4 \
 	    || touch $(BUILD)/signoff-1.4.failed
 	@! test -f $(BUILD)/signoff-1.4.failed
+
+# Release 1.5 adds to release 1.4's own checks the list of GDS layers that differ from release 1.4's, where only
+# metal and via layers may, and the power by unit against release 1.4, whose power is taken again for it.
+R15_SIGNOFF_OUT := build/signoff/orxeq_1_5
+R15_RESULTS := build/flow-1.5/results/asap7/orxeq/eco
+R15_POWER := build/power-1.5
+R14_POWER_OUT := build/signoff/orxeq_1_4_power
+
+.PHONY: signoff-1.5 gds_layers
+signoff-1.5: release-1.5-views release-1.4-views
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.5.failed
+	@echo "== release 1.5 sign-off"; \
+	signoff run signoff/orxeq_1_5.toml --out $(R15_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	    || touch $(BUILD)/signoff-1.5.failed
+	@status=0; export CLOCK_CONSTRAINTS=constraints/1.5; $(call own_checks,$(R15_RESULTS),release_1.5,$(R15_SRC)/rtl); \
+	[ $$status = 0 ] || touch $(BUILD)/signoff-1.5.failed
+	@echo "== spare cells"
+	$(call SPARE_CHECK,$(R15_RESULTS)/6_final.def) || touch $(BUILD)/signoff-1.5.failed
+	@echo "== buffers on scan links"
+	python3 scripts/scan_links.py $(R15_RESULTS)/6_final.v --max-buffers 1124 || touch $(BUILD)/signoff-1.5.failed
+	@echo "== OCC at $(R13_CLK_OBS_NS) ns"
+	$(MAKE) --no-print-directory occ OCC_WORK=build/occ-report-1.5/rtl OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) \
+	    || touch $(BUILD)/signoff-1.5.failed
+	@echo "== OCC on the netlist at $(R13_CLK_OBS_NS) ns"
+	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(R15_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.5 \
+	    OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) || touch $(BUILD)/signoff-1.5.failed
+	@echo "== worst paths"
+	$(MAKE) --no-print-directory RELEASE=1.5 worst_paths WORST_SIGNOFF=$(R15_SIGNOFF_OUT) || touch $(BUILD)/signoff-1.5.failed
+	@echo "== GDS layers against release 1.4"
+	$(MAKE) --no-print-directory gds_layers || touch $(BUILD)/signoff-1.5.failed
+	@echo "== power by unit against release 1.4"
+	rm -rf $(R15_POWER)
+	mkdir -p $(R15_POWER)
+	signoff run signoff/orxeq_1_4.toml --only power --out $(R14_POWER_OUT) -j $(SIGNOFF_THREADS) > $(R15_POWER)/power_1.4.log 2>&1 \
+	    || { tail -5 $(R15_POWER)/power_1.4.log; touch $(BUILD)/signoff-1.5.failed; }
+	$(call POWER_BREAKDOWN,$(R14_POWER_OUT),$(R14_RESULTS)/6_final.v) > $(R15_POWER)/units_1.4.txt \
+	    && $(call POWER_BREAKDOWN,$(R15_SIGNOFF_OUT),$(R15_RESULTS)/6_final.v) > $(R15_POWER)/units_1.5.txt \
+	    && python3 scripts/power_compare.py $(R15_POWER)/units_1.4.txt $(R15_POWER)/units_1.5.txt \
+	        --old-msps 1200 --new-msps 1200 --old-name 1.4 --new-name 1.5 \
+	    || touch $(BUILD)/signoff-1.5.failed
+	@! test -f $(BUILD)/signoff-1.5.failed
+
+# The layers whose shapes differ between release 1.4's GDS and release 1.5's, which must all be metal or via.
+gds_layers:
+	python3 scripts/gds_layers.py $(R14_RESULTS)/6_final.gds $(R15_RESULTS)/6_final.gds --platform $(PLATFORM_DIR)
 
 # The spare check on the final design, and in CI on the placed one. Its bad cases take out the cluster of
 # the grid point (4, 3), in the middle of the core, and one spare cell, and each must fail on its own line.
@@ -905,10 +1030,7 @@ SDC_BAD := build/sdcgen/bad
 
 sdc_check_bad:
 	rm -rf $(SDC_BAD)
-	mkdir -p $(SDC_BAD)/constraints/1.3 $(SDC_BAD)/constraints/1.4
-	cp constraints/*.sdc $(SDC_BAD)/constraints/
-	cp constraints/1.3/*.sdc $(SDC_BAD)/constraints/1.3/
-	cp constraints/1.4/*.sdc $(SDC_BAD)/constraints/1.4/
+	for folder in $(SDC_FOLDERS); do mkdir -p $(SDC_BAD)/$$folder && cp $$folder/*.sdc $(SDC_BAD)/$$folder/ || exit 1; done
 	sed -i '0,/^set_max_delay 4833 /s//set_max_delay 4933 /' $(SDC_BAD)/constraints/1.3/capture.sdc
 	! cmp -s constraints/1.3/capture.sdc $(SDC_BAD)/constraints/1.3/capture.sdc
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sdc_check SDC_COMMITTED=$(SDC_BAD) \
