@@ -1004,7 +1004,7 @@ occ-report: occ-bad
 # differs, or if a release folder holds a file that the templates no longer make.
 SDC_CHECK := build/sdcgen/check
 SDC_COMMITTED ?= .
-SDC_FOLDERS := constraints constraints/1.3 constraints/1.4
+SDC_FOLDERS := constraints constraints/1.3 constraints/1.4 constraints/1.5
 
 .PHONY: sdc sdc_check sdc_check_bad
 sdc:

@@ -303,11 +303,13 @@ def assign_units(design, kinds, network):
             unit[name] = found
     how = {name: "name" for name in unit}
 
+    # Spare cells give no votes, or a spare flop takes the scan-link buffers in front of it and the
+    # functional inverter that drives them.
     def spread(frontier, step, label):
         while frontier:
             votes = collections.defaultdict(collections.Counter)
             for cell in frontier:
-                if unit[cell] == "clock tree":
+                if unit[cell] in ("clock tree", "spare cells"):
                     continue
                 for neighbour in step(cell):
                     if neighbour not in unit and kinds[neighbour] != "filler":

@@ -402,6 +402,30 @@ class Block:
                     queue.append((self.output_net(inst), True, count))
         return None, 0
 
+    def off_chain_loads(self, net):
+        # Pins reached from a flop output through buffers and inverters that are not a scan input, a lockup
+        # latch, a scan-out gate or a scan port.
+        found = []
+        queue = [net]
+        seen = set()
+        while queue:
+            net = queue.pop(0)
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.loads.get(net, []):
+                if inst == "PIN":
+                    if not pin.startswith("scan_out"):
+                        found.append(f"port {pin}")
+                    continue
+                master = self.master(inst)
+                if self.passes(inst, True):
+                    queue.append(self.output_net(inst))
+                elif not ((master.startswith("SDF") and pin == "SI") or (master.startswith(("DLL", "DHL")) and pin == "D")
+                          or master.startswith("AND")):
+                    found.append(f"{inst} {pin}")
+        return found
+
 
 # SPARES
 
@@ -428,6 +452,43 @@ def find_clusters(cells):
 
 def by_number(clusters):
     return dict(sorted(clusters.items(), key=lambda item: int(item[0])))
+
+
+class Use:
+    # A combinational spare is used when its output is on a net, a flop when its D is on no tie net, and a
+    # clock gate when its ENA is on a tie_high net.
+    def __init__(self, block, full, fir):
+        self.ties = {}
+        for stem, roles in clusters_by_stem(full, fir):
+            for role in ("tie_low", "tie_high"):
+                net = block.output_net(roles[role]) if role in roles else None
+                if net is not None:
+                    self.ties[net] = (stem, role)
+        self.cells = set()
+        for stem, roles in clusters_by_stem(full, fir):
+            for role, name in roles.items():
+                if role in ("tie_low", "tie_high"):
+                    continue
+                if role in FLOPS:
+                    net = block.net_of(name, "D")
+                    used = net is not None and net not in self.ties
+                elif role == "gate":
+                    used = self.tie_role(block.net_of(name, "ENA")) == "tie_high"
+                else:
+                    used = any(block.net_of(name, pin) for pin in block.pins_of(name, "OUTPUT"))
+                if used:
+                    self.cells.add(name)
+
+    def tie_role(self, net):
+        return self.ties.get(net, (None, None))[1]
+
+    def tie_owner(self, net):
+        return self.ties.get(net, (None, None))[0]
+
+
+def clusters_by_stem(full, fir):
+    return [(f"spare_{ident}", roles) for ident, roles in full.items()] + \
+        [(f"spare_fir_{ident}", roles) for ident, roles in fir.items()]
 
 
 def gate_domain(block, roles):
@@ -635,7 +696,7 @@ def check_counts(block, full, fir, unknown, grid, failures):
             failures.add(2, f"FIR logic cluster spare_fir_{ident} is not complete: " + "; ".join(problems))
 
 
-def check_full_connections(block, ident, roles, scan_enable, scan_enable_inverted, failures):
+def check_full_connections(block, ident, roles, scan_enable, scan_enable_inverted, use, failures):
     stem = f"spare_{ident}"
     members = set(roles.values())
     tie_nets = {role: block.output_net(roles[role]) if role in roles else None for role in ("tie_low", "tie_high")}
@@ -662,7 +723,8 @@ def check_full_connections(block, ident, roles, scan_enable, scan_enable_inverte
         gate = roles["gate"]
         if domain is None:
             failures.add(3, f"{gate} CLK reaches no clock root through clock buffers: it ends at {where}")
-        on_tie_low(gate, "ENA")
+        if gate not in use.cells:
+            on_tie_low(gate, "ENA")
         on_scan_enable(gate)
         gated_clock = block.net_of(gate, "GCLK")
         loads = sorted(block.loads.get(gated_clock, [])) if gated_clock else []
@@ -674,7 +736,8 @@ def check_full_connections(block, ident, roles, scan_enable, scan_enable_inverte
         if role not in roles:
             continue
         flop = roles[role]
-        on_tie_low(flop, "D")
+        if flop not in use.cells:
+            on_tie_low(flop, "D")
         on_scan_enable(flop)
         if gated_clock is None or block.net_of(flop, "CLK") != gated_clock:
             failures.add(3, f"{flop} CLK is on {block.net_of(flop, 'CLK') or 'no net'}, not on the GCLK net of {stem}_gate")
@@ -688,16 +751,13 @@ def check_full_connections(block, ident, roles, scan_enable, scan_enable_inverte
             also = f" (through {count} inverters it reaches {sink})" if sink else ""
             failures.add(3, f"{flop} QN reaches no SI, lockup latch or scan_out through buffers and inverter pairs{also}")
     for role in COMBINATIONAL:
-        if role not in roles:
+        if role not in roles or roles[role] in use.cells:
             continue
         name = roles[role]
         for pin in block.pins_of(name, "INPUT"):
             net = block.net_of(name, pin)
             if net is None or net not in tie_nets.values():
                 failures.add(3, f"{name} {pin} is on {net or 'no net'}, not on a tie net of {stem}")
-        for pin in block.pins_of(name, "OUTPUT"):
-            if block.net_of(name, pin) is not None:
-                failures.add(3, f"{name} {pin} drives net {block.net_of(name, pin)}, which must be open")
     check_ties(block, [roles[role] for role in ("tie_low", "tie_high") if role in roles], members, stem, failures)
     check_fixed(block, roles.values(), failures)
     return domain
@@ -722,21 +782,71 @@ def check_fixed(block, names, failures):
             failures.add(3, f"{name} is {block.status.get(name)}, not FIXED")
 
 
-def check_fir_connections(block, ident, roles, failures):
+def check_fir_connections(block, ident, roles, use, failures):
     stem = f"spare_fir_{ident}"
     tie_low = block.output_net(roles["tie_low"]) if "tie_low" in roles else None
     for role, name in roles.items():
-        if role == "tie_low":
+        if role == "tie_low" or name in use.cells:
             continue
         for pin in block.pins_of(name, "INPUT"):
             net = block.net_of(name, pin)
             if tie_low is None or net != tie_low:
                 failures.add(3, f"{name} {pin} is on {net or 'no net'}, not on the tie_low net of {stem}")
-        for pin in block.pins_of(name, "OUTPUT"):
-            if block.net_of(name, pin) is not None:
-                failures.add(3, f"{name} {pin} drives net {block.net_of(name, pin)}, which must be open")
     check_ties(block, [roles["tie_low"]] if "tie_low" in roles else [], set(roles.values()), stem, failures)
     check_fixed(block, roles.values(), failures)
+
+
+def check_use(block, full, fir, domains, use, failures):
+    clusters = [(f"spare_{ident}", domains.get(ident), roles) for ident, roles in full.items()]
+    clusters += [(f"spare_fir_{ident}", None, roles) for ident, roles in fir.items()]
+    rows = []
+    for stem, domain, roles in clusters:
+        for role, name in roles.items():
+            if role in ("tie_low", "tie_high"):
+                continue
+            used = name in use.cells
+            combinational = role not in FLOPS and role != "gate"
+            for pin in block.pins_of(name, "INPUT"):
+                net = block.net_of(name, pin)
+                owner = use.tie_owner(net)
+                if owner is not None and owner != stem:
+                    failures.add(7, f"{name} {pin} is on {net}, a tie net of {owner}")
+                elif used and combinational and net is None:
+                    failures.add(7, f"{name} {pin} is on no net, but {name} drives a net")
+            if used:
+                if combinational:
+                    net = ", ".join(block.net_of(name, pin) for pin in block.pins_of(name, "OUTPUT")
+                                    if block.net_of(name, pin))
+                else:
+                    net = block.net_of(name, "ENA" if role == "gate" else "D")
+                rows.append([stem, domain or "-", kind_of(block.master(name)), name, net])
+            elif role in FLOPS:
+                strangers = block.off_chain_loads(block.net_of(name, "QN"))
+                if strangers:
+                    failures.add(7, f"{name} is unused (D on a tie net), but its QN reaches {len(strangers)} pins "
+                                    f"outside the scan chain, such as {strangers[0]}")
+
+        # Flops against their gate
+        if "gate" not in roles:
+            continue
+        gate = roles["gate"]
+        enable = block.net_of(gate, "ENA")
+        used_flops = [roles[role] for role in FLOPS if role in roles and roles[role] in use.cells]
+        if use.tie_role(enable) == "tie_low":
+            for flop in used_flops:
+                failures.add(7, f"{flop} D is on {block.net_of(flop, 'D')}, but {gate} ENA is still on the "
+                                f"tie_low net {enable}")
+        if gate in use.cells and not used_flops:
+            failures.add(7, f"{gate} ENA is on the tie_high net {enable}, but neither flop of {stem} is used")
+
+    if not rows:
+        print("No spare is used")
+        return
+    print_table("Used spares", ["cluster", "domain", "kind", "instance", "D, ENA or output net"], rows)
+    used = collections.Counter(row[2] for row in rows)
+    spares = collections.Counter(kind_of(block.master(name)) for _, _, roles in clusters for name in roles.values())
+    print_table("Used spares by kind", ["kind", "used", "spares"], [[kind, used[kind], spares[kind]] for kind in sorted(used)])
+    print(f"{len(rows)} spares used in {len({row[0] for row in rows})} clusters")
 
 
 def coverage(block, cells, spares, kinds, reach, rule, failures):
@@ -974,10 +1084,11 @@ def run(options, failures):
     if not scan_enable:
         failures.add(3, "no net is driven by port scan_en")
     before = failures.count
-    domains = {ident: check_full_connections(block, ident, roles, scan_enable, scan_enable_inverted, failures)
+    use = Use(block, full, fir)
+    domains = {ident: check_full_connections(block, ident, roles, scan_enable, scan_enable_inverted, use, failures)
                for ident, roles in full.items()}
     for ident, roles in fir.items():
-        check_fir_connections(block, ident, roles, failures)
+        check_fir_connections(block, ident, roles, use, failures)
     print(f"{len(full)} full and {len(fir)} FIR logic clusters, {failures.count - before} connection failures, "
           f"scan_en reaches {len(scan_enable)} nets through buffers")
 
@@ -992,6 +1103,9 @@ def run(options, failures):
 
     print("\nRule 6: domains")
     check_domains(block, grid, full, matched, domains, failures)
+
+    print("\nRule 7: used spares")
+    check_use(block, full, fir, domains, use, failures)
     report_area(block)
 
 
@@ -1018,7 +1132,7 @@ def main():
     except Exception:
         traceback.print_exc(file=sys.stdout)
         failures.add("input", "the check stopped on the error above")
-    rules = [1, 2, 3, 4, 5, 6] + sorted(rule for rule in failures.by_rule if not isinstance(rule, int))
+    rules = [1, 2, 3, 4, 5, 6, 7] + sorted(rule for rule in failures.by_rule if not isinstance(rule, int))
     print_table("Failures by rule", ["rule", "failures"],
                 [[rule, failures.by_rule[rule] or ("not run" if stopped else 0)] for rule in rules])
     print()

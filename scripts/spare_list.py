@@ -5,7 +5,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_check import FIR_MIX, FULL_MIX, Block, InputError, find_clusters, gate_domain  # noqa: E402
+from spare_check import FIR_MIX, FULL_MIX, Block, InputError, Use, find_clusters, gate_domain  # noqa: E402
 
 HEADER = ["instance", "cell", "cluster", "domain", "x_um", "y_um", "orientation"]
 
@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--csv", required=True, help="list to write")
+    parser.add_argument("--mark-used", action="store_true", help="add a column that marks the used spares")
     options = parser.parse_args()
 
     try:
@@ -37,14 +38,19 @@ def main():
     for ident, roles in fir.items():
         rows += [(f"spare_fir_{ident}", "", roles[role]) for role, _ in FIR_MIX if role in roles]
 
+    used = Use(block, full, fir).cells if options.mark_used else set()
     with open(options.csv, "w", newline="") as output:
         output.write("# Written by scripts/spare_list.py from the final DEF; do not edit.\n")
         writer = csv.writer(output, lineterminator="\n")
-        writer.writerow(HEADER)
+        writer.writerow(HEADER + ["used"] if options.mark_used else HEADER)
         for cluster, domain, name in rows:
             master, x, y, orient = block.cells[name]
-            writer.writerow([name, master, cluster, domain, f"{x / block.units:.3f}", f"{y / block.units:.3f}", orient])
-    print(f"Spare list: {len(rows)} cells of {len(full)} full and {len(fir)} FIR logic clusters in {options.csv}")
+            row = [name, master, cluster, domain, f"{x / block.units:.3f}", f"{y / block.units:.3f}", orient]
+            if options.mark_used:
+                row.append("yes" if name in used else "no")
+            writer.writerow(row)
+    marked = f", {len(used)} of them used" if options.mark_used else ""
+    print(f"Spare list: {len(rows)} cells of {len(full)} full and {len(fir)} FIR logic clusters{marked} in {options.csv}")
 
 
 if __name__ == "__main__":

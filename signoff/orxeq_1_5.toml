@@ -148,6 +148,15 @@ build = "python3 tests/faults/irq_without_domain_reset.py $flow/results/asap7/or
 fails = "gatesim:final/test=domain_reset_irq"
 needs = ["$flow/results/asap7/orxeq/eco/6_final.v"]
 
+# Only metal and via layers may differ from release 1.4's GDS. A standard cell of the top moved by one site must
+# fail the layer list on its base layers.
+[[fault]]
+name = "gds_cell_moved"
+build = "python3 tests/faults/move_gds_cell.py $flow/results/asap7/orxeq/eco/6_final.gds NAND2x1_ASAP7_75t_R"
+command = "python3 scripts/gds_layers.py build/flow-1.4/results/asap7/orxeq/eco/6_final.gds $flow/results/asap7/orxeq/eco/6_final.gds --platform $FLOW_HOME/platforms/asap7"
+says = "GDS layers: FAIL"
+needs = ["$flow/results/asap7/orxeq/eco/6_final.gds", "build/flow-1.4/results/asap7/orxeq/eco/6_final.gds"]
+
 # RELEASE 1.4 DATABASE
 # Release 1.5 replaces release 1.4 in the chip with new metal and via masks, timing models and constraints, and the
 # same abstract. Cells, their places and sizes and the fill are release 1.4's.
