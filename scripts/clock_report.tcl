@@ -54,7 +54,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
             }
             set rows_found 0
             foreach line [split $output "\n"] {
-                if {[regexp {^(ROW|LEFT|SRAM|FAIL|NOTE) } $line]} {
+                if {[regexp {^(ROW|LEFT|SRAM|FAIL|NOTE|SPARE) } $line]} {
                     lappend rows $line
                     incr rows_found
                 }
@@ -74,7 +74,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
     }
     puts ""
     foreach row $rows {
-        if {[regexp {^(LEFT|SRAM|NOTE) } $row]} { puts $row }
+        if {[regexp {^(LEFT|SRAM|NOTE|SPARE) } $row]} { puts $row }
     }
     foreach row $rows {
         if {[string match "FAIL *" $row]} {
@@ -120,6 +120,77 @@ if {$mode eq "shift"} {
 # PARASITICS
 read_spef $::env(CLOCK_SPEF_$corner)
 
+# GATES WITH A TIED ENABLE
+# The timer takes an enable on a tie cell as a constant, which disables the gate's only rising CLK to GCLK
+# arc, so flops behind a gate tied low or tied high get no rising arrival. They are found from the netlist.
+set register_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clock_pins [get_full_name [$pin instance]] $pin
+}
+set tied_flops {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set gate_name [get_full_name $gate]
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $gate_name/ENA]] -filter "direction == output"]
+    if {[llength $drivers] != 1 || [set port [[lindex $drivers 0] liberty_port]] eq "NULL"} { continue }
+    set function [$port function]
+    if {$function ni {0 1}} { continue }
+    set level [expr {$function ? "high" : "low"}]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $gate_name/GCLK]] -filter "direction == input"] {
+        set name [get_full_name [$load instance]]
+        if {[dict exists $register_clock_pins $name]} { dict set tied_flops $name [list $gate_name $level] }
+    }
+}
+
+proc edge_times {pin clock transition} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {$transition eq "rise"} {
+        set pattern "\\(${clock}(?:_bank)? \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
+    } else {
+        set pattern "\\(${clock}(?:_bank)? v\\) r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)"
+    }
+    if {![regexp $pattern $text -> early late]} { return {} }
+    return [list $early $late]
+}
+
+# Early and late delay of the arcs between two pins for one transition
+proc arc_delays {from to transition timed_only} {
+    set early {}
+    set late {}
+    foreach edge [get_timing_edges -from [get_pins $from] -to [get_pins $to]] {
+        if {$timed_only && ([$edge is_disabled_constant] || [$edge is_disabled_cond_default])} { continue }
+        foreach arc [$edge timing_arcs] {
+            if {[$arc from_edge] ne $transition || [$arc to_edge] ne $transition} { continue }
+            if {$timed_only && [sta::timing_arc_disabled $edge $arc]} { continue }
+            lassign [$edge arc_delay_strings $arc 0 4] minimum maximum
+            lappend early $minimum
+            lappend late $maximum
+        }
+    }
+    if {![llength $early]} { return {} }
+    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+# The rising arrival at a flop behind a tied gate is the gate's CLK arrival, plus the CLK to GCLK arc and
+# the GCLK wire from the timer's delay calculation. The timer derates every delay (set_timing_derate in
+# the mode constraints) and cannot report the factors, so they are measured on the gate's falling edge,
+# which the timer does pass, and applied to the arc and the wire alike.
+proc computed_arrival {gate flop clock} {
+    set inputs [list [edge_times $gate/CLK $clock rise] [edge_times $gate/CLK $clock fall] \
+        [edge_times $gate/GCLK $clock fall] [arc_delays $gate/CLK $gate/GCLK v 1] \
+        [arc_delays $gate/CLK $gate/GCLK ^ 0] [arc_delays $gate/GCLK $flop/CLK ^ 0]]
+    foreach values $inputs {
+        if {[llength $values] != 2} { return {} }
+    }
+    lassign $inputs rise clock_fall gated_fall fall_arc rise_arc wire
+    set arrival {}
+    foreach side {0 1} {
+        set derate [expr {([lindex $gated_fall $side] - [lindex $clock_fall $side]) / [lindex $fall_arc $side]}]
+        lappend arrival [expr {[lindex $rise $side] + $derate * ([lindex $rise_arc $side] + [lindex $wire $side])}]
+    }
+    lassign $arrival early late
+    return [list $late [expr {($late + $early) / 2.0}]]
+}
+
 # SINKS
 # The clock network is traced without constants, so a register can be listed under a clock whose
 # rising edge never reaches it. Membership and latency are taken from the arrivals themselves.
@@ -139,6 +210,8 @@ set port_clocks [dict create func {clk_obs pclk} shift {scan_clk} capture {clk_o
 set domains [dict create func {clk_obs clk_kal pclk} shift {scan_clk} capture {clk_obs clk_kal scan_clk}]
 
 set clocked {}
+set computed {}
+set computed_sinks {}
 foreach domain [dict get $domains $mode] {
     set sinks {}
     set all_sinks {}
@@ -155,6 +228,21 @@ foreach domain [dict get $domains $mode] {
             continue
         }
         dict set sinks $name $late
+    }
+
+    # Flops behind a gate tied high are registers of the domain and count at their computed arrival.
+    dict for {name tie} $tied_flops {
+        lassign $tie gate level
+        if {$level ne "high" || [dict exists $clocked $name]} { continue }
+        set times [computed_arrival $gate $name $domain]
+        if {![llength $times]} { continue }
+        lassign $times late middle
+        dict set all_sinks $name $middle
+        dict set clocked $name 1
+        dict set computed $name [list $domain $late $middle]
+        if {[matches $name $infrastructure]} { continue }
+        dict set sinks $name $late
+        dict incr computed_sinks $domain
     }
 
     # SRAMs on one clock belong to its domain, and the capture SRAMs are compared with it.
@@ -209,10 +297,6 @@ foreach domain [dict get $port_clocks $mode] {
     dict set port_off $domain 0.0
     dict set port_count $domain 0
 }
-set register_clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict set register_clock_pins [get_full_name [$pin instance]] $pin
-}
 proc port_register {pin} {
     set name [get_full_name [$pin instance]]
     if {[dict exists $::register_clock_pins $name]} { return [dict get $::register_clock_pins $name] }
@@ -252,6 +336,47 @@ dict for {name pin} $register_pins {
     }
 }
 
+# A flop at a computed arrival has no timed data paths. It is a port register where a budget input
+# reaches its data pins or its outputs reach an output, and the timer times that port against its domain.
+set budget_names [lmap port $budget_inputs {get_full_name $port}]
+set output_names [lmap port [all_outputs] {get_full_name $port}]
+set computed_ports {}
+dict for {name values} $computed {
+    lassign $values domain late middle
+    if {![dict exists $port_off $domain]} { continue }
+    set clock_pin [dict get $register_clock_pins $name]
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects [$clock_pin instance]] {
+        set direction [get_property $pin direction]
+        if {$direction eq "input" && [get_full_name $pin] ne [get_full_name $clock_pin]} { lappend inputs $pin }
+        if {$direction eq "output"} { lappend outputs $pin }
+    }
+    set budgeted 0
+    foreach start [sta::get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_full_name $start] in $budget_names
+            && [llength [find_timing_paths -from $start -to [get_clocks $domain] -path_delay max]]} {
+            set budgeted 1
+            break
+        }
+    }
+    foreach end [sta::get_fanout -from $outputs -endpoints_only -flat] {
+        if {$budgeted} { break }
+        if {[get_full_name $end] in $output_names
+            && [llength [find_timing_paths -from [get_clocks $domain] -to $end -path_delay max]]} {
+            set budgeted 1
+        }
+    }
+    if {!$budgeted} { continue }
+    dict set computed_ports $name 1
+    set off [expr {abs($middle - [dict get $means $domain])}]
+    dict incr port_count $domain
+    if {$off > [dict get $port_off $domain]} { dict set port_off $domain $off }
+    if {$off > $port_limit} {
+        puts [format "FAIL %s %s %s: port register %s %.1f ps from the mean, over %.0f (computed arrival)" $mode $corner $domain $name $off $port_limit]
+    }
+}
+
 # FIGURES
 dict for {domain values} $figures {
     lassign $values count latest earliest skew
@@ -260,25 +385,67 @@ dict for {domain values} $figures {
     } else {
         set port [format "%9s %6s" - -]
     }
-    puts [format "ROW %-8s %-3s %-9s %6d %10.1f %10.1f %8.1f %s" $mode $corner $domain $count $latest $earliest $skew $port]
+    set row [format "ROW %-8s %-3s %-9s %6d %10.1f %10.1f %8.1f %s" $mode $corner $domain $count $latest $earliest $skew $port]
+    if {[dict exists $computed_sinks $domain]} {
+        append row "  [dict get $computed_sinks $domain] computed"
+    }
+    puts $row
+}
+dict for {name values} $computed {
+    lassign $values domain late middle
+    set counted [expr {[dict exists $computed_ports $name] ? "the domain and port register figures" : "the domain figures"}]
+    puts [format "SPARE %s %s %s: %s behind %s with its enable tied high, computed arrival %.1f ps, %+.1f ps from the mean, counted in %s" \
+        $mode $corner $domain $name [lindex [dict get $tied_flops $name] 0] $late [expr {$middle - [dict get $means $domain]}] $counted]
 }
 
-# Every register must reach a figure, or a trap in the clock network has hidden it. The spare flops are
-# allowed none: their gate's enable is tied low, which the timer takes as a constant that stops the clock
-# in every mode, although scan_en opens the gate in shift mode. Sign-off times them.
+# Every register must reach a figure, or a trap in the clock network has hidden it. The unused spare flops
+# are allowed none: their gate's enable is tied low, which the timer takes as a constant that stops the
+# clock in every mode, although scan_en opens the gate in shift mode. Sign-off times them. A flop behind a
+# gate tied high must have at least a computed arrival.
 set unclocked 0
-set spares 0
+set spares {}
 dict for {name pin} $register_clock_pins {
     if {[dict exists $clocked $name] || [matches $name $infrastructure]} { continue }
-    if {[string match spare_*_flop_* $name]} {
-        incr spares
+    if {[dict exists $tied_flops $name] && [lindex [dict get $tied_flops $name] 1] eq "low"} {
+        lappend spares $name
     } else {
         incr unclocked
     }
 }
-if {$spares} {
-    puts "NOTE $mode $corner: $spares spare flops behind gates with a tied-low enable have no figure"
+if {[llength $spares]} {
+    puts "NOTE $mode $corner: [llength $spares] spare flops behind gates with a tied-low enable have no figure"
 }
+
+# UNUSED SPARE FLOPS IN SHIFT
+# They are given computed arrivals on lines of their own and stay out of the domain figures, so these
+# compare with releases that left them out.
+if {$mode eq "shift"} {
+    set spare_times {}
+    foreach name $spares {
+        foreach domain [dict get $domains $mode] {
+            if {![dict exists $means $domain]} { continue }
+            set times [computed_arrival [lindex [dict get $tied_flops $name] 0] $name $domain]
+            if {[llength $times]} {
+                dict lappend spare_times $domain $times
+                break
+            }
+        }
+    }
+    set missing [llength $spares]
+    dict for {domain times} $spare_times {
+        set mean [dict get $means $domain]
+        set lates [lmap pair $times {lindex $pair 0}]
+        set offsets [lmap pair $times {expr {[lindex $pair 1] - $mean}}]
+        puts [format "SPARE %s %s %s: %d unused spare flops computed apart from the domain, arrival %.1f to %.1f ps, %+.1f to %+.1f ps from the mean" \
+            $mode $corner $domain [llength $times] [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        incr missing -[llength $times]
+    }
+    if {$missing} {
+        puts "FAIL $mode $corner: $missing unused spare flops get no computed arrival from their gate"
+    }
+}
+
 if {$unclocked} {
     puts "FAIL $mode $corner: $unclocked registers outside the infrastructure reach none of [dict get $domains $mode]"
 }
