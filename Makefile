@@ -139,8 +139,9 @@ model:
 
 # The mutant check joined the bench check once every run passed, and coverage at RTL freeze.
 BENCH_THREADS ?= 8
+BENCH_CONFIG ?= $(SIGNOFF_CONFIG)
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(BENCH_THREADS)
+	signoff run $(BENCH_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(BENCH_THREADS)
 
 # SYNTHESIS
 # The flow takes a flat netlist, whose register names the equivalence check pairs with the
@@ -426,6 +427,20 @@ layout_image: eco
 	IMAGE_RESOLUTION=0.3 IMAGE_LAYERS='M2 M3 M4 M5 M6 M7' \
 	openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/layout_image.log 2>&1
 
+# The APB corner of release 1.5 and of release 1.4 with the nets that the spare-cell ECO routed and the spares it
+# used, for its run record.
+.PHONY: eco_image
+eco_image: eco
+	@for release in 1.5 1.4; do \
+	    log=$(ECO_RESULTS)/6_spare_eco_1.log; \
+	    QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=build/flow-$$release/results/asap7/orxeq/eco/6_final.def \
+	    IMAGE_PNG=$(BUILD)/eco_$$release.png IMAGE_RESOLUTION=0.04 IMAGE_AREA="130 0 175 60" IMAGE_TITLE="Release $$release" \
+	    IMAGE_NETS="$$(sed -n 's/^SPARE ECO: [0-9]* nets to route: //p' $$log)" \
+	    IMAGE_CELLS="$$(sed -n 's/^SPARE ECO: used \(\S*\) .*/\1/p' $$log)" \
+	    openroad -threads 2 -gui -exit -no_init -no_splash flow/eco_image.tcl > $(BUILD)/eco_image_$$release.log 2>&1 < /dev/null \
+	        || { tail -5 $(BUILD)/eco_image_$$release.log; exit 1; }; \
+	done
+
 # CHECKS
 early: place
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/early --early $(RESULTS)/3_place.def
@@ -445,13 +460,14 @@ check_floorplan_bad:
 	! CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_bad/outline.def $(CHECK) > $(BUILD)/check_floorplan_outline.log 2>&1
 	grep "FAIL: die is 191.520 x 136.800 um, not the fixed 190.512 x 136.080 um" $(BUILD)/check_floorplan_outline.log
 
-# CI checks release 1.4, the design under work. Releases 1.0 to 1.3 are covered by make signoff.
-# The bench checks (mostly mutants) run beside the flow to placement and the checks on it: 11 threads
-# for the first, 4 for the second, each count fixed. A release with spares adds the spare check on the
-# placed design and its bad cases.
+# CI checks release 1.5, the design under work: its patched RTL and bench, with coverage and mutants, and the
+# flow of its base, release 1.4, to placement with the checks on it. Releases 1.0 to 1.4 are covered by make
+# signoff. The bench checks (mostly mutants) run beside the flow: 11 threads for the first, 4 for the second,
+# each count fixed. A release with spares adds the spare check on the placed design and its bad cases.
 .PHONY: ci-checks release-1.2 release-1.2-views
-ci: src-1.3
-	$(MAKE) --no-print-directory -j 2 --output-sync=target RELEASE=1.4 BENCH_THREADS=11 THREADS=4 ci-checks
+ci: src-1.5
+	$(MAKE) --no-print-directory -j 2 --output-sync=target RELEASE=1.4 BENCH_CONFIG=signoff/orxeq_1_5.toml \
+	    BENCH_THREADS=11 THREADS=4 ci-checks
 
 ci-checks: bench place equivalence early check_floorplan check_floorplan_bad sdc_check sdc_check_bad \
     $(if $(SPARE_LIST),spare_check_placed spare_check_placed_bad)

@@ -116,6 +116,31 @@ clocks and the latency of 7 clk_obs cycles are release 1.3's, and so are the pin
 - handoff/1.4/spares.csv lists the 1,645 spare cells (instance, cell, cluster, domain, place), written from the
   final DEF by scripts/spare_list.py.
 
+Release 1.5 against 1.4
+-----------------------
+
+Release 1.5 adds IRQ_STATUS[4] domain_reset, IRQ_ENABLE[4] and CONFIG[7:4] REVISION (reads 1) to release 1.4, as
+a change in the metal layers alone on release 1.4's routed database. Ports, pins, pin order, outline, cells and
+their places and sizes, fill, the clocks and the latency of 7 clk_obs cycles are release 1.4's. For the chip:
+
+- Masks: only metal and via layers change, M2 to M7 and V1 to V6 (make gds_layers, scripts/gds_layers.py, against
+  release 1.4's GDS). The base layers, M1 and V0 are release 1.4's, and the sign-off's frozen check holds cells,
+  places and fill (base_layers) to release 1.4's final database.
+- The LEF is equal to release 1.4's (handoff/1.5/orxeq.lef). The GDS, the six timing models, the three hand-off
+  SDCs and the netlist are new (handoff/1.5), and must replace release 1.4's in the chip's timing.
+- Software: IRQ_STATUS[4] is set when DOMAIN_STATUS goes from showing a fast domain in reset to showing none, so
+  a reset of rst_obs_n or rst_kal_n that the chip applies alone is no longer lost between polls. The handler
+  clears bit 4, waits for DOMAIN_STATUS to read 0 and sets up the domain that was reset, or both (ORXEQ ports and
+  registers, section Interrupt). CONFIG[7:4] tells release 1.5 (1) from 1.0 to 1.4 (0). After the three resets
+  rise together, bit 4 is 0. The outcome when rst_apb_n rises during a fast reset is in section Resets there.
+- Test: chains, their lengths, their order and the lockup latches are release 1.4's. Three spare flops now hold
+  the new registers (spare_51_flop_0, spare_62_flop_0 and spare_62_flop_1) and their gates are enabled, so the
+  capture response of those flops and of spare_51_flop_1 changes, and the ATPG patterns must be generated again
+  from the release 1.5 netlist. scan_out[7], at the end of chain 7 behind spare_51_flop_0, now has a timing arc
+  in capture mode.
+- handoff/1.5/spares.csv marks the 26 spares that release 1.5 uses (column used). The unused ones stay for the
+  next change.
+
 Metal-only changes on release 1.4
 ---------------------------------
 
