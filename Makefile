@@ -517,12 +517,13 @@ release-1.4-views: src-1.3
 
 # RELEASE 1.5
 # Release 1.5 is made in the metal layers on release 1.4's final database, in a make of its own once that is built.
-# The patched RTL is synthesized again as the reference of the equivalence check.
+# The patched RTL is synthesized again as the reference of the equivalence check. Both targets take release 1.4
+# through its views, the target that make signoff builds once for releases 1.4 and 1.5.
 .PHONY: release-1.5 release-1.5-views
-release-1.5: src-1.5 release-1.4
+release-1.5: src-1.5 release-1.4-views
 	$(MAKE) --no-print-directory RELEASE=1.5 synth eco
 
-release-1.5-views: src-1.5 release-1.4
+release-1.5-views: src-1.5 release-1.4-views
 	$(MAKE) --no-print-directory RELEASE=1.5 synth views
 
 # RELEASE 1.5 SOURCES
