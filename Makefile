@@ -794,6 +794,9 @@ signoff-1.5: release-1.5-views release-1.4-views
 	    OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) || touch $(BUILD)/signoff-1.5.failed
 	@echo "== worst paths"
 	$(MAKE) --no-print-directory RELEASE=1.5 worst_paths WORST_SIGNOFF=$(R15_SIGNOFF_OUT) || touch $(BUILD)/signoff-1.5.failed
+	@echo "== bench runs of the interrupt on the final netlist"
+	$(MAKE) --no-print-directory netlist_bench || touch $(BUILD)/signoff-1.5.failed
+	$(MAKE) --no-print-directory netlist_bench NETLIST_BENCH_TEST=domain_reset_edges || touch $(BUILD)/signoff-1.5.failed
 	@echo "== GDS layers against release 1.4"
 	$(MAKE) --no-print-directory gds_layers || touch $(BUILD)/signoff-1.5.failed
 	@echo "== power by unit against release 1.4"
@@ -807,6 +810,24 @@ signoff-1.5: release-1.5-views release-1.4-views
 	        --old-msps 1200 --new-msps 1200 --old-name 1.4 --new-name 1.5 \
 	    || touch $(BUILD)/signoff-1.5.failed
 	@! test -f $(BUILD)/signoff-1.5.failed
+
+# The bench's run NETLIST_BENCH_TEST of release 1.5 on a netlist, the final one by default, with the kit's cell
+# models and no cell timing. The simulator ends with status 0 either way, so the bench's last line decides.
+NETLIST_BENCH_NETLIST ?= $(R15_RESULTS)/6_final.v
+NETLIST_BENCH_TEST ?= domain_reset_irq
+NETLIST_BENCH_WORK ?= build/netlist-bench-1.5
+
+.PHONY: netlist_bench
+netlist_bench: src-1.5
+	rm -rf $(NETLIST_BENCH_WORK)
+	mkdir -p $(NETLIST_BENCH_WORK)
+	python3 tests/scan/kit_cells.py $(NETLIST_BENCH_WORK)/kit_wrappers.v $(OCC_MODELS)
+	printf "%s\n" $(abspath $(R15_SRC)/tb/orxeq_tb.sv $(NETLIST_BENCH_NETLIST) $(NETLIST_BENCH_WORK)/kit_wrappers.v) \
+	    $(OCC_MODELS) $(abspath $(wildcard sram/*.v)) > $(NETLIST_BENCH_WORK)/files.f
+	bash tools/simulate.sh $(NETLIST_BENCH_WORK)/files.f orxeq_tb +test=$(NETLIST_BENCH_TEST) +period_ns=$(R13_CLK_OBS_NS) \
+	    > $(NETLIST_BENCH_WORK)/bench.log 2>&1 || { tail -20 $(NETLIST_BENCH_WORK)/bench.log; exit 1; }
+	grep "^run \|^BENCH\|errors$$" $(NETLIST_BENCH_WORK)/bench.log
+	grep -q "^BENCH PASS" $(NETLIST_BENCH_WORK)/bench.log
 
 # The layers whose shapes differ between release 1.4's GDS and release 1.5's, which must all be metal or via.
 gds_layers:

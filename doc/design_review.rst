@@ -296,3 +296,34 @@ P_INIT exceeds about 1e8 times R.
      - The leaf order is made after the clock tree and before hold repair (flow/scan_reorder.tcl).
      - the scan-link counts before and after in the run record Scan-link trace and leaf order, and make
        signoff-1.4's bound of 1,124 buffers on scan links
+   * - 38
+     - With IRQ_STATUS[4] set at every edge at which DOMAIN_STATUS shows a domain in reset, a long clk_kal reset
+       raises irq, every write that restores the domain ends with pslverr, and a write of 1 to bit 4 is
+       overridden, so the handler is entered again for the whole reset.
+     - medium
+     - Bit 4 is set at the edge after DOMAIN_STATUS goes from showing a domain in reset to showing none, from one
+       more register that holds DOMAIN_STATUS's last value, so a reset of any length raises one interrupt when
+       both domains can be set up again.
+     - bench run domain_reset_irq of release 1.5: a reset held for microseconds with the handler's clear while it
+       lasts and its set-up sequence after it, and overlapping resets of both domains; the equivalence check of
+       the final netlist against the patched RTL (run 038)
+   * - 39
+     - Release 1.4's skew, insertion and port register figures exclude every spare flop, and a used flop behind
+       an ICGx2_R is about 10 ps later at SS than the flops behind the tree's ICGx4_SL, while IRQ_ENABLE[4] is a
+       port register held to 30 ps and no cell can be resized.
+     - medium
+     - Each pclk cluster's offset from the mean is taken on the built tree before the change (the gate's clock
+       pin arrival plus its arc: spare_51 +2.8 ps, spare_62 +4.1 ps at SS in func), and IRQ_ENABLE[4] goes to
+       the nearer one. The own clock report counts the used flops in their domain in every mode and gives the
+       unused ones in shift, both computed from the gate's clock pin and marked so.
+     - the own clock report and the sign-off's port skew on release 1.5 (run 038)
+   * - 40
+     - The locked bench writes IRQ_ENABLE only with 0x0 to 0xF, and its reset sequence clears DOMAIN_STATUS before
+       the APB side leaves reset, so an IRQ_ENABLE[4] without the pclk reset passes and the set side of the
+       release order is never run.
+     - medium
+     - The bench runs rst_apb_n alone with bit 4 set and enabled, rst_apb_n released 40 ns or more before a fast
+       reset pin, and the pins released around the boundary, where the specification gives the outcome from the
+       clocks' edges.
+     - bench runs domain_reset_irq and domain_reset_edges of release 1.5, and the mutants on the patched RTL
+       (run 038)

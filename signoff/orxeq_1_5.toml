@@ -141,11 +141,12 @@ needs = ["$flow/results/asap7/orxeq/eco/6_final.def"]
 
 # THE CHANGE IN METAL
 # The ECO leaves out bit 4's term of irq: the irq gate takes the term of bits 2 and 3 again, as in release 1.4.
-# The bench on the final netlist must fail in the run that enables bit 4.
+# The bench's run domain_reset_irq on the final netlist must fail.
 [[fault]]
 name = "irq_without_domain_reset"
 build = "python3 tests/faults/irq_without_domain_reset.py $flow/results/asap7/orxeq/eco/6_final.v"
-fails = "gatesim:final/test=domain_reset_irq"
+command = "make --no-print-directory netlist_bench NETLIST_BENCH_NETLIST=$flow/results/asap7/orxeq/eco/6_final.v NETLIST_BENCH_WORK=build/faults/netlist_bench"
+says = "BENCH FAIL domain_reset_irq"
 needs = ["$flow/results/asap7/orxeq/eco/6_final.v"]
 
 # Only metal and via layers may differ from release 1.4's GDS. A standard cell of the top moved by one site must
