@@ -531,19 +531,17 @@ release-1.5-views: src-1.5 release-1.4-views
 # revision field), in a copy of its own whose design description names that copy's files.
 R15_SRC ?= build/eco/src-1.5
 R15_PATCHES := $(sort $(wildcard eco/1.5/*.patch))
-R15_RUNS := eco/1.5/bench_runs.txt
-R15_SRC_KEY := $(call key,$(R15_PATCHES) $(R15_RUNS),$(R13_SRC_KEY))
+R15_SRC_KEY := $(call key,$(R15_PATCHES),$(R13_SRC_KEY))
 
 .PHONY: src-1.5
 src-1.5: $(R15_SRC)/stamp-$(R15_SRC_KEY)
 
 $(R15_SRC)/stamp-$(R15_SRC_KEY): | src-1.3
 	$(call patched_copy,$(R13_SRC),$(R15_SRC),$(R15_PATCHES))
-	python3 -c 'import json, sys; old, new, runs = sys.argv[1:]; d = json.load(open(old + "/design.json")); \
+	python3 -c 'import json, sys; old, new = sys.argv[1:]; d = json.load(open(old + "/design.json")); \
 	    move = lambda f: new + f[len(old):] if f.startswith(old + "/") else f; \
 	    d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; \
-	    d["bench"]["plusargs"] += [line.strip() for line in open(runs) if line.strip() and not line.startswith("#")]; \
-	    json.dump(d, open(new + "/design.json", "w"), indent=2)' $(R13_SRC) $(R15_SRC) $(R15_RUNS)
+	    json.dump(d, open(new + "/design.json", "w"), indent=2)' $(R13_SRC) $(R15_SRC)
 	touch $@
 
 # LOCKSTEP OF RELEASE 1.3 AGAINST RELEASE 1.2

@@ -976,7 +976,7 @@
    // MAIN
    initial begin
      real started;
-@@ -4011,6 +4962,8 @@
+@@ -4011,8 +4962,15 @@
        "reset_transfer": run_reset_transfer();
        "state_store":    run_state_store();
        "test_mode":      run_test_mode();
@@ -984,4 +984,11 @@
 +      "domain_reset_edges": run_domain_reset_edges();
        default:          fail($sformatf("no run named %s", test_name));
      endcase
++    // The bench keeps its twelve runs, so the domain reset interrupt runs after two of them.
++    if (test_name == "reset_alone")
++      run_domain_reset_irq();
++    if (test_name == "reset_transfer")
++      run_domain_reset_edges();
      if (tracker_on)
+       tracker_drain();
+     $display("filter outputs compared %0d, with undefined terms %0d, simulated %0.1f us", judged, unjudged,
