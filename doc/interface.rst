@@ -482,8 +482,9 @@ all of them, and at least one of them always sets it. The counters, not IRQ_STAT
 From release 1.5, IRQ_STATUS[4] domain_reset is set at the pclk edge after DOMAIN_STATUS goes from showing a fast
 domain in reset (either bit set) to showing none. The pclk side keeps DOMAIN_STATUS's two bits ORed from the edge
 before in one more register for this. A reset of one domain, of both together or overlapping, of any legal
-length, sets bit 4 once, when both domains can be set up again: a long reset raises one interrupt, which a write
-of 1 to bit 4 clears while the reset still lasts. An event and a clear at one edge leave the bit set. Bit 4 does
+length, sets bit 4 once, when both domains can be set up again, so a long reset raises one interrupt at its end.
+A write of 1 to bit 4 while a reset lasts clears what an earlier reset set, and the bit is set again when the
+reset ends. An event and a clear at one edge leave the bit set. Bit 4 does
 not say which domain was reset. Software clears it, reads DOMAIN_STATUS until it reads 0, and tells the domain by
 its settings: KAL_CTRL.enable reads 0 after a clk_kal reset and TEMP_BIN reads 0 after a clk_obs reset. Where a
 setting cannot tell (TEMP_BIN already 0), software writes both domains' settings again: TEMP_BIN, then Q, R,
@@ -519,7 +520,8 @@ edges, each the first edge after its input changes, or one edge later where the 
 setup or recovery time:
 
 - E, the fifth rising pclk edge after rst_apb_n rises, the first at which the APB side acts (pready can rise);
-- R, the fourth rising edge of the fast domain's clock after its reset pin rises, at which its reset ends;
+- R, the fourth rising edge of the fast domain's clock after its reset pin rises, at which its reset ends (the
+  domain's flops act on the release at the edge after R, 4 to 5 cycles after the pin rises);
 - G, the second rising pclk edge after R, at which DOMAIN_STATUS stops showing that domain (with both domains in
   reset, the later of the two).
 
