@@ -66,6 +66,23 @@ orxeq_1_4,setup_slack_ns,0.058625
 orxeq_1_4,synth_cells,51215
 orxeq_1_4,timed_endpoints,49758
 orxeq_1_4,wire_length_um,314527
+orxeq_1_5,bench_eq_msps,1200.48
+orxeq_1_5,bench_kalman_update_cycles,81
+orxeq_1_5,bench_latency_cycles,7
+orxeq_1_5,cell_area_um2,7835.32
+orxeq_1_5,core_area_um2,24532.7
+orxeq_1_5,die_area_um2,25924.9
+orxeq_1_5,excepted_endpoints,5590
+orxeq_1_5,exceptions,88
+orxeq_1_5,hold_slack_ns,0.014007
+orxeq_1_5,logic_power_mw,20.5358
+orxeq_1_5,max_delays_ns,16.916
+orxeq_1_5,period_ns,0.833
+orxeq_1_5,power_mw,55.777
+orxeq_1_5,setup_slack_ns,0.058623
+orxeq_1_5,synth_cells,47405
+orxeq_1_5,timed_endpoints,49774
+orxeq_1_5,wire_length_um,314892
 orxeq_eco,bench_eq_msps,1062.7
 orxeq_eco,bench_kalman_update_cycles,81
 orxeq_eco,bench_latency_cycles,7

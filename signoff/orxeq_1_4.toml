@@ -68,7 +68,7 @@ needs = ["$flow/results/asap7/orxeq/eco/6_final.def", "$flow/results/asap7/orxeq
 [[fault]]
 name = "clock_spef_missing"
 build = "rm $flow/results/asap7/orxeq/eco/6_final.spef"
-command = "CLOCK_DEF=$flow/results/asap7/orxeq/eco/6_final.def CLOCK_SPEF_SS=$flow/results/asap7/orxeq/eco/6_final.spef CLOCK_SPEF_FF=$flow/results/asap7/orxeq/eco/6_final.spef openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+command = "CLOCK_CONSTRAINTS=$constraints CLOCK_DEF=$flow/results/asap7/orxeq/eco/6_final.def CLOCK_SPEF_SS=$flow/results/asap7/orxeq/eco/6_final.spef CLOCK_SPEF_FF=$flow/results/asap7/orxeq/eco/6_final.spef openroad -no_init -no_splash -exit scripts/clock_report.tcl"
 says = "extraction missing"
 needs = ["$flow/results/asap7/orxeq/eco/6_final.def", "$flow/results/asap7/orxeq/eco/6_final.spef"]
 
