@@ -304,9 +304,9 @@ P_INIT exceeds about 1e8 times R.
      - Bit 4 is set at the edge after DOMAIN_STATUS goes from showing a domain in reset to showing none, from one
        more register that holds DOMAIN_STATUS's last value, so a reset of any length raises one interrupt when
        both domains can be set up again.
-     - bench run domain_reset_irq of release 1.5: a reset held for microseconds with the handler's clear while it
-       lasts and its set-up sequence after it, and overlapping resets of both domains; the equivalence check of
-       the final netlist against the patched RTL (run 038)
+     - the release 1.5 bench's cases domain_reset_irq (run after reset_alone): resets held for microseconds with
+       the handler's clear while they last and its set-up sequence after them, and overlapping resets of both
+       domains; the equivalence check of the final netlist against the patched RTL (run 038)
    * - 39
      - Release 1.4's skew, insertion and port register figures exclude every spare flop, and a used flop behind
        an ICGx2_R is about 10 ps later at SS than the flops behind the tree's ICGx4_SL, while IRQ_ENABLE[4] is a
@@ -325,5 +325,5 @@ P_INIT exceeds about 1e8 times R.
      - The bench runs rst_apb_n alone with bit 4 set and enabled, rst_apb_n released 40 ns or more before a fast
        reset pin, and the pins released around the boundary, where the specification gives the outcome from the
        clocks' edges.
-     - bench runs domain_reset_irq and domain_reset_edges of release 1.5, and the mutants on the patched RTL
-       (run 038)
+     - the release 1.5 bench's cases domain_reset_irq and domain_reset_edges (run after reset_alone and
+       reset_transfer), and the mutants on the patched RTL (run 038)

@@ -35,3 +35,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 034-spare-base,2026-12-25,62fed8a,route,,,,,,13893
 035-release-1.4-signoff,2026-12-25,62fed8a,signoff,0.059,0.000,0.014,0,0,13893
 036-release-1.4,2026-12-25,85be4da,signoff,0.059,0.000,0.014,0,0,13893
+037-release-1.5-eco,2026-12-25,9886b33,eco,0.059,0.000,0.014,0,0,13893
+038-release-1.5-signoff,2026-12-25,e8f35ef,signoff,0.059,0.000,0.014,0,0,13893

@@ -14,7 +14,7 @@ inputs at the west pins and its outputs at the east pins, the capture SRAMs in t
 engine in the north with its state SRAMs in the north-east, and the APB block at its south-east pins. Red marks are the 63 full spare clusters, blue ones the FIR's 91 SLVT logic clusters. Releases
 1.0 to 1.3 have the same floorplan without spares.
 
-**Status: six releases.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
+**Status: six releases and release 1.5 signed off in the working tree.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
 Release 1.1 is commit 7bf4f7e, a functional ECO on release 1.0's routed database so that the APB slave answers
 every access (run 019, SIGNOFF PASS with the release bars for releases 1.0 and 1.1). Release 1.2 is
 commit b282348, built anew from release 1.1's RTL with clock gates on register banks: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars (run 024, 31 passed, record and faults included). Release 1.2.1 is commit 6f03a39: release 1.2's design and views, with the benches mended so
@@ -22,7 +22,11 @@ that every own check passes on every release (runs 026 and 027). Release 1.3, th
 with an empty build folder gave SIGNOFF PASS with the release bars on the configurations of releases 1.0 to 1.3, every
 own check passing and make signoff ending with status 0 (run 032); its design is the build of commit 417b2b1
 (same netlist and GDS checksums), whose figures run 031 recorded. Release 1.4, release 1.3 laid out again with
-spare cells for metal-only changes, is commit 85be4da: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars on releases 1.0 to 1.4, every own check passing and make signoff ending with status 0 (run 036), with the netlist and GDS checksums of run 035's design, whose figures run 035 recorded. Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
+spare cells for metal-only changes, is commit 85be4da: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars on releases 1.0 to 1.4, every own check passing and make signoff ending with status 0 (run 036), with the netlist and GDS checksums of run 035's design, whose figures run 035 recorded. Release 1.5 adds a sticky interrupt for a fast domain's reset and a revision field, made in the metal layers on
+release 1.4's routed database with its spare cells: run 038 gives SIGNOFF PASS on its configuration with its
+figures recorded, every own check passes, and run 039 gives SIGNOFF PASS after a fault's command was corrected
+(run record Release 1.5 sign-off and record). Release 1.5 has not yet been built from a fresh clone with the
+release bars, so it is not named by a release commit. Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
 the content of commit 4f61ac5; releases 1.1 to 1.3 add the patches in eco/ to a copy of it. The SRAM views are
 typical only, so slack on paths through the SRAMs and the macros' share of power and drop are estimates.
 
@@ -32,32 +36,63 @@ Release 1.2 figures come from run 022 (commit 3c79a89); its coverage and placed 
 Release 1.2.1 has release 1.2's design, so only its verification figures differ (mutants and controllers, run 026
 and run 027). Release 1.3 figures come from run 030 (the build of commit 417b2b1) and run 031 (commit 3575570,
 the same design, recorded), which give the same figures. Release 1.4 figures come from run 035 (commit
-62fed8a, recorded), with the spare base in run 034 and the scan links in run 033.
+62fed8a, recorded), with the spare base in run 034 and the scan links in run 033. Release 1.5 figures come from
+run 037 (the change, on the working tree at commit 6538c85) and runs 038 (commit e8f35ef, recorded) and 039 (commit 6ca4a76), on the
+same design.
 
-| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (runs 030 to 032, the build of commit 417b2b1) | Release 1.4 (run 035, spares in) |
-|---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, every mode | slack >= 0 (1.2: +10 ps in func and capture) | +19.9 ps func and capture, +581.9 ps shift | +19.9 ps func and capture, +581.9 ps shift | +38.7 ps func and capture, +526.7 ps shift (goal met) | +50.6 ps func and capture, +464.2 ps shift (goal met) | +58.6 ps func and capture, +461.1 ps shift (goal +40 ps met) |
-| Hold at SS and FF, every mode | slack >= 0 (1.2: +6 ps) | +10.0 ps (shift, FF), +14.8 ps (func and capture, FF) | +10.2 ps (shift, FF), +14.8 ps (func and capture, FF) | +16.7 ps (func, FF), +17.8 ps (shift, FF) (goal met) | +17.0 ps (shift, FF), +17.5 ps (func and capture, FF) (goal met) | +14.0 ps at FF in every mode (goal met) |
-| Power outside the SRAMs, typical corner, bench workload | 1.2: <= 90% of 1.1's 21.19 mW (19.07 mW) | 21.19 mW (55.67 mW in all) | 21.19 mW (55.67 mW in all) | 18.44 mW (52.91 mW in all), 87.0% of 1.1's (goal met) | 20.22 mW (55.46 mW in all), goal 20.83 mW met; 0.61 mW under release 1.2 at the same energy per sample (run 031) | 20.53 mW (55.78 mW in all), goal 20.83 mW met; 0.32 mW over release 1.3, in the clock tree |
-| FIR throughput | >= 1062.5 MS/s | 1062.7 MS/s (bench run test=workload) | 1062.7 MS/s | 1062.7 MS/s | 1,200.5 MS/s (goal 1,200) | 1,200.5 MS/s |
-| Latency, observed pin to equalized pin | <= 9 cycles, constant | 7 cycles, constant (bench, own latency check) | 7 cycles, constant | 7 cycles, constant | 7 cycles, constant (bench at 0.833 ns, own latency check) | 7 cycles, constant |
-| One Kalman update | <= 96 clk_kal cycles | 81 cycles | 81 cycles | 81 cycles | 81 cycles | 81 cycles |
-| Cells | about 50,000 | 46,533 at synthesis (TAPS = 6), 53,861 placed | 46,692 at synthesis of the patched RTL, 53,858 placed | 45,742 at synthesis, 52,297 placed (run 026) | 46,685 at synthesis, 53,076 placed | 46,685 at synthesis, 51,470 placed and 1,645 spare cells (runs 034, 035) |
-| SRAMs | eight | eight, 5,961 um² | unchanged | unchanged, in release 1.1's places | unchanged, in release 1.2's places | unchanged, in release 1.3's places |
-| SLVT share | <= 25% of cells | 3.94% (own SLVT check) | 3.94% | 4.21% | 6.21% | 6.16% (own SLVT check, run 035), of which the FIR's spare cells 1.2 points |
-| Clock insertion, controller included, every mode | <= 350 ps | <= 261.4 ps (own clock report) | <= 261.4 ps | <= 306 ps | <= 263.5 ps (own clock report) | <= 264.6 ps (own clock report) |
-| Clock skew per domain, every mode | <= 80 ps | <= 44.8 ps | <= 44.8 ps | <= 57 ps | <= 36.3 ps | <= 22.9 ps |
-| Port registers against mean arrival | <= 30 ps | <= 22.7 ps | <= 22.7 ps | <= 16 ps | <= 22.2 ps (sign-off 21.3 ps) | <= 13.8 ps (sign-off 9.6 ps); every obs_ and eq_ register within 7.4 um of its pins |
-| Static IR drop per rail | <= 2% (block's share 0.8%) | 0.72% VDD, 0.59% VSS at the chip's M8 landings | 0.72% VDD, 0.59% VSS | 0.72% (sign-off) | 0.72% | 0.72% VDD, 0.59% VSS |
-| Outline 1.4:1, 54% start, fixed at freeze | 1.4:1, 54%, die <= 25,925 um² | die 190.51 x 136.08 um (25,925 um²), 54.2% at the floorplan | unchanged (frozen outline) | unchanged; ports, pins, pin order and outline frozen to 1.1's | unchanged; ports, pins, pin order and outline frozen to 1.2's | unchanged; ports, pins, pin order and outline frozen to 1.3's |
-| Signals on M1 to M7, M8 and M9 free | | signals on M2 to M7 | unchanged | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 |
-| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes | same | same | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% (1.2.1 bench: 93.3% and 90%, run 026) | 96.7% and 90% (1.2.1 bench: 100% and 90%, run 026) | 96.7% and 90%; release 1.2.1: 100% and 95% (run 027) | 100% and 95% | 100% and 95% |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 99.5% of lines, 98.7% of branches | 99.5% of lines (1,326 of 1,333), 98.7% of branches (806 of 817) (run 025, release 1.2's bench; the same in run 026) | 99.5% of lines, 98.8% of branches | 99.5% of lines, 98.8% of branches |
-| Controllers: two pulses per trigger, none short | pass | pass on the RTL and the final netlist's cells, shortest pulse 470 ps (clk_obs) | pass on the ECO's netlist, cut and whole | 1.2: cut 22 of 22, whole netlist 21 of 22; 1.2.1 bench: 22 of 22 on the RTL and on cut and whole netlist of every release, seeds 1 to 3 (runs 025, 026) | 22 of 22 at 0.833 ns on the RTL, cut and whole netlist; shortest pulses 416 ps (clk_obs), 625 ps (clk_kal) | 22 of 22 at 0.833 ns on the RTL, cut and whole netlist |
-| Scan chains | 8, equal within one (1.1: none over 982) | 982 x 7 and 981, 7,855 flops, flush passes | 982 x 7 and 980, 7,854 flops, flush passes | 982 x 6 and 981 x 2, 7,854 flops, flush passes | 990 x 8, 7,920 flops, stitched by bank, flush passes | 1,006 x 6 and 1,005 x 2, 8,046 flops with the 126 spare flops, stitched by bank and ordered by leaf, flush passes; 438 buffers on scan links (1.3: 1,731) |
-| ECO bounds | plan: 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack within 2 ps of 1.0 | | 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack as 1.0's or better | |  |  |
-| Hand-off views | rebuilt equal to committed | LEF, six models, three SDCs in handoff/ | handoff/1.1 | handoff/1.2, LEF equal to 1.1's | handoff/1.3, LEF equal to 1.2's | handoff/1.4, LEF equal to 1.3's, and the list of spares |
+| Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (runs 030 to 032, the build of commit 417b2b1) | Release 1.4 (run 035, spares in) | Release 1.5 (runs 037 and 038, metal-only change) |
+|---|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, every mode | slack >= 0 (1.2: +10 ps in func and capture) | +19.9 ps func and capture, +581.9 ps shift | +19.9 ps func and capture, +581.9 ps shift | +38.7 ps func and capture, +526.7 ps shift (goal met) | +50.6 ps func and capture, +464.2 ps shift (goal met) | +58.6 ps func and capture, +461.1 ps shift (goal +40 ps met) | +58.6 ps func and capture, +462.4 ps shift (goal +40 ps met) |
+| Hold at SS and FF, every mode | slack >= 0 (1.2: +6 ps) | +10.0 ps (shift, FF), +14.8 ps (func and capture, FF) | +10.2 ps (shift, FF), +14.8 ps (func and capture, FF) | +16.7 ps (func, FF), +17.8 ps (shift, FF) (goal met) | +17.0 ps (shift, FF), +17.5 ps (func and capture, FF) (goal met) | +14.0 ps at FF in every mode (goal met) | +14.0 ps at FF in every mode (goal met); every changed path +53.8 ps or more |
+| Power outside the SRAMs, typical corner, bench workload | 1.2: <= 90% of 1.1's 21.19 mW (19.07 mW) | 21.19 mW (55.67 mW in all) | 21.19 mW (55.67 mW in all) | 18.44 mW (52.91 mW in all), 87.0% of 1.1's (goal met) | 20.22 mW (55.46 mW in all), goal 20.83 mW met; 0.61 mW under release 1.2 at the same energy per sample (run 031) | 20.53 mW (55.78 mW in all), goal 20.83 mW met; 0.32 mW over release 1.3, in the clock tree | 20.54 mW (55.78 mW in all), goal 20.83 mW met; 0.002 mW over release 1.4 |
+| FIR throughput | >= 1062.5 MS/s | 1062.7 MS/s (bench run test=workload) | 1062.7 MS/s | 1062.7 MS/s | 1,200.5 MS/s (goal 1,200) | 1,200.5 MS/s | 1,200.5 MS/s |
+| Latency, observed pin to equalized pin | <= 9 cycles, constant | 7 cycles, constant (bench, own latency check) | 7 cycles, constant | 7 cycles, constant | 7 cycles, constant (bench at 0.833 ns, own latency check) | 7 cycles, constant | 7 cycles, constant |
+| One Kalman update | <= 96 clk_kal cycles | 81 cycles | 81 cycles | 81 cycles | 81 cycles | 81 cycles | 81 cycles |
+| Cells | about 50,000 | 46,533 at synthesis (TAPS = 6), 53,861 placed | 46,692 at synthesis of the patched RTL, 53,858 placed | 45,742 at synthesis, 52,297 placed (run 026) | 46,685 at synthesis, 53,076 placed | 46,685 at synthesis, 51,470 placed and 1,645 spare cells (runs 034, 035) | release 1.4's cells, places and sizes; 26 of its 1,645 spare cells used (run 037) |
+| SRAMs | eight | eight, 5,961 um² | unchanged | unchanged, in release 1.1's places | unchanged, in release 1.2's places | unchanged, in release 1.3's places | unchanged |
+| SLVT share | <= 25% of cells | 3.94% (own SLVT check) | 3.94% | 4.21% | 6.21% | 6.16% (own SLVT check, run 035), of which the FIR's spare cells 1.2 points | 6.16% (own SLVT check, run 038) |
+| Clock insertion, controller included, every mode | <= 350 ps | <= 261.4 ps (own clock report) | <= 261.4 ps | <= 306 ps | <= 263.5 ps (own clock report) | <= 264.6 ps (own clock report) | <= 265.1 ps (own clock report, the used spare flops counted) |
+| Clock skew per domain, every mode | <= 80 ps | <= 44.8 ps | <= 44.8 ps | <= 57 ps | <= 36.3 ps | <= 22.9 ps | <= 23.0 ps |
+| Port registers against mean arrival | <= 30 ps | <= 22.7 ps | <= 22.7 ps | <= 16 ps | <= 22.2 ps (sign-off 21.3 ps) | <= 13.8 ps (sign-off 9.6 ps); every obs_ and eq_ register within 7.4 um of its pins | <= 13.8 ps (sign-off 11.3 ps); IRQ_ENABLE[4] 1.9 ps from the pclk mean |
+| Static IR drop per rail | <= 2% (block's share 0.8%) | 0.72% VDD, 0.59% VSS at the chip's M8 landings | 0.72% VDD, 0.59% VSS | 0.72% (sign-off) | 0.72% | 0.72% VDD, 0.59% VSS | 0.72% |
+| Outline 1.4:1, 54% start, fixed at freeze | 1.4:1, 54%, die <= 25,925 um² | die 190.51 x 136.08 um (25,925 um²), 54.2% at the floorplan | unchanged (frozen outline) | unchanged; ports, pins, pin order and outline frozen to 1.1's | unchanged; ports, pins, pin order and outline frozen to 1.2's | unchanged; ports, pins, pin order and outline frozen to 1.3's | unchanged; ports, pins, pin order, outline and base layers frozen to 1.4's |
+| Signals on M1 to M7, M8 and M9 free | | signals on M2 to M7 | unchanged | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7; M2 to M7 and V1 to V6 change |
+| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes | same | same | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes | 0 router markers, 0 DRC markers beyond a stock block's, LVS passes |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 90% (1.2.1 bench: 93.3% and 90%, run 026) | 96.7% and 90% (1.2.1 bench: 100% and 90%, run 026) | 96.7% and 90%; release 1.2.1: 100% and 95% (run 027) | 100% and 95% | 100% and 95% | 100% and 95% (run 038) |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 99.5% of lines, 98.7% of branches | 99.5% of lines (1,326 of 1,333), 98.7% of branches (806 of 817) (run 025, release 1.2's bench; the same in run 026) | 99.5% of lines, 98.8% of branches | 99.5% of lines, 98.8% of branches | 99.6% of lines, 98.8% of branches |
+| Controllers: two pulses per trigger, none short | pass | pass on the RTL and the final netlist's cells, shortest pulse 470 ps (clk_obs) | pass on the ECO's netlist, cut and whole | 1.2: cut 22 of 22, whole netlist 21 of 22; 1.2.1 bench: 22 of 22 on the RTL and on cut and whole netlist of every release, seeds 1 to 3 (runs 025, 026) | 22 of 22 at 0.833 ns on the RTL, cut and whole netlist; shortest pulses 416 ps (clk_obs), 625 ps (clk_kal) | 22 of 22 at 0.833 ns on the RTL, cut and whole netlist | 22 of 22 at 0.833 ns on the RTL, cut and whole netlist |
+| Scan chains | 8, equal within one (1.1: none over 982) | 982 x 7 and 981, 7,855 flops, flush passes | 982 x 7 and 980, 7,854 flops, flush passes | 982 x 6 and 981 x 2, 7,854 flops, flush passes | 990 x 8, 7,920 flops, stitched by bank, flush passes | 1,006 x 6 and 1,005 x 2, 8,046 flops with the 126 spare flops, stitched by bank and ordered by leaf, flush passes; 438 buffers on scan links (1.3: 1,731) | release 1.4's chains, lengths and lockup latches; flush passes |
+| ECO bounds | plan: 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack within 2 ps of 1.0 | | 0 added, 3 removed, 0 resized, 0 moved, 9 nets; slack as 1.0's or better | |  |  | 0 added, removed, resized or moved, 47 nets routed again (goal at most 80); slack goals met |
+| Hand-off views | rebuilt equal to committed | LEF, six models, three SDCs in handoff/ | handoff/1.1 | handoff/1.2, LEF equal to 1.1's | handoff/1.3, LEF equal to 1.2's | handoff/1.4, LEF equal to 1.3's, and the list of spares | handoff/1.5, LEF equal to 1.4's, and the list of spares with the used ones marked |
+
+## What changed from 1.4 to 1.5
+
+Release 1.5 is release 1.4 with IRQ_STATUS[4] domain_reset, IRQ_ENABLE[4] and CONFIG[7:4] REVISION, made in the
+metal layers alone on release 1.4's routed database (runs 037 and 038). Ports, pins, pin order, outline, cells,
+their places and sizes, fill, chains, clocks and the latency are release 1.4's, and the LEF is equal to release
+1.4's.
+
+- Function (specification, section Release 1.5; ORXEQ ports and registers, sections Interrupt and Resets): bit 4
+  is set at the pclk edge after DOMAIN_STATUS goes from showing a fast domain in reset to showing none, so a
+  reset of any length raises one interrupt when both domains can be set up again (review row 38). The outcome
+  when the resets rise is given by the clocks' edges and by pin spacing. CONFIG[7:4] reads 1.
+- RTL and bench: the patches in eco/1.5 on release 1.3's RTL and bench (`make src-1.5`). The bench keeps every
+  check of the locked bench (two expected values change: CONFIG and IRQ_ENABLE's writable bits) and its twelve
+  runs, the sign-off's bound, so the new cases (domain_reset_irq, domain_reset_edges) run after reset_alone and
+  reset_transfer.
+- The change (flow/spare_eco.tcl, run 037): 3 spare flops and their 2 gates of the pclk clusters spare_51 and
+  spare_62, and 21 spare gates of five clusters within 20 um of them. IRQ_ENABLE[4], a port register, went to
+  spare_51, the cluster nearer the pclk mean on the built tree (+2.8 ps against +4.1 ps, flow/spare_offsets.tcl;
+  review row 39). 47 nets routed again on M2 to M7, 364 um of wire. No cell added, removed, moved or resized;
+  only metal and via masks change (make gds_layers).
+- constraints/1.5 takes the used flops and gates out of the spare patterns. In capture mode scan_out[7], at the
+  end of chain 7 behind spare_51_flop_0, now has a timing arc.
+- Sign-off compares the final netlist with the patched RTL synthesized again plus the unused spare flops
+  (scripts/equiv_reference.py). New faults: the ECO without bit 4's irq term (make netlist_bench, the bench run
+  domain_reset_irq on the final netlist, fails) and a GDS with one cell moved (the layer list fails).
+- The own clock report counts the used spare flops in their domain in every mode and gives the unused ones a
+  figure in shift, computed from their gate's clock pin and marked so. The spare check and list take used spares
+  as used (rule 7). The power split gives the 22 cells that spare flops claimed their own units.
 
 ## What changed from 1.3 to 1.4
 
@@ -248,6 +283,20 @@ Release 1.4 (runs 033 to 036):
   mode scan_out[7] has no timing arc, because chain 7 ends at a spare flop that holds still outside shift
   (integration notes, section Release 1.4 against 1.3).
 
+Release 1.5 (runs 037 to 039):
+
+- Closed: the specification's section and the interface document, the RTL and bench patches with the new cases,
+  the spare-cell ECO on release 1.4's final database with 26 spares and 47 nets, constraints/1.5, the views in
+  handoff/1.5 with the LEF equal to release 1.4's, review rows 38 to 40 and the integration notes. Runs 038 and 039 sign
+  off release 1.5 with its goals (setup +58.6 ps in func and capture at SS, hold +14.0 ps at FF, logic power
+  20.54 mW, 47 nets rerouted, no cell changed) and records its figures, and every own check passes, the GDS layer
+  list and the bench run on the final netlist included. CI checks release 1.5 (890 s on a clean clone of
+  52f51bd with an empty HOME, run beside run 038 at a lower priority).
+- Open: the release run of make signoff from a fresh clone with the release bars, on releases 1.0 to 1.5, was
+  not made in this session. The 26 used spares still count as spare cells in the power split by unit. The bench takes
+  the setup and recovery window of the edge rule as 20 ps, and the specification gives no figure for it. The
+  clock tree's 0.58 mW over release 1.3 stays, since a metal-only change cannot touch it.
+
 Open: signoff/pending holds no row, and no bench miss is listed. These are the limits and findings outside the
 sign-off's checks:
 
@@ -275,12 +324,12 @@ sign-off's checks:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It checks release 1.4, the design under work: the sign-off
-command's lock, design, bench, coverage and mutant checks on its configuration, and beside them its flow through
-global placement with the floorplan check and its failing cases, the spare check on the placed design and its
+The test command is `make ci` (run by `.ci/run`). It checks release 1.5, the design under work: the sign-off
+command's lock, design, bench, coverage and mutant checks on release 1.5's configuration, and beside them the flow
+of its base, release 1.4, through global placement with the floorplan check and its failing cases, the spare check on the placed design and its
 bad cases, the equivalence proof of the placed netlist (spares included) against its RTL, the early sign-off on
-the placed DEF, and the constraints against their templates. It takes about 10 to 11 minutes on 15 cores
-(588 s and, after the Makefile's last change, 660 s on clean clones with an empty HOME, run 036's record).
+the placed DEF, and the constraints against their templates. It takes about 15 minutes on 15 cores
+(890 s on a clean clone of commit 52f51bd with an empty HOME, beside another run; run 038's record).
 
 `make release-1.3` builds release 1.3 (build/flow-1.3) from release 1.2's RTL with the patch in eco/1.3 (`make
 src-1.3`), `make release-1.3-views` writes its views, `make RELEASE=1.3 placed_headroom` gives the headroom of
@@ -295,11 +344,16 @@ scan links, and `make RELEASE=1.4 scan_link_trace` traces every scan link of the
 `python3 scripts/power_compare.py` sets two power breakdowns side by side. `make sdc` writes the constraints of
 every release from constraints/src, its additions in constraints/src/spares and constraints/periods.toml.
 
+`make release-1.5` makes release 1.5 on release 1.4's final database (build/flow-1.5), `make release-1.5-views`
+writes its views and handoff/1.5's list of spares, `make RELEASE=1.5 eco_image` draws the change, `make
+netlist_bench` runs a bench run on release 1.5's final netlist, `make gds_layers` lists the GDS layers that differ
+from release 1.4's, and `make signoff-1.5` signs it off with its own checks.
+
 `make -j 5 signoff SIGNOFF_THREADS=3` rebuilds release 1.0 to GDS, ECO and views included, makes the release 1.1
 ECO on its routed database (`make apb_eco`, views by `make apb_eco_views`), builds releases 1.2, 1.3 and 1.4
-(`make release-1.2`, `release-1.3`, `release-1.4`, views by the `-views` targets), and signs off all five side by
-side (signoff/orxeq.toml, signoff/orxeq_eco.toml, signoff/orxeq_1_2.toml, signoff/orxeq_1_3.toml,
-signoff/orxeq_1_4.toml), each followed by the project's own checks. `SIGNOFF_ARGS` is
+(`make release-1.2`, `release-1.3`, `release-1.4`, views by the `-views` targets), makes release 1.5, and signs
+off all six (signoff/orxeq.toml, signoff/orxeq_eco.toml, signoff/orxeq_1_2.toml, signoff/orxeq_1_3.toml,
+signoff/orxeq_1_4.toml, signoff/orxeq_1_5.toml), each followed by the project's own checks. `SIGNOFF_ARGS` is
 passed to the sign-off runs (`--release` for the release bars; `--record` renews runs/signoff.csv, and must run
 apart from a release run). `make RELEASE=1.2 <target>` runs any flow target on release 1.2 (for example `eco`,
 `views`, `equivalence`, `worst_paths`, `unit_image`); `make eco_src` writes the patched copy of the RTL and bench
@@ -319,12 +373,12 @@ versions and which step each runs are described in tools/README.rst.
 | tb/ | the top-level testbench, the controller testbench and the lockstep bench of release 1.3 against release 1.2 |
 | model/ | the bit-exact reference model and the vector generator |
 | tests/ | vectors (cases/), unit benches (unit/), scan flush (scan/), four-state (fourstate/), controller (occ/), hand-off check top (top/) and planted faults (faults/) |
-| constraints/ | the func, shift and capture constraints and the flow's constraints of releases 1.0 to 1.2, those of release 1.3 in constraints/1.3 and of release 1.4 in constraints/1.4, all written by scripts/make_sdc.py from the templates in constraints/src (release 1.4's additions in constraints/src/spares) and the periods in constraints/periods.toml |
-| flow/ | flow configuration (release 1.2's in config_1.2.mk, release 1.3's in config_1.3.mk, release 1.4's in config_1.4.mk) and the floorplan, pin, grid, scan, spare cell, clock tree, timing ECO, release 1.1 ECO and view scripts |
-| scripts/ | own checks and reports: floorplan, clock report, SLVT share, latency, scan flush, spare check and list of spares, pin table, worst paths, unit picture, power breakdown and comparison, scan links and their trace, constraint writer, lockstep sources, GDS dates |
-| handoff/ | the committed hand-off views of release 1.0, of release 1.1 in handoff/1.1, of release 1.2 in handoff/1.2, of release 1.3 in handoff/1.3 and of release 1.4 in handoff/1.4: LEF, six Liberty models and three stand-alone SDCs, and for release 1.4 the list of spare cells |
-| eco/ | the release 1.1 patches to the RTL and the bench, which releases 1.2 and 1.3 keep, and release 1.3's patch to the FIR tap in eco/1.3 |
-| signoff/ | sign-off configurations of release 1.0 (orxeq.toml), release 1.1 (orxeq_eco.toml), release 1.2 (orxeq_1_2.toml), release 1.3 (orxeq_1_3.toml) and release 1.4 (orxeq_1_4.toml), the parts they share (orxeq.common.toml, orxeq.implementation.toml) and the specification's limits for releases 1.0 to 1.2 and for releases 1.3 and 1.4 |
+| constraints/ | the func, shift and capture constraints and the flow's constraints of releases 1.0 to 1.2, those of release 1.3 in constraints/1.3 and of release 1.4 in constraints/1.4 and of release 1.5 in constraints/1.5, all written by scripts/make_sdc.py from the templates in constraints/src (release 1.4's additions in constraints/src/spares, release 1.5's in constraints/src/spares-1.5) and the periods in constraints/periods.toml |
+| flow/ | flow configuration (release 1.2's in config_1.2.mk, release 1.3's in config_1.3.mk, release 1.4's in config_1.4.mk) and the floorplan, pin, grid, scan, spare cell, clock tree, timing ECO, release 1.1 ECO, release 1.5 spare-cell ECO and view scripts |
+| scripts/ | own checks and reports: floorplan, clock report, SLVT share, latency, scan flush, spare check and list of spares, pin table, worst paths, unit picture, power breakdown and comparison, scan links and their trace, constraint writer, lockstep sources, GDS dates, GDS layer list, equivalence reference of a metal-only change |
+| handoff/ | the committed hand-off views of release 1.0, of release 1.1 in handoff/1.1, of release 1.2 in handoff/1.2, of release 1.3 in handoff/1.3 of release 1.4 in handoff/1.4 and of release 1.5 in handoff/1.5: LEF, six Liberty models and three stand-alone SDCs, and for releases 1.4 and 1.5 the list of spare cells |
+| eco/ | the release 1.1 patches to the RTL and the bench, which releases 1.2 and 1.3 keep, release 1.3's patch to the FIR tap in eco/1.3, and release 1.5's patches to the RTL and bench in eco/1.5 |
+| signoff/ | sign-off configurations of release 1.0 (orxeq.toml), release 1.1 (orxeq_eco.toml), release 1.2 (orxeq_1_2.toml), release 1.3 (orxeq_1_3.toml), release 1.4 (orxeq_1_4.toml) and release 1.5 (orxeq_1_5.toml), the parts they share (orxeq.common.toml, orxeq.implementation.toml) and the specification's limits for releases 1.0 to 1.2 and for releases 1.3 to 1.5 |
 | doc/ | specification, ports and registers, design review, integration notes, controller report |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | tool-specific scripts and notes |
