@@ -292,10 +292,13 @@ Release 1.5 (runs 037 to 039):
   20.54 mW, 47 nets rerouted, no cell changed) and records its figures, and every own check passes, the GDS layer
   list and the bench run on the final netlist included. CI checks release 1.5 (890 s on a clean clone of
   52f51bd with an empty HOME, run beside run 038 at a lower priority).
-- Open: the release run of make signoff from a fresh clone with the release bars, on releases 1.0 to 1.5, was
-  not made in this session. The 26 used spares still count as spare cells in the power split by unit. The bench takes
-  the setup and recovery window of the edge rule as 20 ps, and the specification gives no figure for it. The
-  clock tree's 0.58 mW over release 1.3 stays, since a metal-only change cannot touch it.
+- Open: the release run of make signoff from a fresh clone with the release bars, on releases 1.0 to 1.5, has
+  not been made yet. The 26 used spares still count as spare cells in the power split by unit. The bench takes
+  the setup and recovery window of the edge rule as 20 ps, and the specification gives no figure for it, nor
+  the pclk edge at which a write acts (the bench measures it once) or the edge whose value a read shows (the
+  bench brackets it). Resets of the two domains that overlap by only a few ns can let DOMAIN_STATUS show none
+  between them and set bit 4 twice; the bench's overlapping cases overlap by 40 ns or more. The clock tree's
+  0.58 mW over release 1.3 stays, since a metal-only change cannot touch it.
 
 Open: signoff/pending holds no row, and no bench miss is listed. These are the limits and findings outside the
 sign-off's checks:
