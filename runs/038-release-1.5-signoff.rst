@@ -90,7 +90,8 @@ CI
 
 .ci/run on a clean clone of commit 52f51bd (the CI target moved to release 1.5), with an empty HOME and env -i,
 ran at a lower priority beside run 038 and ended with status 0 after 890 s. The later commits change the
-sign-off configurations' fault commands, the records and the documents, which CI does not run.
+sign-off configurations' fault commands, the records and the documents, which CI does not run. On a clean clone
+of commit f8042f4, with the machine otherwise idle, it ended with status 0 after 842 s.
 
 Not checked
 -----------

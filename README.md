@@ -290,8 +290,8 @@ Release 1.5 (runs 037 to 039):
   handoff/1.5 with the LEF equal to release 1.4's, review rows 38 to 40 and the integration notes. Runs 038 and 039 sign
   off release 1.5 with its goals (setup +58.6 ps in func and capture at SS, hold +14.0 ps at FF, logic power
   20.54 mW, 47 nets rerouted, no cell changed) and records its figures, and every own check passes, the GDS layer
-  list and the bench run on the final netlist included. CI checks release 1.5 (890 s on a clean clone of
-  52f51bd with an empty HOME, run beside run 038 at a lower priority).
+  list and the bench run on the final netlist included. CI checks release 1.5 (842 s on a clean clone of
+  f8042f4 with an empty HOME, run 038's record).
 - Open: the release run of make signoff from a fresh clone with the release bars, on releases 1.0 to 1.5, has
   not been made yet. The 26 used spares still count as spare cells in the power split by unit. The bench takes
   the setup and recovery window of the edge rule as 20 ps, and the specification gives no figure for it, nor
@@ -331,8 +331,8 @@ The test command is `make ci` (run by `.ci/run`). It checks release 1.5, the des
 command's lock, design, bench, coverage and mutant checks on release 1.5's configuration, and beside them the flow
 of its base, release 1.4, through global placement with the floorplan check and its failing cases, the spare check on the placed design and its
 bad cases, the equivalence proof of the placed netlist (spares included) against its RTL, the early sign-off on
-the placed DEF, and the constraints against their templates. It takes about 15 minutes on 15 cores
-(890 s on a clean clone of commit 52f51bd with an empty HOME, beside another run; run 038's record).
+the placed DEF, and the constraints against their templates. It takes about 14 minutes on 15 cores
+(842 s on a clean clone of commit f8042f4 with an empty HOME; run 038's record).
 
 `make release-1.3` builds release 1.3 (build/flow-1.3) from release 1.2's RTL with the patch in eco/1.3 (`make
 src-1.3`), `make release-1.3-views` writes its views, `make RELEASE=1.3 placed_headroom` gives the headroom of
