@@ -186,11 +186,12 @@ nothing.
 Capture
 -------
 
-Each bank holds 256 pairs in two fakeram7_128x64. A capture starts on a CAPTURE_TRIGGER write, which sets a
-pending request, or runs continuously while cap_continuous is set. The write side fills a free bank on clk_obs
-from the first cycle in which obs_valid and ref_valid are both high, one pair per cycle for 256 consecutive
-cycles. The bank is tagged with the active context at the start of the capture. After the 256th pair cap_done
-pulses, the trigger request is cleared and the bank is handed to the Kalman engine.
+Each bank holds 256 pairs in two fakeram7_128x64. A capture starts on a CAPTURE_TRIGGER write, which sets a pending
+request, or runs continuously while cap_continuous is set. With a bank free and both valids high, the next capture
+takes its first pair at the third clk_obs edge after the edge of the previous capture's last pair. The write side
+fills a free bank on clk_obs from the first cycle in which obs_valid and ref_valid are both high, one pair per
+cycle for 256 consecutive cycles. The bank is tagged with the active context at the start of the capture. After the
+256th pair cap_done pulses, the trigger request is cleared and the bank is handed to the Kalman engine.
 
 The measurement needs 256 consecutive pairs. A cycle with either valid low during a capture, or a flag in any
 of its cycles including the first, discards the capture. The discard is counted, and the capture restarts at the
@@ -206,8 +207,10 @@ The clk_obs side is the only arbiter of the banks. It claims any bank whose sync
 and hands a full bank to the read side by a grant. The clk_kal side opens its gate only on a grant. If both banks
 are full, the older is offered first. The read side sees rd_ready while a full bank is granted and switched, reads
 pair p with rd_en and rd_addr = p, gets rd_data exactly 2 clk_kal cycles later and returns the bank with
-rd_release. After its own reset the clk_kal side returns any bank it still holds, so a reset of one side never
-takes a bank from the other and a common reset released in any order leaves both banks with the write side.
+rd_release. During its own reset the clk_kal side returns any bank it still holds. The read side closes its gate
+at the second clk_kal edge after its domain's reset asserts, while the reset lasts, and the handover table
+follows from there. A reset of one side therefore never takes a bank from the other, and a common reset released
+in any order leaves both banks with the write side.
 
 The handover is timed exactly apart from its two synchronizers, which take a signal at the second edge of their
 own clock after it changes. In the table, edges are rising edges, and a pair's edge is the clk_obs edge that
@@ -226,10 +229,17 @@ storage.
      - third clk_kal edge after the grant rises
    * - rd_ready rises
      - next clk_kal edge
+   * - grant stays open until the write side sees the read side's gate open on it
+     - third clk_obs edge after that gate opens (it opens at the clk_kal edge at which rd_ready rises)
+   * - grant of a full bank waiting behind an open grant
+     - fourth clk_obs edge after the read side's gate opens on the open grant
    * - read side closes its gate
      - second clk_kal edge after rd_release rises
+   * - read side takes a grant that rose while it held a bank and before rd_release rose, with the engine enabled
+     - second clk_kal edge after rd_release rises, the edge at which it closes the old bank's gate
    * - write side has the bank back
-     - third clk_obs edge after the gate closes
+     - third clk_obs edge after the gate closes (the second edge for a bank that the engine held across a clk_obs
+       reset)
    * - first pair of a capture that waits for a bank, both valids high
      - third clk_obs edge after the bank is back
 
@@ -339,15 +349,15 @@ are exact. The operations run in the order given.
 th0, th1 and th2 are g, phi and tau. q, R and S_MIN are the Q, R and S_MIN registers.
 
 If any value computed for an update is infinite or NaN, the update writes neither state nor taps and
-NONFINITE_COUNT increments. This includes the values of the reciprocal, a_r and a_i and the scaled pairs, so a
-bank whose loop gain is not finite counts every one of its 254 updates. An update is dropped and counted in the
-same way when S before the clamp is negative, or when P00, P11 or P22 of the new covariance is negative. Both
-mean that P has lost positive definiteness in FP32, which the reference model showed once P_INIT exceeds about
-1e8 times R. Without this rule the clamp turns the negative S into S_MIN, the gain grows by about 2^24, and
-finite but saturated taps are written. A context that has lost definiteness keeps dropping its updates until
-software initializes it again. Otherwise the new state is stored and
-UPDATE_COUNT increments. After the 254th update the engine returns the bank, pulses bank_done, increments
-BANK_COUNT and sets GAIN_RE and GAIN_IM to a_r and a_i.
+NONFINITE_COUNT increments. This includes the values of the reciprocal, a_r and a_i and the scaled pairs, so a bank
+whose loop gain is not finite counts every one of its 254 updates. An update is dropped and counted in the same way
+when S before the clamp is negative, or when P00, P11 or P22 of the new covariance is negative (-0 is not
+negative). Both mean that P has lost positive definiteness in FP32, which the reference model showed once P_INIT
+exceeds about 1e8 times R. Without this rule the clamp turns the negative S into S_MIN, the gain grows by about
+2^24, and finite but saturated taps are written. No mark is kept for a context that has lost definiteness, and each
+later update of it is dropped or stored by the same rules until software initializes it again. Otherwise the new
+state is stored and UPDATE_COUNT increments. After the 254th update the engine returns the bank, pulses bank_done,
+increments BANK_COUNT and sets GAIN_RE and GAIN_IM to a_r and a_i.
 
 Tap formation
 ~~~~~~~~~~~~~
@@ -375,8 +385,8 @@ c = floor((TAPS-1)/2), each part is converted by float to fixed and given as (re
      - (0, 0)
 
 This is h_c = 1 - g/2 + j·phi/2 and g_c = g/2 + j·phi/2, and the skew term uses the same central difference as
-the measurement. The words go to the tap manager over the tap link. A newer word replaces one that the link has
-not taken yet.
+the measurement. The part -tq is the float tq negated before float to fixed, so it saturates to -2048, not -2047.
+The words go to the tap manager over the tap link. A newer word replaces one that the link has not taken yet.
 
 Schedule and storage
 ~~~~~~~~~~~~~~~~~~~~
