@@ -239,7 +239,9 @@ decoded penable, and an access whose setup phase fell in cycles 0 to 4 was never
      - prdata 0, no error
    * - write to an RO register, or to a field marked RO
      - ignored, no error
-   * - an unlisted address inside 0x000 to 0x2FF
+   * - an unlisted address inside 0x014 to 0x0FF
+     - pslverr, no effect, prdata 0
+   * - an unlisted address inside 0x100 to 0x2FF
      - reads 0, write ignored, no error
 
 Registers
@@ -352,7 +354,7 @@ clk_obs registers
      - ENGINE_WORD_COUNT
      - RO, write clears
      - 0
-     - [15:0] engine tap words written to the SRAMs
+     - [15:0] engine words written to the SRAMs, one for each engine word (both branches)
    * - 0x140 + 4k, k = 0 to 5
      - TAP_STAGE k
      - RW
@@ -481,8 +483,11 @@ all of them, and at least one of them always sets it. The counters, not IRQ_STAT
 
 From release 1.5, IRQ_STATUS[4] domain_reset is set at the pclk edge after DOMAIN_STATUS goes from showing a fast
 domain in reset (either bit set) to showing none. The pclk side keeps DOMAIN_STATUS's two bits ORed from the edge
-before in one more register for this. A reset of one domain, of both together or overlapping, of any legal
-length, sets bit 4 once, when both domains can be set up again, so a long reset raises one interrupt at its end.
+before in one more register for this. A reset of one domain, or of both with pins low together for at least
+2T_K - 3T_O (T_K and T_O the clk_kal and clk_obs periods, 0 ns in release 1.5) plus the flops' setup and recovery
+times, of any legal length, sets bit 4 once, when both domains can be set up again, so a long reset raises one
+interrupt at its end. Resets of both domains that overlap for less can let DOMAIN_STATUS show none between them
+and set bit 4 twice.
 A write of 1 to bit 4 while a reset lasts clears what an earlier reset set, and the bit is set again when the
 reset ends. An event and a clear at one edge leave the bit set. Bit 4 does
 not say which domain was reset. Software clears it, reads DOMAIN_STATUS until it reads 0, and tells the domain by
@@ -502,7 +507,10 @@ each reset pin is given. At the ports this shows as follows.
 - The clk_kal reset shows in DOMAIN_STATUS[1] in the same way. All clk_kal registers return to their reset
   values, so software sets Q, R, P_INIT and S_MIN again and then sets KAL_CTRL.enable.
 - During the APB reset pready is low. An access held in its access phase then completes normally once pready
-  rises, 4 to 5 pclk cycles after rst_apb_n rises. IRQ_STATUS and IRQ_ENABLE are 0 afterwards and irq is low.
+  rises, 4 to 5 pclk cycles after rst_apb_n rises. A domain write that the domain had already performed before
+  the reset is then performed a second time (for example a second CAPTURE_TRIGGER, INIT_COMMAND or counter
+  clear), because the reset clears the slave's record of it. IRQ_STATUS and IRQ_ENABLE are 0 afterwards and irq
+  is low.
 - An APB reset held into test mode ends on the returned register clock. With rst_apb_n rising before the
   test_mode fall or within 1 ns after it, an access set up in cycles 0 to 6 after the fall completes at edge 8
   (section APB gives the edges), or at edge 9 when the fall is taken at the seventh edge, with its data and
@@ -618,6 +626,12 @@ Capture banks
    * - rst_obs_n while the engine holds a bank
      - The engine keeps the bank and its tag until it returns it. A capture in progress is dropped without being
        counted.
+   * - rst_obs_n after a full bank's grant has risen, before the read side takes it
+     - The bank is the engine's if the read side takes the grant by the second clk_kal edge after the reset
+       clears it. Otherwise the bank is free again and its pairs are lost.
+   * - rst_kal_n while a full bank is granted and the engine has not taken it
+     - The bank stays granted, and the engine takes it once KAL_CTRL.enable is set again. A bank on which the read
+       side has already opened its gate returns to the write side unprocessed.
    * - both resets, released together or in either order
      - Both banks are with the write side. No bank is ever clocked by both clocks.
 
@@ -677,8 +691,10 @@ Registers with two sources
      - Order free. It reads 0 or that update's length.
    * - state of a context written by an update and by INIT_COMMAND
      - Never mixed, as in section Kalman engine above.
-   * - domain register written from APB while its domain enters reset
-     - pslverr. The write may or may not have taken effect.
+   * - domain register read or written from APB while its domain enters reset
+     - pslverr where DOMAIN_STATUS shows the reset no later than the domain's answer arrives, and a normal answer
+       otherwise, in which case a read shows the value from before the reset. A write that ends with pslverr
+       may or may not have taken effect.
    * - IRQ_STATUS[4] written with 1 while DOMAIN_STATUS shows a domain in reset (release 1.5)
      - The bit clears, and is set again when DOMAIN_STATUS shows none.
    * - one domain's reset ending while the other's lasts (release 1.5)
