@@ -409,6 +409,16 @@ Timing at the top
 - Hold inside the block is met with +10.0 ps at FF in shift mode and +14.8 ps in func mode (sign-off, run
   015). Flat timing of a top with the block has read hold 4 to 6 ps worse than the block alone, which this
   margin covers.
+- A flat timing of the top with the block must read the kit's six sequential libraries (asap7sc7p5t_SEQ_LVT,
+  RVT and SLVT at SS and FF) with every line ``when : "(ENA) + (!ENA * SE)";`` deleted, as the block's view
+  targets and its sign-off do in their own copies. In each file the line conditions the CLK to GCLK arc, the CLK
+  pulse-width check and the internal power of the ten ICGx cells. With it, OpenSTA gives GCLK no rising arrival
+  where ENA is tied high or SE is held at 1, so the flops behind that gate have no clock and their setup and
+  hold are not checked, without an error. With the kit's own files the flops behind spare_51_gate and
+  spare_62_gate, whose ENA release 1.5 ties high, are unclocked in every mode (the used spare flops
+  spare_51_flop_0, spare_62_flop_0 and spare_62_flop_1, and spare_51_flop_1). In shift mode, whose SDC holds
+  scan_en at 1, so is every flop behind a gate with SE on scan_en, which covers the bank gates, the RTL's gates
+  in the FIR and the Kalman engine and every spare gate.
 
 Test
 ----
