@@ -102,9 +102,9 @@ clocks and the latency of 7 clk_obs cycles are release 1.3's, and so are the pin
 
 - The LEF is equal to release 1.3's (handoff/1.4/orxeq.lef), and the sign-off's frozen check holds ports, pins,
   pin order and outline to release 1.3's final design. Macros stand in release 1.3's places.
-- The GDS, timing models and hand-off SDCs are new (handoff/1.4). The obs_ port registers now stand at their
+- The GDS, timing models and hand-off SDCs are new (handoff/1.4). The ``obs_`` port registers now stand at their
   pins, the gain announcement register included, which in release 1.3 stood 77 um from them.
-- The timing models must replace release 1.3's in the chip's timing, since the port registers of obs_ and the
+- The timing models must replace release 1.3's in the chip's timing, since the port registers of ``obs_`` and the
   clock tree moved. The block's sign-off of run 035 gives +58.6 ps of setup at SS in func and capture (release
   1.3: +50.6 ps) and +14.0 ps of hold at FF in every mode (release 1.3: +17.0 ps). In capture mode scan_out[7]
   has no timing arc: chain 7 ends at the spare flop spare_51_flop_0, whose clock gate is off outside shift, so

@@ -270,8 +270,8 @@ pclk registers
    * - 0x004
      - CONFIG
      - RO
-     - TAPS + 0x10
-     - [3:0] TAPS, [7:4] REVISION (release 1.5 reads 1; releases 1.0 to 1.4 read 0)
+     - TAPS + 0x20
+     - [3:0] TAPS, [7:4] REVISION (release 1.6 reads 2, release 1.5 reads 1, releases 1.0 to 1.4 read 0)
    * - 0x008
      - DOMAIN_STATUS
      - RO

@@ -956,7 +956,7 @@ The FIR stages of release 1.3 differ from release 1.2's only at I2 and M1:
      - unchanged
 
 No register is added on the write path into the shadow registers or on the tap SRAM read data, so every
-outcome where requests meet is release 1.2's. The flow places the eq_ and obs_gain port registers beside their
+outcome where requests meet is release 1.2's. The flow places the ``eq_`` and obs_gain port registers beside their
 pins, stitches the chains by domain and then by clock gate bank, and repairs setup to 80 ps at placement,
 which leaves each FIR stage at most 680 ps of data there (run record Release 1.3 retiming and placement margin).
 
@@ -1037,7 +1037,7 @@ is proved equal to the RTL.
 The setup reserve is kept at +40 ps at SS in func and capture. The ECO repairs setup to 45 ps on the flow's
 extraction, which has read about 10 ps less than sign-off's. The tree's hold repair keeps the ECO's 12 ps instead
 of 20 ps, because the scan links' hold at FF moved by under 2.2 ps (95% of links) from estimated to extracted
-wires. Every register of an obs_ or eq_ port is moved to its pins after global placement, the gain
+wires. Every register of an ``obs_`` or ``eq_`` port is moved to its pins after global placement, the gain
 announcement included, which is six gates behind obs_gain counting its input buffer.
 
 Release 1.5
@@ -1055,9 +1055,9 @@ only sign of it. A reset of the minimum length between two polls of the driver l
 
 - IRQ_STATUS[4] domain_reset, W1C. The pclk side holds DOMAIN_STATUS's two bits ORed as they were at the edge
   before, in one more register. Bit 4 is set at the pclk edge after DOMAIN_STATUS goes from showing a fast domain
-  in reset to showing none, that is when both domains can be set up again. A reset of either domain, of both
-  together or overlapping, of any legal length, sets it once: DOMAIN_STATUS shows a reset for at least 7 pclk
-  cycles. A write of 1 to bit 4 clears it, and an event and a clear at one edge leave it set, as for bits 0 to 3.
+  in reset to showing none, that is when both domains can be set up again. A reset of either domain of any legal
+  length sets it once, since DOMAIN_STATUS shows a reset for at least 7 pclk cycles. Resets of both domains set
+  it once or twice by their overlap (ORXEQ ports and registers, section Interrupt). A write of 1 to bit 4 clears it, and an event and a clear at one edge leave it set, as for bits 0 to 3.
   The bit is set when a reset ends, not while it lasts, so that a long reset raises one interrupt that software
   can clear and act on.
 - IRQ_ENABLE[4], RW, the enable of bit 4. irq is high while any of the five enabled bits is set, one pclk cycle
@@ -1104,6 +1104,37 @@ tree (its gate's clock pin arrival plus the gate's arc), and IRQ_ENABLE[4] goes 
 Release 1.5's mode constraints are release 1.4's with the used flops and gates taken out of the spare patterns,
 so that the new registers are timed in every mode like any other pclk register. The spare flop left free in a
 used cluster loads its tied-low D at every pclk edge, and keeps its constant in func and capture.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function with four rules of this specification met where release 1.5's RTL missed
+them, laid out anew with release 1.4's flow settings, spare cells, pins and outline. Ports, pins, pin order,
+outline, macros, register map, latency and clk_obs at 0.833 ns are release 1.5's, and so is the LEF. CONFIG[7:4]
+REVISION reads 2, so software can tell release 1.6 from release 1.5.
+
+The RTL is release 1.5's with the patch in eco/1.6:
+
+- The unflagged reload at the end of a clk_obs reset takes the gain that ingress registered at the reset's last
+  edge, the value with which the first announcement compares obs_gain (section Tap sets). A gain change with the
+  sample of that edge is therefore loaded at release and not announced.
+- The clk_kal reset clears P_INIT only once a started state store has ended, a few cycles into the reset, so every
+  word of a store that the reset meets comes from the settings with which it started (section Schedule and
+  storage). The words of an update store come from the register file, which the reset does not clear.
+- A capture that has taken no pair ends with its request. cap_continuous set and cleared before the first pair,
+  or a discard after cap_continuous was cleared, leaves no capture armed, and cap_busy is low (section Capture).
+- Each event crossing to pclk holds its toggle until the toggle's copy on the pclk side returns through a
+  synchronizer in the event's domain. Events that come meanwhile wait as one toggle, which is sent once the copy
+  has returned, so a later event never undoes one that pclk has not yet taken. The four crossings share the
+  module.
+
+The mends need 13 flops in the fast domains: for each event crossing a two-flop return synchronizer and the
+waiting flag, and one flag for the reload at release. Release 1.5's database has too few unused spare flops of
+the right domain within the 20 um reach of a metal change: none for the tap_late crossing, and four for the two
+clk_kal crossings, which need six. Release 1.6 is therefore laid out again by release 1.4's flow
+(flow/config_1.6.mk), which also gives every spare cell back for a later metal-only change. Its mode constraints
+are release 1.4's, since the spares are all unused again, and the new synchronizers fall under the existing
+crossing constraints by their stage names.
 
 Sizes and margins
 -----------------
