@@ -1,5 +1,25 @@
 --- a/tb/orxeq_tb.sv
 +++ b/tb/orxeq_tb.sv
+@@ -2011,8 +2011,8 @@
+     bring_up();
+ 
+     // reset values
+-    // CONFIG[7:4] REVISION reads 1 from release 1.5
+-    reg_expect(ADDR_CONFIG, 32'(taps) + 32'h10, 32'hFFFF_FFFF, "CONFIG");
++    // CONFIG[7:4] REVISION reads 2 from release 1.6
++    reg_expect(ADDR_CONFIG, 32'(taps) + 32'h20, 32'hFFFF_FFFF, "CONFIG");
+     reg_expect(ADDR_DOMAIN_STATUS, 32'h0, 32'hFFFF_FFFF, "DOMAIN_STATUS");
+     check_reset_values(1'b1, 1'b1, 1'b1, "reset value");
+     reg_expect(ADDR_CAPTURE_STATUS, 32'h0, 32'hFFFF_FFFF, "CAPTURE_STATUS reset value");
+@@ -3978,7 +3978,7 @@
+   // included, and then accepts either edge. irq follows the enabled bits one pclk cycle later. The bench logs the
+   // rising edges of the three clocks and the edges of irq, and numbers pclk edges from the start of the log.
+   localparam bit [31:0] DOMAIN_RESET   = 32'h10;
+-  localparam bit [31:0] REVISION       = 32'h1;
++  localparam bit [31:0] REVISION       = 32'h2;
+   localparam real       EDGE_CLOSE_NS  = 0.020;
+   localparam real       SAME_NS        = 0.0005;
+   localparam int        CLOCK_PCLK     = 0;
 @@ -4918,6 +4918,463 @@
      end
    endtask
