@@ -108,10 +108,10 @@
 +  endfunction
 +
 +  function automatic string state_text(bit [287:0] state);
-+    string text = "";
 +    string names [9] = '{"g", "phi", "tau", "P00", "P01", "P02", "P11", "P12", "P22"};
-+    for (int i = 0; i < 9; i++)
-+      text = {text, $sformatf("%s%s 0x%08h", (i == 0) ? "" : " ", names[i], state_word(state, i))};
++    string text = $sformatf("%s 0x%08h", names[0], state_word(state, 0));
++    for (int i = 1; i < 9; i++)
++      text = {text, $sformatf(" %s 0x%08h", names[i], state_word(state, i))};
 +    return text;
 +  endfunction
 +
