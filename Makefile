@@ -13,6 +13,7 @@ RELEASE ?= 1.0
 ECO_SRC ?= build/eco/src
 R13_SRC ?= build/eco/src-1.3
 R15_SRC ?= build/eco/src-1.5
+R16_SRC ?= build/eco/src-1.6
 MODE_DIR := constraints
 RTL_SOURCES := $(sort $(filter-out rtl/fakeram%.v,$(wildcard rtl/*.v)))
 ifeq ($(RELEASE),1.2)
@@ -52,19 +53,20 @@ TIED_INPUT_CELLS := $(shell sed -n 's/^export TIED_INPUT_CELLS = //p' flow/confi
 SYNTH_DONT_USE += $(TIED_INPUT_CELLS)
 SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL = //p' flow/config_1.2.mk)
 MODE_DIR := constraints/1.4
-else ifeq ($(RELEASE),1.5)
-BUILD := build/flow-1.5
-RTL_FILES := $(patsubst rtl/%,$(R15_SRC)/rtl/%,$(RTL_SOURCES))
-FLOW_CONFIG := flow/config_1.4.mk
+else ifeq ($(RELEASE),1.6)
+BUILD := build/flow-1.6
+RTL_FILES := $(patsubst rtl/%,$(R16_SRC)/rtl/%,$(RTL_SOURCES))
+FLOW_CONFIG := flow/config_1.6.mk
 SYNTH_GATES := $(shell sed -n 's/^export CLOCK_GATE_CELL = //p' flow/config_1.2.mk)
 GDS_NODATE := scripts/gds_nodate.py
+FLOORPLAN_FILES := flow/pins_fixed.tcl handoff/1.5/orxeq.lef flow/port_registers.tcl flow/place_1.4.tcl flow/spares.tcl
+CTS_FILES := flow/cts_finish_1.4.tcl flow/scan_reorder.tcl
 SPARE_LIST := scripts/spare_list.py
-SPARE_LIST_ARGS := --mark-used
-SIGNOFF_CONFIG := signoff/orxeq_1_5.toml
+SIGNOFF_CONFIG := signoff/orxeq_1_6.toml
 TIED_INPUT_CELLS := $(shell sed -n 's/^export TIED_INPUT_CELLS = //p' flow/config_1.2.mk)
 SYNTH_DONT_USE += $(TIED_INPUT_CELLS)
 SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL = //p' flow/config_1.2.mk)
-MODE_DIR := constraints/1.5
+MODE_DIR := constraints/1.6
 else
 BUILD := build/flow
 RTL_FILES := $(RTL_SOURCES)
@@ -95,7 +97,7 @@ FAST_LIBS := $(filter-out %250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(
 MACRO_LIBS := $(foreach macro,fakeram7_128x64 fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOW SETTINGS USED OUTSIDE THE FLOW
-FLOW_CONFIGS := $(sort flow/config.mk $(if $(filter 1.3 1.4 1.5,$(RELEASE)),flow/config_1.2.mk) $(if $(filter 1.4 1.5,$(RELEASE)),flow/config_1.3.mk) $(FLOW_CONFIG))
+FLOW_CONFIGS := $(sort flow/config.mk $(if $(filter 1.3 1.4 1.6,$(RELEASE)),flow/config_1.2.mk) $(if $(filter 1.4 1.6,$(RELEASE)),flow/config_1.3.mk) $(if $(filter 1.6,$(RELEASE)),flow/config_1.4.mk) $(FLOW_CONFIG))
 SCAN_EXCLUDE := $(shell sed -n 's/^export SCAN_EXCLUDE = //p' flow/config.mk)
 SHIFT_GATES := $(shell sed -n 's/^export SHIFT_GATES = //p' flow/config.mk)
 
@@ -113,10 +115,6 @@ GRT_KEY := $(call key,$(FLOW_CONFIGS),grt-$(CTS_KEY))
 ROUTE_KEY := $(call key,$(FLOW_CONFIGS),route-$(GRT_KEY))
 FINAL_KEY := $(call key,flow/export.tcl,final-$(ROUTE_KEY))
 ECO_KEY := $(call key,flow/eco.tcl $(GDS_NODATE),$(FINAL_KEY))
-ifeq ($(RELEASE),1.5)
-R14_FINAL := build/flow-1.4/results/asap7/orxeq/eco/6_final
-ECO_KEY := $(call key,flow/spare_offsets.tcl flow/spare_eco.tcl scripts/equiv_reference.py $(GDS_NODATE) constraints/1.4/func.sdc $(wildcard $(R14_FINAL).odb $(R14_FINAL).spef),spare-eco-$(SYNTH_KEY))
-endif
 VIEWS_KEY := $(call key,flow/views.tcl tools/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(wildcard $(MODE_DIR)/*.sdc) $(if $(SPARE_LIST),$(SPARE_LIST) scripts/spare_check.py),$(ECO_KEY))
 
 # FLOW
@@ -250,37 +248,6 @@ ECO_PASSES := $(FLOW_SDC):setup,hold $(MODE_DIR)/shift.sdc:hold
 
 eco: $(STAMPS)/eco-$(ECO_KEY)
 
-ifeq ($(RELEASE),1.5)
-# RELEASE 1.5 ECO
-# The change is made in the metal layers on release 1.4's final database (make release-1.4 builds it). Each pclk
-# spare cluster's clock offset from the mean arrival is taken first, at SS in func, and the port register goes
-# to the nearer cluster. The edit stage rewires the spares and routes the changed nets alone, and the result is
-# finished as release 1.4's was. The reference of the equivalence check is the patched RTL synthesized again, with
-# the spare flops that the change left unused.
-SPARE_ECO_REACH_UM := 20
-
-$(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
-	@test -f $(R14_FINAL).odb || { echo "release 1.4's final database $(R14_FINAL).odb is missing: make release-1.4"; exit 1; }
-	rm -rf $(ECO_RESULTS) $(BUILD)/logs/asap7/orxeq/eco $(BUILD)/reports/asap7/orxeq/eco
-	mkdir -p $(ECO_RESULTS) $(STAMPS)
-	OFFSET_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' OFFSET_ODB=$(R14_FINAL).odb OFFSET_SDC=constraints/1.4/func.sdc \
-	OFFSET_SPEF=$(R14_FINAL).spef OFFSET_OUT=$(ECO_RESULTS)/offsets.txt \
-	    $(ROUTER) flow/spare_offsets.tcl > $(ECO_RESULTS)/6_spare_offsets.log 2>&1 || { tail -20 $(ECO_RESULTS)/6_spare_offsets.log; exit 1; }
-	grep "^SPARE OFFSETS" $(ECO_RESULTS)/6_spare_offsets.log
-	cp $(R14_FINAL).odb $(ECO_RESULTS)/6_spare_eco_0.odb
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/spare_eco.tcl) RUN_LOG_NAME_STEM=6_spare_eco_1 \
-	    SPARE_ECO_INPUT=$(abspath $(ECO_RESULTS))/6_spare_eco_0 SPARE_ECO_OUTPUT=$(abspath $(ECO_RESULTS))/6_1_fill \
-	    SPARE_ECO_OFFSETS=$(abspath $(ECO_RESULTS))/offsets.txt SPARE_ECO_REACH_UM=$(SPARE_ECO_REACH_UM) \
-	    > $(ECO_RESULTS)/6_spare_eco_1.log 2>&1 || { tail -20 $(ECO_RESULTS)/6_spare_eco_1.log; exit 1; }
-	grep "^SPARE ECO" $(ECO_RESULTS)/6_spare_eco_1.log
-	cp build/flow-1.4/results/asap7/orxeq/eco/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	python3 $(GDS_NODATE) $(ECO_RESULTS)/6_final.gds
-	python3 scripts/equiv_reference.py $(BUILD)/synth/orxeq.v $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/reference.v \
-	    > $(ECO_RESULTS)/reference.log
-	tail -1 $(ECO_RESULTS)/reference.log
-	touch $@
-else
 $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
@@ -300,7 +267,6 @@ $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(if $(GDS_NODATE),python3 $(GDS_NODATE) $(ECO_RESULTS)/6_final.gds)
 	touch $@
-endif
 
 # VIEWS
 # The hand-off views of the final design: GDS, LEF, a Liberty view for every mode and corner,
@@ -427,20 +393,6 @@ layout_image: eco
 	IMAGE_RESOLUTION=0.3 IMAGE_LAYERS='M2 M3 M4 M5 M6 M7' \
 	openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD)/layout_image.log 2>&1
 
-# The APB corner of release 1.5 and of release 1.4 with the nets that the spare-cell ECO routed and the spares it
-# used, for its run record.
-.PHONY: eco_image
-eco_image: eco
-	@for release in 1.5 1.4; do \
-	    log=$(ECO_RESULTS)/6_spare_eco_1.log; \
-	    QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=build/flow-$$release/results/asap7/orxeq/eco/6_final.def \
-	    IMAGE_PNG=$(BUILD)/eco_$$release.png IMAGE_RESOLUTION=0.04 IMAGE_AREA="130 0 175 60" IMAGE_TITLE="Release $$release" \
-	    IMAGE_NETS="$$(sed -n 's/^SPARE ECO: [0-9]* nets to route: //p' $$log)" \
-	    IMAGE_CELLS="$$(sed -n 's/^SPARE ECO: used \(\S*\) .*/\1/p' $$log)" \
-	    openroad -threads 2 -gui -exit -no_init -no_splash flow/eco_image.tcl > $(BUILD)/eco_image_$$release.log 2>&1 < /dev/null \
-	        || { tail -5 $(BUILD)/eco_image_$$release.log; exit 1; }; \
-	done
-
 # CHECKS
 early: place
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/early --early $(RESULTS)/3_place.def
@@ -460,14 +412,13 @@ check_floorplan_bad:
 	! CHECK_STAGE=placed CHECK_DEF=tests/cases/floorplan_bad/outline.def $(CHECK) > $(BUILD)/check_floorplan_outline.log 2>&1
 	grep "FAIL: die is 191.520 x 136.800 um, not the fixed 190.512 x 136.080 um" $(BUILD)/check_floorplan_outline.log
 
-# CI checks release 1.5, the design under work: its patched RTL and bench, with coverage and mutants, and the
-# flow of its base, release 1.4, to placement with the checks on it. Releases 1.0 to 1.4 are covered by make
-# signoff. The bench checks (mostly mutants) run beside the flow: 11 threads for the first, 4 for the second,
-# each count fixed. A release with spares adds the spare check on the placed design and its bad cases.
+# CI checks release 1.6, the design under work: its patched RTL and bench, with coverage and mutants, and its
+# flow to placement with the checks on it. The other releases are covered by make signoff. The bench checks
+# (mostly mutants) run beside the flow: 11 threads for the first, 4 for the second, each count fixed. A release
+# with spares adds the spare check on the placed design and its bad cases.
 .PHONY: ci-checks release-1.2 release-1.2-views
-ci: src-1.5
-	$(MAKE) --no-print-directory -j 2 --output-sync=target RELEASE=1.4 BENCH_CONFIG=signoff/orxeq_1_5.toml \
-	    BENCH_THREADS=11 THREADS=4 ci-checks
+ci: src-1.6
+	$(MAKE) --no-print-directory -j 2 --output-sync=target RELEASE=1.6 BENCH_THREADS=11 THREADS=4 ci-checks
 
 ci-checks: bench place equivalence early check_floorplan check_floorplan_bad sdc_check sdc_check_bad \
     $(if $(SPARE_LIST),spare_check_placed spare_check_placed_bad)
@@ -515,16 +466,15 @@ release-1.4: src-1.3
 release-1.4-views: src-1.3
 	$(MAKE) --no-print-directory RELEASE=1.4 views
 
-# RELEASE 1.5
-# Release 1.5 is made in the metal layers on release 1.4's final database, in a make of its own once that is built.
-# The patched RTL is synthesized again as the reference of the equivalence check. Both targets take release 1.4
-# through its views, the target that make signoff builds once for releases 1.4 and 1.5.
-.PHONY: release-1.5 release-1.5-views
-release-1.5: src-1.5 release-1.4-views
-	$(MAKE) --no-print-directory RELEASE=1.5 synth eco
+# RELEASE 1.6
+# Release 1.6 is laid out anew from release 1.5's RTL with the mends in eco/1.6, with release 1.4's flow settings,
+# spare cells and pins.
+.PHONY: release-1.6 release-1.6-views
+release-1.6: src-1.6
+	$(MAKE) --no-print-directory RELEASE=1.6 eco
 
-release-1.5-views: src-1.5 release-1.4-views
-	$(MAKE) --no-print-directory RELEASE=1.5 synth views
+release-1.6-views: src-1.6
+	$(MAKE) --no-print-directory RELEASE=1.6 views
 
 # RELEASE 1.5 SOURCES
 # Release 1.5 is release 1.3's RTL and bench with the patches in eco/1.5 (the domain reset interrupt and the
@@ -542,6 +492,22 @@ $(R15_SRC)/stamp-$(R15_SRC_KEY): | src-1.3
 	    move = lambda f: new + f[len(old):] if f.startswith(old + "/") else f; \
 	    d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; \
 	    json.dump(d, open(new + "/design.json", "w"), indent=2)' $(R13_SRC) $(R15_SRC)
+	touch $@
+
+# RELEASE 1.6 SOURCES
+# Release 1.6 is release 1.5's RTL and bench with the patches in eco/1.6, in a copy of its own.
+R16_PATCHES := $(sort $(wildcard eco/1.6/*.patch))
+R16_SRC_KEY := $(call key,$(R16_PATCHES),$(R15_SRC_KEY))
+
+.PHONY: src-1.6
+src-1.6: $(R16_SRC)/stamp-$(R16_SRC_KEY)
+
+$(R16_SRC)/stamp-$(R16_SRC_KEY): | src-1.5
+	$(call patched_copy,$(R15_SRC),$(R16_SRC),$(R16_PATCHES))
+	python3 -c 'import json, sys; old, new = sys.argv[1:]; d = json.load(open(old + "/design.json")); \
+	    move = lambda f: new + f[len(old):] if f.startswith(old + "/") else f; \
+	    d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; \
+	    json.dump(d, open(new + "/design.json", "w"), indent=2)' $(R15_SRC) $(R16_SRC)
 	touch $@
 
 # LOCKSTEP OF RELEASE 1.3 AGAINST RELEASE 1.2
@@ -643,9 +609,10 @@ define own_checks
 	else echo "FAIL four-state: tools/fourstate.sh is missing"; status=1; fi
 endef
 
-# make signoff signs off releases 1.0 to 1.4, each followed by the own checks on its design. With
-# make -j 5 the five run side by side, each sign-off on SIGNOFF_THREADS. The controller checks run on
-# the RTL and the final netlist for 1.0, 1.3 and 1.4, and on the final netlist for 1.1 and 1.2. The own
+# make signoff signs off releases 1.0 to 1.4 and 1.6, each followed by the own checks on its design. With
+# make -j 6 the six run side by side, each sign-off on SIGNOFF_THREADS. Release 1.5, the metal change that
+# release 1.6 replaces, is built and signed off at the commit that the README names. The controller checks run on the RTL and the final netlist for 1.0, 1.3, 1.4 and 1.6, and on the final netlist
+# for 1.1 and 1.2. The own
 # checks write into the release's build folder, which each target makes first. A step
 # that fails leaves a mark, and the last line of the target fails on it. Each call of make stands
 # on a line of its own, so that make -n prints the sign-off's commands and runs none of them.
@@ -658,7 +625,7 @@ R13_SIGNOFF_OUT := build/signoff/orxeq_1_3
 R13_RESULTS := build/flow-1.3/results/asap7/orxeq/eco
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.6
 
 signoff-1.0: eco views
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.0.failed
@@ -765,71 +732,69 @@ signoff-1.4: release-1.4-views release-1.3-views
 	    || touch $(BUILD)/signoff-1.4.failed
 	@! test -f $(BUILD)/signoff-1.4.failed
 
-# Release 1.5 adds to release 1.4's own checks the list of GDS layers that differ from release 1.4's, where only
-# metal and via layers may, and the power by unit against release 1.4, whose power is taken again for it.
-R15_SIGNOFF_OUT := build/signoff/orxeq_1_5
-R15_RESULTS := build/flow-1.5/results/asap7/orxeq/eco
-R15_POWER := build/power-1.5
 R14_POWER_OUT := build/signoff/orxeq_1_4_power
 
-.PHONY: signoff-1.5 gds_layers
-signoff-1.5: release-1.5-views release-1.4-views
-	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.5.failed
-	@echo "== release 1.5 sign-off"; \
-	signoff run signoff/orxeq_1_5.toml --out $(R15_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
-	    || touch $(BUILD)/signoff-1.5.failed
-	@status=0; export CLOCK_CONSTRAINTS=constraints/1.5; $(call own_checks,$(R15_RESULTS),release_1.5,$(R15_SRC)/rtl); \
-	[ $$status = 0 ] || touch $(BUILD)/signoff-1.5.failed
-	@echo "== spare cells"
-	$(call SPARE_CHECK,$(R15_RESULTS)/6_final.def) || touch $(BUILD)/signoff-1.5.failed
-	@echo "== buffers on scan links"
-	python3 scripts/scan_links.py $(R15_RESULTS)/6_final.v --max-buffers 1124 || touch $(BUILD)/signoff-1.5.failed
-	@echo "== OCC at $(R13_CLK_OBS_NS) ns"
-	$(MAKE) --no-print-directory occ OCC_WORK=build/occ-report-1.5/rtl OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) \
-	    || touch $(BUILD)/signoff-1.5.failed
-	@echo "== OCC on the netlist at $(R13_CLK_OBS_NS) ns"
-	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(R15_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.5 \
-	    OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) || touch $(BUILD)/signoff-1.5.failed
-	@echo "== worst paths"
-	$(MAKE) --no-print-directory RELEASE=1.5 worst_paths WORST_SIGNOFF=$(R15_SIGNOFF_OUT) || touch $(BUILD)/signoff-1.5.failed
-	@echo "== bench runs of the interrupt on the final netlist"
-	$(MAKE) --no-print-directory netlist_bench || touch $(BUILD)/signoff-1.5.failed
-	$(MAKE) --no-print-directory netlist_bench NETLIST_BENCH_TEST=domain_reset_edges || touch $(BUILD)/signoff-1.5.failed
-	@echo "== GDS layers against release 1.4"
-	$(MAKE) --no-print-directory gds_layers || touch $(BUILD)/signoff-1.5.failed
-	@echo "== power by unit against release 1.4"
-	rm -rf $(R15_POWER)
-	mkdir -p $(R15_POWER)
-	signoff run signoff/orxeq_1_4.toml --only power --out $(R14_POWER_OUT) -j $(SIGNOFF_THREADS) > $(R15_POWER)/power_1.4.log 2>&1 \
-	    || { tail -5 $(R15_POWER)/power_1.4.log; touch $(BUILD)/signoff-1.5.failed; }
-	$(call POWER_BREAKDOWN,$(R14_POWER_OUT),$(R14_RESULTS)/6_final.v) > $(R15_POWER)/units_1.4.txt \
-	    && $(call POWER_BREAKDOWN,$(R15_SIGNOFF_OUT),$(R15_RESULTS)/6_final.v) > $(R15_POWER)/units_1.5.txt \
-	    && python3 scripts/power_compare.py $(R15_POWER)/units_1.4.txt $(R15_POWER)/units_1.5.txt \
-	        --old-msps 1200 --new-msps 1200 --old-name 1.4 --new-name 1.5 \
-	    || touch $(BUILD)/signoff-1.5.failed
-	@! test -f $(BUILD)/signoff-1.5.failed
+# Release 1.6 has release 1.4's own checks, the bench cases of its four mends on the final netlist, and the power by
+# unit against release 1.4, whose power is taken again for it.
+R16_SIGNOFF_OUT := build/signoff/orxeq_1_6
+R16_RESULTS := build/flow-1.6/results/asap7/orxeq/eco
+R16_POWER := build/power-1.6
+R16_NETLIST_CASES := gain_at_release init_during_reset continuous_withdrawn close_events
 
-# The bench's run NETLIST_BENCH_TEST of release 1.5 on a netlist, the final one by default, with the kit's cell
+.PHONY: signoff-1.6
+signoff-1.6: release-1.6-views release-1.4-views
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.6.failed
+	@echo "== release 1.6 sign-off"; \
+	signoff run signoff/orxeq_1_6.toml --out $(R16_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	    || touch $(BUILD)/signoff-1.6.failed
+	@status=0; export CLOCK_CONSTRAINTS=constraints/1.6; $(call own_checks,$(R16_RESULTS),release_1.6,$(R16_SRC)/rtl); \
+	[ $$status = 0 ] || touch $(BUILD)/signoff-1.6.failed
+	@echo "== spare cells"
+	$(call SPARE_CHECK,$(R16_RESULTS)/6_final.def) || touch $(BUILD)/signoff-1.6.failed
+	@echo "== buffers on scan links"
+	python3 scripts/scan_links.py $(R16_RESULTS)/6_final.v --max-buffers 1124 || touch $(BUILD)/signoff-1.6.failed
+	@echo "== OCC at $(R13_CLK_OBS_NS) ns"
+	$(MAKE) --no-print-directory occ OCC_WORK=build/occ-report-1.6/rtl OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) \
+	    || touch $(BUILD)/signoff-1.6.failed
+	@echo "== OCC on the netlist at $(R13_CLK_OBS_NS) ns"
+	$(MAKE) --no-print-directory occ-final OCC_NETLIST=$(R16_RESULTS)/6_final.v OCC_REPORT=build/occ-report-1.6 \
+	    OCC_ARGS=+period_ns=$(R13_CLK_OBS_NS) || touch $(BUILD)/signoff-1.6.failed
+	@echo "== worst paths"
+	$(MAKE) --no-print-directory RELEASE=1.6 worst_paths WORST_SIGNOFF=$(R16_SIGNOFF_OUT) || touch $(BUILD)/signoff-1.6.failed
+	@echo "== bench cases of the mends on the final netlist"
+	for test in $(R16_NETLIST_CASES); do \
+	    $(MAKE) --no-print-directory netlist_bench NETLIST_BENCH_WORK=build/netlist-bench-1.6/$$test NETLIST_BENCH_TEST=$$test \
+	        || touch $(BUILD)/signoff-1.6.failed; \
+	done
+	@echo "== power by unit against release 1.4"
+	rm -rf $(R16_POWER)
+	mkdir -p $(R16_POWER)
+	signoff run signoff/orxeq_1_4.toml --only power --out $(R14_POWER_OUT) -j $(SIGNOFF_THREADS) > $(R16_POWER)/power_1.4.log 2>&1 \
+	    || { tail -5 $(R16_POWER)/power_1.4.log; touch $(BUILD)/signoff-1.6.failed; }
+	$(call POWER_BREAKDOWN,$(R14_POWER_OUT),$(R14_RESULTS)/6_final.v) > $(R16_POWER)/units_1.4.txt \
+	    && $(call POWER_BREAKDOWN,$(R16_SIGNOFF_OUT),$(R16_RESULTS)/6_final.v) > $(R16_POWER)/units_1.6.txt \
+	    && python3 scripts/power_compare.py $(R16_POWER)/units_1.4.txt $(R16_POWER)/units_1.6.txt \
+	        --old-msps 1200 --new-msps 1200 --old-name 1.4 --new-name 1.6 \
+	    || touch $(BUILD)/signoff-1.6.failed
+	@! test -f $(BUILD)/signoff-1.6.failed
+
+# The bench's run NETLIST_BENCH_TEST of release 1.6 on a netlist, the final one by default, with the kit's cell
 # models and no cell timing. The simulator ends with status 0 either way, so the bench's last line decides.
-NETLIST_BENCH_NETLIST ?= $(R15_RESULTS)/6_final.v
-NETLIST_BENCH_TEST ?= domain_reset_irq
-NETLIST_BENCH_WORK ?= build/netlist-bench-1.5
+NETLIST_BENCH_NETLIST ?= $(R16_RESULTS)/6_final.v
+NETLIST_BENCH_TEST ?= close_events
+NETLIST_BENCH_WORK ?= build/netlist-bench-1.6
 
 .PHONY: netlist_bench
-netlist_bench: src-1.5
+netlist_bench: src-1.6
 	rm -rf $(NETLIST_BENCH_WORK)
 	mkdir -p $(NETLIST_BENCH_WORK)
 	python3 tests/scan/kit_cells.py $(NETLIST_BENCH_WORK)/kit_wrappers.v $(OCC_MODELS)
-	printf "%s\n" $(abspath $(R15_SRC)/tb/orxeq_tb.sv $(NETLIST_BENCH_NETLIST) $(NETLIST_BENCH_WORK)/kit_wrappers.v) \
+	printf "%s\n" $(abspath $(R16_SRC)/tb/orxeq_tb.sv $(NETLIST_BENCH_NETLIST) $(NETLIST_BENCH_WORK)/kit_wrappers.v) \
 	    $(OCC_MODELS) $(abspath $(wildcard sram/*.v)) > $(NETLIST_BENCH_WORK)/files.f
 	bash tools/simulate.sh $(NETLIST_BENCH_WORK)/files.f orxeq_tb +test=$(NETLIST_BENCH_TEST) +period_ns=$(R13_CLK_OBS_NS) \
 	    > $(NETLIST_BENCH_WORK)/bench.log 2>&1 || { tail -20 $(NETLIST_BENCH_WORK)/bench.log; exit 1; }
 	grep "^run \|^BENCH\|errors$$" $(NETLIST_BENCH_WORK)/bench.log
 	grep -q "^BENCH PASS" $(NETLIST_BENCH_WORK)/bench.log
-
-# The layers whose shapes differ between release 1.4's GDS and release 1.5's, which must all be metal or via.
-gds_layers:
-	python3 scripts/gds_layers.py $(R14_RESULTS)/6_final.gds $(R15_RESULTS)/6_final.gds --platform $(PLATFORM_DIR)
 
 # The spare check on the final design, and in CI on the placed one. Its bad cases take out the cluster of
 # the grid point (4, 3), in the middle of the core, and one spare cell, and each must fail on its own line.
@@ -1040,7 +1005,7 @@ occ-report: occ-bad
 # differs, or if a release folder holds a file that the templates no longer make.
 SDC_CHECK := build/sdcgen/check
 SDC_COMMITTED ?= .
-SDC_FOLDERS := constraints constraints/1.3 constraints/1.4 constraints/1.5
+SDC_FOLDERS := constraints constraints/1.3 constraints/1.4 constraints/1.5 constraints/1.6
 
 .PHONY: sdc sdc_check sdc_check_bad
 sdc:
