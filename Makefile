@@ -611,11 +611,11 @@ endef
 
 # make signoff signs off releases 1.0 to 1.4 and 1.6, each followed by the own checks on its design. With
 # make -j 6 the six run side by side, each sign-off on SIGNOFF_THREADS. Release 1.5, the metal change that
-# release 1.6 replaces, is built and signed off at the commit that the README names. The controller checks run on the RTL and the final netlist for 1.0, 1.3, 1.4 and 1.6, and on the final netlist
-# for 1.1 and 1.2. The own
-# checks write into the release's build folder, which each target makes first. A step
-# that fails leaves a mark, and the last line of the target fails on it. Each call of make stands
-# on a line of its own, so that make -n prints the sign-off's commands and runs none of them.
+# release 1.6 replaces, is built and signed off at the commit that the README names. The controller checks
+# run on the RTL and the final netlist for 1.0, 1.3, 1.4 and 1.6, and on the final netlist for 1.1 and 1.2.
+# The own checks write into the release's build folder, which each target makes first. A step that fails
+# leaves a mark, and the last line of the target fails on it. Each call of make stands on a line of its own,
+# so that make -n prints the sign-off's commands and runs none of them.
 APB_ECO_SIGNOFF_OUT := build/signoff/apb_eco
 R12_SIGNOFF_OUT := build/signoff/orxeq_1_2
 R12_RESULTS := build/flow-1.2/results/asap7/orxeq/eco
