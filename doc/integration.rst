@@ -141,14 +141,42 @@ their places and sizes, fill, the clocks and the latency of 7 clk_obs cycles are
 - handoff/1.5/spares.csv marks the 26 spares that release 1.5 uses (column used). The unused ones stay for the
   next change.
 
-Metal-only changes on release 1.4
----------------------------------
+Release 1.6 against 1.5
+-----------------------
 
-Release 1.4 is the base for changes made in the metal layers alone. The next release's sign-off keeps the base
-layers frozen against release 1.4's routed database, so a change may only reconnect cells that are already
-placed. The spares stand in 63 full clusters on a grid of about 19 um, each of two SDFHx1 flops, an ICGx2 clock
+Release 1.6 is release 1.5's function with four faults of release 1.5's RTL mended, laid out anew with release
+1.4's flow settings and spare cells. Ports, pins, pin order, outline, macros, register map, clocks and the
+latency of 7 clk_obs cycles are release 1.5's. For the chip:
+
+- Masks: every layer changes, since cells, their places, fill and the spare cells' places are new. The LEF is
+  equal to release 1.5's (handoff/1.6/orxeq.lef), and the sign-off's frozen check holds ports, pins, pin order and
+  outline to release 1.4's final design, which release 1.5 keeps.
+- The GDS, the six timing models, the three hand-off SDCs and the netlist are new (handoff/1.6) and must replace
+  release 1.5's in the chip's timing. The block's sign-off of run 041 gives +52.6 ps of setup at SS in func and
+  capture (release 1.5: +58.6 ps) and +11.2 ps of hold at FF in shift mode and +12.6 ps in func and capture
+  (release 1.5: +14.0 ps).
+- Software: CONFIG[7:4] reads 2. A gain change in the last cycle of a clk_obs reset is loaded at release, a
+  clk_kal reset during INIT_COMMAND leaves every context with its old or its initialized state, cap_continuous
+  set and cleared before a pair arms no capture, and two events of one kind within one pclk period set their
+  IRQ_STATUS bit (specification, section Release 1.6).
+- Test: the chains are stitched anew, 8,062 flops (1,008 six times and 1,007 twice) with the 126 spare flops
+  and two lockup latches, in chains 3 and 7 (scan flush of run 040), so the ATPG patterns must be generated
+  again from the release 1.6 netlist. Chain 7 ends at the spare flop spare_17_flop_0, whose gate is off outside
+  shift, so as in release 1.4 scan_out[7] has no timing arc in capture mode (constraints/1.6, capture mode).
+- Power at the bench workload is 55.77 mW in all and 20.532 mW outside the SRAMs (release 1.5: 55.78 and
+  20.536 mW; run 041, typical corner, SRAM models typical only, so an estimate).
+- handoff/1.6/spares.csv lists the 1,673 spare cells of the new layout (63 full clusters and 95 FIR logic
+  clusters), all unused.
+
+Metal-only changes on releases 1.4 and 1.6
+------------------------------------------
+
+Releases 1.4 and 1.6 are bases for changes made in the metal layers alone, with the same spare scheme in
+places of their own (handoff/1.4/spares.csv, handoff/1.6/spares.csv). The next release's sign-off keeps the base
+layers frozen against the base's routed database, so a change may only reconnect cells that are already placed.
+The spares stand in 63 full clusters on a grid of about 19 um, each of two SDFHx1 flops, an ICGx2 clock
 gate, two NAND2x1, two NOR2x1, AOI22x1, OAI22x1, XOR2x1, two INVx2, BUFx2, HB1xp67, TIELOx1 and TIEHIx1, and in
-91 SLVT logic clusters in the FIR (two INVx2, NAND2x1, NOR2x1, XOR2x1, BUFx2, TIELOx1). Every cell is within
+91 (release 1.4) or 95 (release 1.6) SLVT logic clusters in the FIR (two INVx2, NAND2x1, NOR2x1, XOR2x1, BUFx2, TIELOx1). Every cell is within
 25 um of a spare of each kind of the full cluster, and every FIR cell within 10 um of each kind of the logic
 cluster.
 
@@ -414,9 +442,9 @@ Timing at the top
   targets and its sign-off do in their own copies. In each file the line conditions the CLK to GCLK arc, the CLK
   pulse-width check and the internal power of the ten ICGx cells. With it, OpenSTA gives GCLK no rising arrival
   where ENA is tied high or SE is held at 1, so the flops behind that gate have no clock and their setup and
-  hold are not checked, without an error. With the kit's own files the flops behind spare_51_gate and
-  spare_62_gate, whose ENA release 1.5 ties high, are unclocked in every mode (the used spare flops
-  spare_51_flop_0, spare_62_flop_0 and spare_62_flop_1, and spare_51_flop_1). In shift mode, whose SDC holds
+  hold are not checked, without an error. With the kit's own files the flops behind a spare gate whose ENA a
+  metal change ties high are unclocked in every mode (in release 1.5, spare_51_flop_0, spare_62_flop_0,
+  spare_62_flop_1 and spare_51_flop_1; release 1.6 ties none). In shift mode, whose SDC holds
   scan_en at 1, so is every flop behind a gate with SE on scan_en, which covers the bank gates, the RTL's gates
   in the FIR and the Kalman engine and every spare gate.
 

@@ -83,6 +83,23 @@ orxeq_1_5,setup_slack_ns,0.058623
 orxeq_1_5,synth_cells,47405
 orxeq_1_5,timed_endpoints,49774
 orxeq_1_5,wire_length_um,314892
+orxeq_1_6,bench_eq_msps,1200.48
+orxeq_1_6,bench_kalman_update_cycles,81
+orxeq_1_6,bench_latency_cycles,7
+orxeq_1_6,cell_area_um2,7965.58
+orxeq_1_6,core_area_um2,24532.7
+orxeq_1_6,die_area_um2,25924.9
+orxeq_1_6,excepted_endpoints,5606
+orxeq_1_6,exceptions,86
+orxeq_1_6,hold_slack_ns,0.011164
+orxeq_1_6,logic_power_mw,20.5318
+orxeq_1_6,max_delays_ns,16.916
+orxeq_1_6,period_ns,0.833
+orxeq_1_6,power_mw,55.7729
+orxeq_1_6,setup_slack_ns,0.05263
+orxeq_1_6,synth_cells,51991
+orxeq_1_6,timed_endpoints,49858
+orxeq_1_6,wire_length_um,326553
 orxeq_eco,bench_eq_msps,1062.7
 orxeq_eco,bench_kalman_update_cycles,81
 orxeq_eco,bench_latency_cycles,7
