@@ -40,4 +40,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 039-release-1.5-signoff-pass,2026-12-25,6ca4a76,signoff,0.059,0.000,0.014,0,0,13893
 040-release-1.6-layout,2026-12-25,22d0a68,signoff,0.053,0.000,0.011,0,0,13929
 041-release-1.6-signoff,2026-12-25,22d0a68,signoff,0.053,0.000,0.011,0,0,13929
-042-release-1.6-ci,2026-12-25,d97bcb0,ci,,,,,,
+042-release-1.6-ci,2026-12-25,d97bcb0,ci,0.053,0.000,0.011,,,
