@@ -484,6 +484,16 @@ release-1.6: src-1.6
 release-1.6-views: src-1.6
 	$(MAKE) --no-print-directory RELEASE=1.6 views
 
+# release_copy FROM TO PATCHES makes the patched copy of a release's sources, with a design description that
+# names the copy's files.
+define release_copy
+	$(call patched_copy,$(1),$(2),$(3))
+	python3 -c 'import json, sys; old, new = sys.argv[1:]; d = json.load(open(old + "/design.json")); \
+	    move = lambda f: new + f[len(old):] if f.startswith(old + "/") else f; \
+	    d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; \
+	    json.dump(d, open(new + "/design.json", "w"), indent=2)' $(1) $(2)
+endef
+
 # RELEASE 1.5 SOURCES
 # Release 1.5 is release 1.3's RTL and bench with the patches in eco/1.5 (the domain reset interrupt and the
 # revision field), in a copy of its own whose design description names that copy's files.
@@ -495,11 +505,7 @@ R15_SRC_KEY := $(call key,$(R15_PATCHES),$(R13_SRC_KEY))
 src-1.5: $(R15_SRC)/stamp-$(R15_SRC_KEY)
 
 $(R15_SRC)/stamp-$(R15_SRC_KEY): | src-1.3
-	$(call patched_copy,$(R13_SRC),$(R15_SRC),$(R15_PATCHES))
-	python3 -c 'import json, sys; old, new = sys.argv[1:]; d = json.load(open(old + "/design.json")); \
-	    move = lambda f: new + f[len(old):] if f.startswith(old + "/") else f; \
-	    d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; \
-	    json.dump(d, open(new + "/design.json", "w"), indent=2)' $(R13_SRC) $(R15_SRC)
+	$(call release_copy,$(R13_SRC),$(R15_SRC),$(R15_PATCHES))
 	touch $@
 
 # RELEASE 1.6 SOURCES
@@ -511,11 +517,7 @@ R16_SRC_KEY := $(call key,$(R16_PATCHES),$(R15_SRC_KEY))
 src-1.6: $(R16_SRC)/stamp-$(R16_SRC_KEY)
 
 $(R16_SRC)/stamp-$(R16_SRC_KEY): | src-1.5
-	$(call patched_copy,$(R15_SRC),$(R16_SRC),$(R16_PATCHES))
-	python3 -c 'import json, sys; old, new = sys.argv[1:]; d = json.load(open(old + "/design.json")); \
-	    move = lambda f: new + f[len(old):] if f.startswith(old + "/") else f; \
-	    d["files"] = [move(f) for f in d["files"]]; d["bench"]["files"] = [move(f) for f in d["bench"]["files"]]; \
-	    json.dump(d, open(new + "/design.json", "w"), indent=2)' $(R15_SRC) $(R16_SRC)
+	$(call release_copy,$(R15_SRC),$(R16_SRC),$(R16_PATCHES))
 	touch $@
 
 # LOCKSTEP OF RELEASE 1.3 AGAINST RELEASE 1.2
