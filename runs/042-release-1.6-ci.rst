@@ -1,8 +1,8 @@
 Release 1.6 CI
 ==============
 
-Run 042 is CI on release 1.6: .ci/run on a clean clone with an empty HOME and env -i, twice, at a lower
-priority (nice 10) beside run 041::
+Run 042 is CI on release 1.6: .ci/run on a clean clone with an empty HOME and env -i, three times, the first
+two at a lower priority (nice 10) beside run 041::
 
     git clone /work/main CLONE && cd CLONE
     env -i HOME=EMPTY PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin bash .ci/run
@@ -44,6 +44,13 @@ the spare check on the placed DEF passed and its two bad cases failed on rule 1 
 2 with 62 XOR2x1; the constraints equal their templates and the bad case failed on the changed bound. The bench
 with its mutants took most of the time (mutants passed at 1,856 s into the bench step). CI builds release 1.6 on
 4 threads, so its placement is not the release build's.
+
+Third run, commit 9129b7d
+-------------------------
+
+After the source-copy recipes of releases 1.5 and 1.6 were joined into one (release_copy), make ci ended with
+status 0 after 1,555 s, alone on the machine, with the same checks passed, the listed miss printed and the bad
+cases failing as they must.
 
 Record check
 ------------

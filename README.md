@@ -337,7 +337,7 @@ Release 1.6 (runs 040 to 042):
 
 - Closed: the four mends in eco/1.6 with the specification's section, the bench cases that fail on release 1.5's
   RTL and pass on release 1.6's RTL and final netlist, one fault per mend in the sign-off, the new layout with
-  its views in handoff/1.6 (LEF equal to release 1.5's), the integration notes' section. Run 041 signs off release 1.6 with its goals (setup +52.6 ps in func and capture at SS, hold +11.2 ps at FF, logic power 20.53 mW) and records its figures, which a partial run compares 17 of 17 (run 042), and every own check passes, the four new cases on the final netlist and the power by unit against release 1.4 included. CI checks release 1.6 (1,738 s on a clean clone of d97bcb0 with an empty HOME beside other runs, run 042).
+  its views in handoff/1.6 (LEF equal to release 1.5's), the integration notes' section. Run 041 signs off release 1.6 with its goals (setup +52.6 ps in func and capture at SS, hold +11.2 ps at FF, logic power 20.53 mW) and records its figures, which a partial run compares 17 of 17 (run 042), and every own check passes, the four new cases on the final netlist and the power by unit against release 1.4 included. CI checks release 1.6 (1,555 s on a clean clone of 9129b7d with an empty HOME, run 042).
 - Open: the release run of make signoff from a fresh clone with the release bars (releases 1.0 to 1.4 and 1.6)
   has not been made. Release 1.6 starts at 55.2% utilization in the outline frozen at RTL freeze, 0.2 points past
   the floorplan check's band around 54%, because releases 1.5 and 1.6 add about 76 um² of cells. CI keeps that
@@ -378,7 +378,7 @@ The test command is `make ci` (run by `.ci/run`). It checks release 1.6, the des
 command's lock, design, bench, coverage and mutant checks on release 1.6's configuration, and beside them its
 flow through global placement with the floorplan check and its failing cases, the spare check on the placed
 design and its bad cases, the equivalence proof of the placed netlist (spares included) against its RTL, the
-early sign-off on the placed DEF, and the constraints against their templates. It took 1,738 s on a clean clone of commit d97bcb0 with an empty HOME, at a lower priority beside the sign-off's faults (run 042); the mutants take most of it.
+early sign-off on the placed DEF, and the constraints against their templates. It took 1,555 s on a clean clone of commit 9129b7d with an empty HOME (run 042); the mutants take most of it.
 
 `make release-1.3` builds release 1.3 (build/flow-1.3) from release 1.2's RTL with the patch in eco/1.3 (`make
 src-1.3`), `make release-1.3-views` writes its views, `make RELEASE=1.3 placed_headroom` gives the headroom of
