@@ -484,8 +484,8 @@ all of them, and at least one of them always sets it. The counters, not IRQ_STAT
 From release 1.5, IRQ_STATUS[4] domain_reset is set at the pclk edge after DOMAIN_STATUS goes from showing a fast
 domain in reset (either bit set) to showing none. The pclk side keeps DOMAIN_STATUS's two bits ORed from the edge
 before in one more register for this. A reset of one domain, or of both with pins low together for at least
-2T_K - 3T_O (T_K and T_O the clk_kal and clk_obs periods, 0 ns in release 1.5) plus the flops' setup and recovery
-times, of any legal length, sets bit 4 once, when both domains can be set up again, so a long reset raises one
+2T_K - 3T_O (T_K and T_O the clk_kal and clk_obs periods, 0 ns at the rated periods) plus the flops' setup and
+recovery times, of any legal length, sets bit 4 once, when both domains can be set up again, so a long reset raises one
 interrupt at its end. Resets of both domains that overlap for less can let DOMAIN_STATUS show none between them
 and set bit 4 twice.
 A write of 1 to bit 4 while a reset lasts clears what an earlier reset set, and the bit is set again when the

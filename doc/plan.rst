@@ -208,7 +208,7 @@ and hands a full bank to the read side by a grant. The clk_kal side opens its ga
 are full, the older is offered first. The read side sees rd_ready while a full bank is granted and switched, reads
 pair p with rd_en and rd_addr = p, gets rd_data exactly 2 clk_kal cycles later and returns the bank with
 rd_release. During its own reset the clk_kal side returns any bank it still holds. The read side closes its gate
-at the second clk_kal edge after its domain's reset asserts, while the reset lasts, and the handover table
+at the fourth clk_kal edge after rst_kal_n falls, while the reset lasts, and the handover table
 follows from there. A reset of one side therefore never takes a bank from the other, and a common reset released
 in any order leaves both banks with the write side.
 
