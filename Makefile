@@ -620,7 +620,9 @@ define own_checks
 endef
 
 # make signoff signs off releases 1.0 to 1.4 and 1.6, each followed by the own checks on its design. With
-# make -j 6 the six run side by side, each sign-off on SIGNOFF_THREADS. Release 1.5, the metal change that
+# make -j 6 the six run side by side, each sign-off on SIGNOFF_THREADS cores, or on R14_SIGNOFF_THREADS and
+# R16_SIGNOFF_THREADS for releases 1.4 and 1.6, whose benches and fault lists are the longest, so that the six
+# can share the machine's cores without the last two ending long after the rest. Release 1.5, the metal change that
 # release 1.6 replaces, is built and signed off at the commit that the README names. The controller checks
 # run on the RTL and the final netlist for 1.0, 1.3, 1.4 and 1.6, and on the final netlist for 1.1 and 1.2.
 # The own checks write into the release's build folder, which each target makes first. A step that fails
@@ -630,6 +632,8 @@ APB_ECO_SIGNOFF_OUT := build/signoff/apb_eco
 R12_SIGNOFF_OUT := build/signoff/orxeq_1_2
 R12_RESULTS := build/flow-1.2/results/asap7/orxeq/eco
 SIGNOFF_THREADS ?= $(THREADS)
+R14_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
+R16_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
 
 R13_SIGNOFF_OUT := build/signoff/orxeq_1_3
 R13_RESULTS := build/flow-1.3/results/asap7/orxeq/eco
@@ -714,7 +718,7 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py $(1) $(2) --limits signoff/
 signoff-1.4: release-1.4-views release-1.3-views
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.4.failed
 	@echo "== release 1.4 sign-off"; \
-	signoff run signoff/orxeq_1_4.toml --out $(R14_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	signoff run signoff/orxeq_1_4.toml --out $(R14_SIGNOFF_OUT) -j $(R14_SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    || touch $(BUILD)/signoff-1.4.failed
 	@status=0; export CLOCK_CONSTRAINTS=constraints/1.4; $(call own_checks,$(R14_RESULTS),release_1.4,$(R13_SRC)/rtl); \
 	[ $$status = 0 ] || touch $(BUILD)/signoff-1.4.failed
@@ -733,7 +737,7 @@ signoff-1.4: release-1.4-views release-1.3-views
 	@echo "== power by unit against release 1.3"
 	rm -rf $(R14_POWER)
 	mkdir -p $(R14_POWER)
-	signoff run signoff/orxeq_1_3.toml --only power --out $(R13_POWER_OUT) -j $(SIGNOFF_THREADS) > $(R14_POWER)/power_1.3.log 2>&1 \
+	signoff run signoff/orxeq_1_3.toml --only power --out $(R13_POWER_OUT) -j $(R14_SIGNOFF_THREADS) > $(R14_POWER)/power_1.3.log 2>&1 \
 	    || { tail -5 $(R14_POWER)/power_1.3.log; touch $(BUILD)/signoff-1.4.failed; }
 	$(call POWER_BREAKDOWN,$(R13_POWER_OUT),$(R13_RESULTS)/6_final.v) > $(R14_POWER)/units_1.3.txt \
 	    && $(call POWER_BREAKDOWN,$(R14_SIGNOFF_OUT),$(R14_RESULTS)/6_final.v) > $(R14_POWER)/units_1.4.txt \
@@ -755,7 +759,7 @@ R16_NETLIST_CASES := gain_at_release init_during_reset continuous_withdrawn clos
 signoff-1.6: release-1.6-views release-1.4-views
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.6.failed
 	@echo "== release 1.6 sign-off"; \
-	signoff run signoff/orxeq_1_6.toml --out $(R16_SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	signoff run signoff/orxeq_1_6.toml --out $(R16_SIGNOFF_OUT) -j $(R16_SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    || touch $(BUILD)/signoff-1.6.failed
 	@status=0; export CLOCK_CONSTRAINTS=constraints/1.6; $(call own_checks,$(R16_RESULTS),release_1.6,$(R16_SRC)/rtl); \
 	[ $$status = 0 ] || touch $(BUILD)/signoff-1.6.failed
@@ -779,7 +783,7 @@ signoff-1.6: release-1.6-views release-1.4-views
 	@echo "== power by unit against release 1.4"
 	rm -rf $(R16_POWER)
 	mkdir -p $(R16_POWER)
-	signoff run signoff/orxeq_1_4.toml --only power --out $(R14_POWER_OUT) -j $(SIGNOFF_THREADS) > $(R16_POWER)/power_1.4.log 2>&1 \
+	signoff run signoff/orxeq_1_4.toml --only power --out $(R14_POWER_OUT) -j $(R16_SIGNOFF_THREADS) > $(R16_POWER)/power_1.4.log 2>&1 \
 	    || { tail -5 $(R16_POWER)/power_1.4.log; touch $(BUILD)/signoff-1.6.failed; }
 	$(call POWER_BREAKDOWN,$(R14_POWER_OUT),$(R14_RESULTS)/6_final.v) > $(R16_POWER)/units_1.4.txt \
 	    && $(call POWER_BREAKDOWN,$(R16_SIGNOFF_OUT),$(R16_RESULTS)/6_final.v) > $(R16_POWER)/units_1.6.txt \
