@@ -345,7 +345,10 @@ Release 1.6 (runs 040 to 042):
   over the 40 s after which the sign-off warns that gate simulation and mutants slow down (test_mode carries
   init_during_reset, 215 us of simulated time). The update-store half of init_during_reset passes on release 1.5
   too, since an update store reads only the register file. Release 1.6 has 590 buffers on scan links against
-  release 1.4's 438, not traced.
+  release 1.4's 438 (run 044 traces them): the placement's setup repair made 202 scan flops SDFHx4 SLVT, 199 of
+  them in the Kalman engine, which launch in about 25 ps, and 196 of their links carry a hold buffer (203
+  buffers). Keeping the repair from that cell in a later layout is not tried, since release 1.6's layout is
+  signed off.
 
 Open: signoff/pending holds no row, no bench miss is listed, and the only own check kept as a listed miss is release 1.6's start utilization (above). These are the limits and findings outside the
 sign-off's checks:
