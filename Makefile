@@ -619,10 +619,11 @@ define own_checks
 	else echo "FAIL four-state: tools/fourstate.sh is missing"; status=1; fi
 endef
 
-# make signoff signs off releases 1.0 to 1.4 and 1.6, each followed by the own checks on its design. With
-# make -j 6 the six run side by side, each sign-off on SIGNOFF_THREADS cores, or on R14_SIGNOFF_THREADS and
-# R16_SIGNOFF_THREADS for releases 1.4 and 1.6, whose benches and fault lists are the longest, so that the six
-# can share the machine's cores without the last two ending long after the rest. Release 1.5, the metal change that
+# make signoff signs off releases 1.0 to 1.4 and 1.6, each followed by the own checks on its design. Each
+# sign-off holds about 5 GB while it runs, and six side by side ran out of the machine's 47 GB, so make -j 3
+# runs three at a time. Releases 1.6 and 1.4, whose benches and fault lists are the longest, come first, on
+# R16_SIGNOFF_THREADS and R14_SIGNOFF_THREADS cores, and the others follow in turn on SIGNOFF_THREADS cores
+# each. Release 1.5, the metal change that
 # release 1.6 replaces, is built and signed off at the commit that the README names. The controller checks
 # run on the RTL and the final netlist for 1.0, 1.3, 1.4 and 1.6, and on the final netlist for 1.1 and 1.2.
 # The own checks write into the release's build folder, which each target makes first. A step that fails
@@ -639,7 +640,7 @@ R13_SIGNOFF_OUT := build/signoff/orxeq_1_3
 R13_RESULTS := build/flow-1.3/results/asap7/orxeq/eco
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.6
+signoff: signoff-1.6 signoff-1.4 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
 signoff-1.0: eco views
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.0.failed

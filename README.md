@@ -408,8 +408,8 @@ release-1.5`, `make release-1.5-views` and `make signoff-1.5` build it on releas
 off (runs 037 to 039). The release 1.5 RTL and bench patches in eco/1.5 stay in the build, since release 1.6
 starts from them.
 
-`make -j 6 signoff SIGNOFF_THREADS=2 R14_SIGNOFF_THREADS=3 R16_SIGNOFF_THREADS=4` (15 cores in all; the
-two last variables give releases 1.4 and 1.6, whose sign-offs are the longest, cores of their own) rebuilds release 1.0 to GDS, ECO and views included, makes the release 1.1
+`make -j 3 signoff SIGNOFF_THREADS=4 R14_SIGNOFF_THREADS=4 R16_SIGNOFF_THREADS=7` (three sign-offs at a time,
+since each holds about 5 GB; releases 1.6 and 1.4, the longest, start first; 15 cores in all) rebuilds release 1.0 to GDS, ECO and views included, makes the release 1.1
 ECO on its routed database (`make apb_eco`, views by `make apb_eco_views`), builds releases 1.2, 1.3, 1.4 and 1.6
 (`make release-1.2`, `release-1.3`, `release-1.4`, `release-1.6`, views by the `-views` targets), and signs off
 all six (signoff/orxeq.toml, signoff/orxeq_eco.toml, signoff/orxeq_1_2.toml, signoff/orxeq_1_3.toml,
