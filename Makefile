@@ -621,7 +621,7 @@ endef
 
 # make signoff signs off releases 1.0 to 1.4 and 1.6, each followed by the own checks on its design. Each
 # sign-off holds about 5 GB while it runs, and six side by side ran out of the machine's 47 GB, so make -j 3
-# runs three at a time. Releases 1.6 and 1.4, whose benches and fault lists are the longest, come first, on
+# runs three at a time. Releases 1.6 and 1.4, whose benches and fault lists are the longest, start first, on
 # R16_SIGNOFF_THREADS and R14_SIGNOFF_THREADS cores, and the others follow in turn on SIGNOFF_THREADS cores
 # each. Release 1.5, the metal change that
 # release 1.6 replaces, is built and signed off at the commit that the README names. The controller checks
@@ -641,6 +641,12 @@ R13_RESULTS := build/flow-1.3/results/asap7/orxeq/eco
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff: signoff-1.6 signoff-1.4 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+
+# Under make signoff the four shorter sign-offs wait for the views of releases 1.6 and 1.4, so that those two
+# take the first places even though the other releases' views are ready sooner.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3: | release-1.6-views release-1.4-views
+endif
 
 signoff-1.0: eco views
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff-1.0.failed
