@@ -642,10 +642,12 @@ R13_RESULTS := build/flow-1.3/results/asap7/orxeq/eco
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff: signoff-1.6 signoff-1.4 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
-# Under make signoff the four shorter sign-offs wait for the views of releases 1.6 and 1.4, so that those two
-# take the first places even though the other releases' views are ready sooner.
+# Under make signoff the sign-offs run in three lanes, so that the longest ones start first whatever views are
+# ready sooner: release 1.6 alone, release 1.4 then 1.2, and releases 1.0, 1.1 and 1.3 one after the other.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3: | release-1.6-views release-1.4-views
+signoff-1.2: | signoff-1.4
+signoff-1.1: | signoff-1.0
+signoff-1.3: | signoff-1.1
 endif
 
 signoff-1.0: eco views
