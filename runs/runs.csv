@@ -41,4 +41,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 040-release-1.6-layout,2026-12-25,22d0a68,signoff,0.053,0.000,0.011,0,0,13929
 041-release-1.6-signoff,2026-12-25,22d0a68,signoff,0.053,0.000,0.011,0,0,13929
 042-release-1.6-ci,2026-12-25,d97bcb0,ci,0.053,0.000,0.011,,,
+043-release-1.6,2026-12-26,80ff708,release,0.053,0.000,0.011,0,0,13929
 044-release-1.6-scan-link-trace,2026-12-26,5544436,trace,,,,,,

@@ -15,7 +15,7 @@ engine in the north with its state SRAMs in the north-east, and the APB block at
 are the 63 full spare clusters, blue ones the FIR's 95 SLVT logic clusters. Releases 1.0 to 1.3 have the same
 floorplan without spares, and releases 1.4 and 1.5 have it with spares in places of their own.
 
-**Status: six releases, and releases 1.5 and 1.6 signed off in the working tree.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
+**Status: six releases; release 1.6 is commit 80ff708, and release 1.5 is signed off in the working tree.** Release 1.0 is commit 9608bec (run 016, SIGNOFF PASS with the release bars).
 Release 1.1 is commit 7bf4f7e, a functional ECO on release 1.0's routed database so that the APB slave answers
 every access (run 019, SIGNOFF PASS with the release bars for releases 1.0 and 1.1). Release 1.2 is
 commit b282348, built anew from release 1.1's RTL with clock gates on register banks: a fresh clone with an empty build folder gave SIGNOFF PASS with the release bars (run 024, 31 passed, record and faults included). Release 1.2.1 is commit 6f03a39: release 1.2's design and views, with the benches mended so
@@ -29,7 +29,7 @@ figures recorded, every own check passes, and run 039 gives SIGNOFF PASS after a
 (run record Release 1.5 sign-off and record). Release 1.5 has not yet been built from a fresh clone with the
 release bars, so it is not named by a release commit, and its metal change is built at commit 953c6f6 (section
 Building and testing). Release 1.6 mends four faults of release 1.5's RTL and is laid out anew with release 1.4's
-settings and spare cells: run 041 gives SIGNOFF PASS on its configuration with every group (faults 18 of 18) and its figures recorded, every own check passes, and CI passes on it (run 042). It has not been built from a fresh clone with the release bars, so it is not named by a release commit. Its design is the build of commit 22d0a68, which later commits do not change. Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
+settings and spare cells: run 041 gives SIGNOFF PASS on its configuration with every group (faults 18 of 18) and its figures recorded. Release 1.6 is commit 80ff708. A fresh clone with an empty build folder gave SIGNOFF PASS with the release bars on releases 1.6, 1.4 and 1.0, and every own check of those three passed (run 043). The run gave the netlist and GDS checksums of run 040's design and of run 036's releases 1.0 to 1.4. CI passes on that commit (run 043). In that run, the sign-offs of releases 1.1 and 1.2 were still running when the session had to land, and release 1.3's had not started. The stop ends them, so make signoff did not end. The last release run of releases 1.1 to 1.3 is run 036, and their sign-off configurations, RTL, benches and flows have not changed since. Releases are named by commit; the repository holds no tags. The RTL of release 1.0 is frozen at
 the content of commit 4f61ac5; releases 1.1 to 1.3 add the patches in eco/ to a copy of it. The SRAM views are
 typical only, so slack on paths through the SRAMs and the macros' share of power and drop are estimates.
 
@@ -41,7 +41,7 @@ and run 027). Release 1.3 figures come from run 030 (the build of commit 417b2b1
 the same design, recorded), which give the same figures. Release 1.4 figures come from run 035 (commit
 62fed8a, recorded), with the spare base in run 034 and the scan links in run 033. Release 1.5 figures come from
 run 037 (the change, on the working tree at commit 6538c85) and runs 038 (commit e8f35ef, recorded) and 039 (commit 6ca4a76), on the
-same design. Release 1.6 figures come from run 040 (the layout, the build of commit 22d0a68) and run 041 (the same design, recorded, with its own checks), and CI from run 042.
+same design. Release 1.6 figures come from run 040 (the layout, the build of commit 22d0a68) and run 041 (the same design, recorded, with its own checks), the release run and CI from run 043 (commit 80ff708, the same checksums), and the scan-link trace from run 044.
 
 | Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (runs 030 to 032, the build of commit 417b2b1) | Release 1.4 (run 035, spares in) | Release 1.5 (runs 037 and 038, metal-only change) | Release 1.6 (runs 040 to 042, new layout) |
 |---|---|---|---|---|---|---|---|---|
@@ -337,9 +337,10 @@ Release 1.6 (runs 040 to 042):
 
 - Closed: the four mends in eco/1.6 with the specification's section, the bench cases that fail on release 1.5's
   RTL and pass on release 1.6's RTL and final netlist, one fault per mend in the sign-off, the new layout with
-  its views in handoff/1.6 (LEF equal to release 1.5's), the integration notes' section. Run 041 signs off release 1.6 with its goals (setup +52.6 ps in func and capture at SS, hold +11.2 ps at FF, logic power 20.53 mW) and records its figures, which a partial run compares 17 of 17 (run 042), and every own check passes, the four new cases on the final netlist and the power by unit against release 1.4 included. CI checks release 1.6 (1,555 s on a clean clone of 9129b7d with an empty HOME, run 042).
-- Open: the release run of make signoff from a fresh clone with the release bars (releases 1.0 to 1.4 and 1.6)
-  has not been made. Release 1.6 starts at 55.2% utilization in the outline frozen at RTL freeze, 0.2 points past
+  its views in handoff/1.6 (LEF equal to release 1.5's), the integration notes' section. Run 041 signs off release 1.6 with its goals (setup +52.6 ps in func and capture at SS, hold +11.2 ps at FF, logic power 20.53 mW) and records its figures, which a partial run compares 17 of 17 (run 042), and every own check passes, the four new cases on the final netlist and the power by unit against release 1.4 included. CI checks release 1.6 (1,555 s on a clean clone of 9129b7d with an empty HOME, run 042; 1,714 s on 80ff708 beside the release run, run 043). Run 043, from a fresh clone of commit 80ff708 with the release bars, gives SIGNOFF PASS on releases 1.6, 1.4 and 1.0, and every own check of the three passes, with run 040's checksums, so release 1.6 is commit 80ff708.
+- Open: make signoff from a fresh clone with the release bars (run 043, commit 80ff708) gave SIGNOFF PASS and
+  every own check on releases 1.6, 1.4 and 1.0, but the session had to land before releases 1.1, 1.2 and 1.3 had verdicts, so make
+  signoff has not yet ended with status 0 on release 1.6's commit. Release 1.6 starts at 55.2% utilization in the outline frozen at RTL freeze, 0.2 points past
   the floorplan check's band around 54%, because releases 1.5 and 1.6 add about 76 um² of cells. CI keeps that
   exact line as a listed miss (FLOORPLAN_LISTED_MISS) and fails on any other. The bench's runs take 56 s in all,
   over the 40 s after which the sign-off warns that gate simulation and mutants slow down (test_mode carries
