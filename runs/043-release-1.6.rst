@@ -17,15 +17,17 @@ check passing (release 1.6's at 05:59 UTC, 3 h 40 min after the start). The sign
 the session had to land, and release 1.3's had not started. The stop that lands this work ends them, so make
 signoff did not end, and releases 1.1 to 1.3 have no verdict from this run.
 
-Three earlier starts at commits 8670ca5, 735bfbf and 578f4c3 were stopped:
+Three earlier starts were stopped. In the first, the kernel ended release 1.6's sign-off (6.1 GB resident)
+with 47 GB in use; each sign-off holds about 5 GB. The starts, by commit:
 
-- make -j 6 with all six side by side ran out of memory. The kernel ended release 1.6's sign-off (6.1 GB
-  resident) with 47 GB in use. Each sign-off holds about 5 GB.
-- make -j 3 waiting on views let release 1.2's and 1.3's sign-offs start before release 1.6's. The ordering by
-  views did not hold, since make gives free places to jobs queued earlier. Release 1.6 would have ended last.
+- 8670ca5: make -j 6 with all six side by side ran out of memory.
+- 735bfbf: make -j 3 with release 1.6 listed first let release 1.2's and 1.3's sign-offs start before release
+  1.6's.
+- 578f4c3: make -j 3 with the shorter sign-offs waiting on the views of releases 1.6 and 1.4 did the same, since
+  make gives free places to jobs queued earlier. Release 1.6 would have ended last.
 
 Each of these three starts was stopped, its folder deleted and the clone made again. The lanes of commit
-80ff708 fixed the order. Memory peaked at 46.4 GB at 04:58 UTC, while a second clone signed off releases 1.2 and
+80ff708 fixed the order. Memory peaked at 46.4 GB at 04:58 UTC, while a second clone ran the sign-offs of releases 1.2 and
 1.3 beside this run at lower priority. That clone was stopped at 05:07, before either verdict, and its runs
 count for nothing.
 
@@ -94,6 +96,9 @@ For releases 1.4 and 1.6 also:
 
 For release 1.4 also the power by unit against release 1.3, the same table as run 035's (20.534 against 20.215
 mW outside the SRAMs).
+
+The layout pictures stay those of the designs with these checksums: runs/040-release-1.6-layout.png and
+doc/layout.png (run 040), runs/035-release-1.4-layout.png (run 035).
 
 For release 1.6 also the bench cases of the four mends on the final netlist: gain_at_release,
 init_during_reset, continuous_withdrawn and close_events each end BENCH PASS.

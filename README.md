@@ -41,7 +41,7 @@ and run 027). Release 1.3 figures come from run 030 (the build of commit 417b2b1
 the same design, recorded), which give the same figures. Release 1.4 figures come from run 035 (commit
 62fed8a, recorded), with the spare base in run 034 and the scan links in run 033. Release 1.5 figures come from
 run 037 (the change, on the working tree at commit 6538c85) and runs 038 (commit e8f35ef, recorded) and 039 (commit 6ca4a76), on the
-same design. Release 1.6 figures come from run 040 (the layout, the build of commit 22d0a68) and run 041 (the same design, recorded, with its own checks), the release run and CI from run 043 (commit 80ff708, the same checksums), and the scan-link trace from run 044.
+same design. Release 1.6 figures come from run 040 (the layout, the build of commit 22d0a68) and run 041 (the same design, recorded, with its own checks), the release run and CI from run 043 (commit 80ff708, the same checksums), and the scan-link trace from run 044 (working tree at commit 5544436, on run 040's design).
 
 | Target | Limit | Release 1.0 (run 015) | Release 1.1 (run 018) | Release 1.2 (run 022) and 1.2.1 | Release 1.3 (runs 030 to 032, the build of commit 417b2b1) | Release 1.4 (run 035, spares in) | Release 1.5 (runs 037 and 038, metal-only change) | Release 1.6 (runs 040 to 042, new layout) |
 |---|---|---|---|---|---|---|---|---|
